@@ -1,0 +1,136 @@
+.. ====================================================================
+.. design_review.rst    Design review findings and their cover
+.. ====================================================================
+
+============================
+Melrose-PXE design review
+============================
+
+1. Findings
+===========
+
+The plan was reviewed against the requirements before design work, in
+three separate searches for faults in ordinary operation, in limits and mode
+changes, and in budgets. A second reading of the plan added the cases S1 to
+S4. Each fault below was shown with a failing case, and the specification
+carries its fix. Bench runs are named as in the verification plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 30 19
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Back-to-back symbols: symbol C overwrote the H that the running
+       estimate of symbol A still read, and one tag register served both
+       pairs.
+     - high
+     - A loaded pair waits for the running estimate; ``srs_ready`` falls
+       while one pair is under estimation and the other is loaded; tag,
+       count and configuration are kept per pair.
+     - bench run workload, every report checked
+   * - R2
+     - A waiting symbol counted its wait: about 620,700 cycles against the
+       330,000 goal, although fourteen ports fit in 5 ms.
+     - high
+     - ``estimate_cycles`` counts from the hand-over to the last report word
+       accepted; successive estimates must end at most 379,464 cycles apart.
+     - bench run workload, ``FIGURE estimate_cycles`` and interval check
+   * - R3
+     - An estimate with no path wrote no report, so a silent port looked
+       like a lost one.
+     - medium
+     - One word with path number 0, the tag and the last flag.
+     - bench run empty
+   * - R4
+     - A reset of one domain alone left the two sides with different
+       configurations, and a write during ``rst_n`` opened a request that
+       was never answered.
+     - high
+     - After ``rst_n`` the ``clk`` side asks for the configuration and holds
+       ``srs_ready`` low; requests are held while the ``clk`` side is in
+       reset; after ``presetn`` the reset configuration is sent once.
+     - bench runs rst_clk and rst_pclk
+   * - R5
+     - A ``rst_n`` pulse shorter than a ``pclk`` period let the open status
+       request be taken as answered, and the status kept stale values.
+     - medium
+     - Sender data registers have no reset; a sender leaves reset waiting for
+       a low synchronized acknowledge.
+     - bench run short_resets
+   * - R6
+     - Reconstruction in two passes clipped the partial residual: 8,767
+       instead of 21,000, and the result depended on ``LANES``.
+     - medium
+     - One reconstruction pass per iteration, all paths summed before a
+       single saturating subtraction.
+     - model tests at three and four lanes; bench run opposite
+   * - R7
+     - After ``rst_n`` in mid-symbol a shifted, truncated symbol was
+       estimated; a missing ``srs_last`` wrapped the address and broke the
+       accumulator bound.
+     - medium
+     - After ``rst_n`` the input discards up to and including the first
+       ``srs_last`` and counts a dropped symbol; a symbol is dropped at its
+       1,025th transfer.
+     - bench runs rst_clk and framing
+   * - R8
+     - The path file region (1,122 um2) was smaller than its cells (about
+       1,400 um2), and the middle band was 86% full.
+     - high
+     - Regions sized from synthesis at no more than 65% local density; the
+       path file gets about 2,000 um2 and the peak unit its own slot.
+     - floorplan region density report; path file placement check
+   * - R9
+     - With the band ordered H0, H1, residual, the residual buses crossed the
+       path file.
+     - medium
+     - Band ordered H0, residual, H1.
+     - placed layout picture; SRAM read paths in the placed timing report
+   * - R10
+     - Macro clock pins (25 fF each) hung on a finished tree slowed their
+       leaves by 20 to 40 ps and widened the hold window.
+     - medium
+     - Each macro clock pin is a sink of the tree from the start, on its own
+       leaf buffer, balanced to the registers that exchange data with it.
+     - clock tree insertion and skew script; hold at the macro inputs at the
+       fast corner
+   * - R11
+     - The 524 driven macro inputs need about 1,000 hold cells that the cell
+       budget left out.
+     - low
+     - Counted in the estimate; the lane count uses the count after repair.
+     - placed cell count in the run table
+   * - S1
+     - A configuration write during an estimate changed the unit step
+       between paths of one estimate; a ``presetn`` did the same.
+     - high
+     - The configuration is copied beside the pair at the symbol's first
+       accepted transfer, and the estimate uses only the copy
+       (specification, section 8.4).
+     - bench runs apb and rst_pclk
+   * - S2
+     - A short ``rst_n`` pulse cleared the acknowledge synchronizer, so the
+       sender raised a new request that the stale acknowledge completed.
+     - high
+     - Acknowledge synchronizer flops reset to 1, so a sender waits for a real
+       low acknowledge.
+     - bench run short_resets
+   * - S3
+     - Interpolation was undefined at the window's edges, and bin 128 existed
+       with three lanes but not with four.
+     - medium
+     - One guard bin on each side, used only as a neighbour: 130 bins, 44
+       passes, 317,358 cycles; the refined delay is clamped.
+     - bench run limits; model tests at three and four lanes
+   * - S4
+     - After ``rst_n`` a cut-off report joined the next one at a receiver
+       that frames by the last flag.
+     - medium
+     - Every report starts with path number 1 or 0, so the receiver discards
+       an open report; the interface specification states it.
+     - bench run rst_clk

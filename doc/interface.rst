@@ -1,0 +1,174 @@
+.. ====================================================================
+.. interface.rst    Ports, registers and report word of melrose_pxe
+.. ====================================================================
+
+===============================
+Melrose-PXE interface
+===============================
+
+1. Ports
+========
+
+The ports of ``melrose_pxe`` are listed below. The SRS and report ports are
+synchronous to ``clk`` and the APB ports to ``pclk``. Every handshake is
+valid/ready: a transfer takes place at a rising edge where both are high, a
+sender never waits for ready before raising valid, and it holds valid and
+data until the transfer.
+
+================  =====  ======  ====  ==================================================
+Port              Dir    Width   Edge  Function
+================  =====  ======  ====  ==================================================
+``clk``           in     1       S     compute clock, southwest corner
+``rst_n``         in     1       S     compute reset, active low
+``pclk``          in     1       S     APB clock, asynchronous to ``clk``
+``presetn``       in     1       S     APB reset, active low
+``srs_valid``     in     1       W     subcarrier valid
+``srs_ready``     out    1       W     subcarrier accepted
+``srs_data``      in     56      W     y_I [15:0], y_Q [31:16], r_I [43:32], r_Q [55:44]
+``srs_tag``       in     4       W     antenna port tag, taken at a symbol's first transfer
+``srs_last``      in     1       W     last subcarrier of the symbol
+``rpt_valid``     out    1       E     report word valid
+``rpt_ready``     in     1       E     report word accepted
+``rpt_data``      out    64      E     report word, section 5
+``apb_psel``      in     1       S     APB select
+``apb_penable``   in     1       S     APB enable
+``apb_pwrite``    in     1       S     APB write
+``apb_paddr``     in     12      S     APB byte address
+``apb_pwdata``    in     32      S     APB write data
+``apb_prdata``    out    32      S     APB read data
+``apb_pready``    out    1       S     APB ready
+``apb_pslverr``   out    1       S     APB error
+``scan_en``       in     1       S     scan shift enable
+``test_mode``     in     1       S     test mode, bypasses the reset synchronizers
+``scan_in``       in     8       S     scan chain inputs
+``scan_out``      out    8       S     scan chain outputs, low in the RTL
+================  =====  ======  ====  ==================================================
+
+2. SRS input
+============
+
+A symbol is a run of transfers ending with ``srs_last``. Its first transfer
+is subcarrier 0, and its tag is the ``srs_tag`` of that transfer. The block
+writes H of each subcarrier into the loading pair (specification, section 4.1).
+When the last transfer of a symbol is accepted, the pair is loaded, and it is
+handed to the sequencer at once if no estimate is running. Otherwise it waits
+for the running estimate to end.
+
+``srs_ready`` is low:
+
+* while ``rst_n`` or its synchronizer holds the ``clk`` side in reset;
+* after a ``clk`` reset, until the configuration has arrived;
+* from the cycle after the last transfer of a symbol that finds no free pair
+  (one pair under estimation, the other loaded) until the running estimate
+  ends.
+
+Framing rules:
+
+==========================================  =======================================================
+Case                                        Outcome
+==========================================  =======================================================
+First transfers after ``rst_n`` release     discarded up to and including the first ``srs_last``;
+                                            DROPPED counts one
+1,025th transfer without ``srs_last``       the symbol is dropped at that transfer; DROPPED counts
+                                            one; transfers up to and including the next ``srs_last``
+                                            are discarded
+``srs_tag`` changes within a symbol         ignored; the first transfer's tag stands
+==========================================  =======================================================
+
+3. Report output
+================
+
+Each estimate writes one report into the report buffer: one word per path in
+the order of finding, or one word with path number 0 when no path was found.
+The last word of a report has its last flag set. The buffer holds 128 words.
+While it is full the sequencer waits, so a slow reader slows the estimates
+but loses no word. ``rpt_valid`` is low while the ``clk`` side is in reset.
+
+A ``rst_n`` assertion empties the buffer and the output register, so a
+report that was being read is cut off without its last word. The first word
+of every report has path number 1, or 0 for an empty report, so a receiver
+that sees such a word while a report is open discards the open report.
+
+4. Registers
+============
+
+The registers are 32 bits wide at word addresses. The APB block has no wait
+states: ``apb_pready`` is high in every access phase once ``presetn`` has
+been released. ``apb_pslverr`` is high in the access phase of an access to
+an address not listed below (including ``apb_paddr[1:0]`` not zero), of a
+write to a read-only register, or of a write of an out-of-range value. An
+access that ends in error changes no register, and a read that ends in error
+returns zero. Unused bits read as zero.
+
+==========  ==============  ======  ===========  =====================================================
+Address     Name            Access  Reset        Content
+==========  ==============  ======  ===========  =====================================================
+0x000       ``ID``          RO      0x50580001   block identifier
+0x004       ``WINDOW``      RW      0x0000       [15:0] window start W, 1/64 sample
+0x008       ``STEP``        RW      0x000080     [23:0] unit step u
+0x00C       ``THRESHOLD``   RW      0x00001000   [31:0] stop threshold, compared with floor(P / 16)
+0x010       ``BINS``        RW      128          [7:0] delay bins B, 1 to 128, else error
+0x014       ``PATHS``       RW      8            [3:0] path limit, 1 to 8, else error
+0x020       ``STATUS``      RO      0            [0] ``clk`` side holds a configuration, [1] estimate
+                                                 running, [2] loaded symbol waiting
+0x024       ``ESTIMATES``   RO      0            [15:0] estimates completed since ``rst_n``, wrapping
+0x028       ``DROPPED``     RO      0            [15:0] symbols dropped since ``rst_n``, wrapping
+==========  ==============  ======  ===========  =====================================================
+
+A write to a configuration register takes effect on the ``pclk`` side at
+once, and reads return it from the next access. The whole configuration is
+then sent to the ``clk`` side (specification, section 8.3). STATUS,
+ESTIMATES and DROPPED are snapshots sent continuously from the ``clk`` side,
+so they lag the ``clk`` side by a few ``pclk`` periods, and read zero after
+``presetn`` until the first snapshot arrives. A configuration written in an
+access phase has reached the ``clk`` side at most 10 ``pclk`` periods later,
+when the ``clk`` side is out of reset, and is used from the next symbol
+whose first transfer comes after that.
+
+5. Report word
+==============
+
+Each report word describes one path, with the fields below.
+
+=========  =====  ============================================================
+Bits       Width  Field
+=========  =====  ============================================================
+[63]       1      last word of the report
+[62]       1      earliest path of the report
+[61:58]    4      tag of the symbol
+[57:54]    4      path number, 1 to 8 in order of finding; 0 for no path
+[53:52]    2      estimate sequence number, counting from 0 after ``rst_n``
+[51:34]    18     gain I
+[33:16]    18     gain Q
+[15:0]     16     delay, 1/64 sample
+=========  =====  ============================================================
+
+The word of an empty report has the last flag set, the tag, the sequence
+number, and zero in every other field.
+
+6. Requests that meet
+=====================
+
+The cases in which two requests can meet on one address or resource are
+listed with their outcome.
+
+=====================================================  ==========================================================
+Case                                                   Outcome
+=====================================================  ==========================================================
+Configuration write during an estimate                 the estimate keeps the copy taken at its symbol's first
+                                                       transfer; later symbols use the new values
+Configuration write while a symbol loads               that symbol keeps its copy; the next symbol uses the new
+                                                       values if they arrived before its first transfer
+Configuration write while a transfer is open           the register holds the new value; it is sent once the
+                                                       open transfer completes
+Two writes close together                              the last value written is sent; an intermediate one may
+                                                       never reach the ``clk`` side
+APB write while the ``clk`` side is in reset           completes without error; sent when the ``clk`` side asks
+STATUS read while a snapshot arrives                   returns the value held in the access phase, old or new
+Report buffer full                                     the sequencer waits; no word is lost
+Symbol ends while an estimate runs and a pair waits    ``srs_ready`` falls in the next cycle, section 2
+``rst_n`` during a report                              the report is cut off; section 3
+Two path file writes to one word in one cycle          never occurs; the RTL asserts it
+Residual read and write                                never in the same pass; the residual is written only in
+                                                       reconstruction, which reads H
+=====================================================  ==========================================================
