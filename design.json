@@ -1,0 +1,45 @@
+{
+  "top": "melrose_pxe",
+  "files": [
+    "rtl/pxe_sync.sv",
+    "rtl/pxe_reset_sync.sv",
+    "rtl/pxe_clock_gate.sv",
+    "rtl/pxe_sram_256x64.sv",
+    "rtl/pxe_rf_128x64.sv",
+    "rtl/pxe_input.sv",
+    "rtl/pxe_membank.sv",
+    "rtl/pxe_sine_table.sv",
+    "rtl/pxe_lane.sv",
+    "rtl/pxe_peak.sv",
+    "rtl/pxe_pathfile.sv",
+    "rtl/pxe_solver.sv",
+    "rtl/pxe_seq.sv",
+    "rtl/pxe_engine.sv",
+    "rtl/pxe_report.sv",
+    "rtl/pxe_apb.sv",
+    "rtl/melrose_pxe.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "clk", "period_ns": 0.941, "target_ns": 0.941},
+    {"port": "pclk", "period_ns": 8.0, "target_ns": 8.0}
+  ],
+  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "more_resets": [{"port": "presetn", "active": "low", "sync": false}],
+  "bench": {
+    "top": "melrose_pxe_tb",
+    "files": ["rtl/sim/fakeram_256x64.sv", "rtl/sim/fakeregfile_128x64.sv", "tb/melrose_pxe_tb.sv"],
+    "inc": [],
+    "data": ["tests/cases"],
+    "seconds": 40,
+    "timescale": "1ns/1ps",
+    "plusargs": ["+test=workload"]
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/pxe_model.py",
+  "macros": ["fakeram_256x64", "fakeregfile_128x64"],
+  "platform": "asap7",
+  "flow": {"config": "flow/settings.mk", "sdc": ["constraints/melrose_pxe.func.sdc"]},
+  "goal": {"figure": "bench_estimate_cycles", "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}
