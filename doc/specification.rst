@@ -111,7 +111,7 @@ each subcarrier, modulo 2**24. The phasor index is the top ten phase bits
 
 ``T[j] = floor(2047 * sin(2 * pi * (2j + 1) / 2048) + 0.5)``
 
-The table runs from 2 (j = 0) to 2047 (j = 255). The phasor (cos, sin) is:
+The table runs from 6 (j = 0) to 2047 (j = 255). The phasor (cos, sin) is:
 
 ========  ============  ============
 q         cos           sin
@@ -143,7 +143,8 @@ cannot overflow for N up to 1,024 (largest term 2,096,128).
 Bin b of the window has the search delay ``D_b = W + 16 b``, where W is the
 window start, so bins are a quarter sample apart. The bins b = -1 and b = B
 are guard bins, used only as neighbours of bins 0 and B-1. The search phase
-step is ``phi_b = (D_b * u) mod 2**24``, with D_b taken as a signed integer.
+step is ``phi_b = (D_b * u) mod 2**24``, with D_b taken as an exact signed
+integer (from -16 to 67,583), not cut to 16 bits.
 
 For every bin from -1 to B, the lane runs the forward product with X the
 search input (H in the first iteration, the residual after that) and the
@@ -159,9 +160,11 @@ The strongest bin m is the lowest b in 0 to B-1 with the largest ``P_b``.
 With ``L = P_(m-1)``, ``C = P_m`` and ``R = P_(m+1)`` (guard bins included):
 
 * The estimate stops with no new path when ``floor(C / 16) < THRESHOLD``.
-* ``num = L - R`` and ``den = 2C - L - R``. The offset is zero when den is
-  zero, else ``o = sign(num) * floor((16 |num| + den) / (2 den))``, which
-  lies in -8 to 8.
+* ``num = R - L`` and ``den = 2C - L - R``. The offset is zero when den is
+  zero or negative, else ``o = sign(num) * min(8, floor((16 |num| + den) /
+  (2 den)))``. The offset moves the delay toward the stronger neighbour. A
+  den of zero or less, or a quotient above 8, occurs only when a guard bin
+  is stronger than bin 0 or bin B-1.
 * The refined delay is ``d = W + 16 m + o``, clamped to 0 to 65,535.
 * The path's phase step is ``phi = (d * u) mod 2**24``.
 
@@ -383,7 +386,7 @@ Step                                                   Passes  Cycles
 Search, 8 iterations of ceil(130 / 3) = 44 passes      352     292,864
 Correlation and Gram entries, n + 1 jobs in step n     15      12,480
 Reconstruction, paths 1 to 7, ceil(n / 3) cycles each  7       9,904
-Solver, peak and report                                        2,110
+Solver, peak and report (first estimate)                       2,110
 Total                                                          317,358
 =====================================================  ======  =========
 
@@ -392,5 +395,5 @@ That leaves 3.8% against the 330,000-cycle goal. The figure
 sequencer to the cycle in which the estimate's last report word is accepted
 with ``rpt_ready`` held high. A 5 ms period is 5,312,500 cycles, so fourteen
 ports allow at most 379,464 cycles between the ends of successive estimates.
-With two lanes the search alone would take 66 passes an iteration, 439,296
+With two lanes the search alone would take 65 passes an iteration, 432,640
 cycles, so ``LANES`` = 2 cannot serve fourteen ports.
