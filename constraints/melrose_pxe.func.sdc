@@ -101,13 +101,13 @@ set_output_delay {*}$clk_outside -min 0   [get_ports scan_out[*]]
 # Resets and crossings
 # --------------------------------------------------------------------
 
-# rst_n is asynchronous and reaches only its synchronizer; bound it to one clk period
+# rst_n is asynchronous and reaches its synchronizer and, through its clear, srs_ready and rpt_valid; bound it to one clk period
 set_max_delay $clk_period -ignore_clock_latency -from [get_ports rst_n]
 # No hold check on an asynchronous reset input
 set_false_path -hold -from [get_ports rst_n]
 
-# presetn is asynchronous and reaches only its synchronizer; bound it to one clk period
-set_max_delay $clk_period -ignore_clock_latency -from [get_ports presetn]
+# presetn is asynchronous and reaches its synchronizer and, through its clear, apb_pready; bound it to one pclk period
+set_max_delay $pclk_period -ignore_clock_latency -from [get_ports presetn]
 # No hold check on an asynchronous reset input
 set_false_path -hold -from [get_ports presetn]
 
