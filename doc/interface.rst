@@ -68,10 +68,11 @@ Framing rules:
 Case                                        Outcome
 ==========================================  =======================================================
 First transfers after ``rst_n`` release     discarded up to and including the first ``srs_last``;
-                                            DROPPED counts one
+                                            DROPPED counts one at that ``srs_last``
 1,025th transfer without ``srs_last``       the symbol is dropped at that transfer; DROPPED counts
                                             one; transfers up to and including the next ``srs_last``
                                             are discarded
+1,025th transfer with ``srs_last``          dropped and counted once; the discard ends with it
 ``srs_tag`` changes within a symbol         ignored; the first transfer's tag stands
 ==========================================  =======================================================
 
@@ -93,10 +94,12 @@ that sees such a word while a report is open discards the open report.
 ============
 
 The registers are 32 bits wide at word addresses. The APB block has no wait
-states: ``apb_pready`` is high in every access phase once ``presetn`` has
-been released. ``apb_pslverr`` is high in the access phase of an access to
+states: ``apb_pready`` is high in every access phase from the second ``pclk``
+edge after ``presetn`` rises, so an access that starts right at the release
+can see one or two wait states. ``apb_pslverr`` is high in the access phase of an access to
 an address not listed below (including ``apb_paddr[1:0]`` not zero), of a
-write to a read-only register, or of a write of an out-of-range value. An
+write to a read-only register, or of a write of an out-of-range value (all
+32 written bits count, so 0x100 is out of range for BINS). An
 access that ends in error changes no register, and a read that ends in error
 returns zero. Unused bits read as zero.
 

@@ -351,8 +351,12 @@ reset, and are held stable while its request is high, so the receiver
 captures them once its synchronized request is high. Each sender leaves
 reset waiting for a low synchronized acknowledge before it raises a request,
 and the acknowledge synchronizer flops reset to 1, so a stale acknowledge
-cannot complete a new request. A ``rst_n`` pulse shorter than one ``pclk``
-period therefore loses no transfer and makes no false one.
+cannot complete a new request. After a ``clk`` reset the status sender also
+keeps its request low for 32 ``clk`` cycles (30 ns, more than three ``pclk``
+periods), because a request that the receiver was still synchronizing when
+the reset came must be seen low, or captured with its old data, before new
+data is loaded. A ``rst_n`` pulse shorter than one ``pclk`` period therefore
+loses no transfer and makes no false one.
 
 The ``clk`` side sends status continuously: each acknowledged transfer is
 followed by the next. The status word carries a flag that is low from a
@@ -368,8 +372,9 @@ the ``clk`` side asks for it.
 --------------------------------
 
 The ``clk`` side keeps the last configuration received. At the first
-accepted transfer of a symbol, the input copies that configuration, with the
-symbol's tag, beside the pair that loads it. The estimate of that symbol
+accepted transfer of a symbol, the input copies that configuration, as held
+in the cycle after that transfer, with the symbol's tag, beside the pair
+that loads it. The estimate of that symbol
 uses only the copy. A register write or a ``presetn`` during an estimate, or
 while a loaded symbol waits, therefore changes only symbols whose first
 transfer comes after the new configuration has arrived.
