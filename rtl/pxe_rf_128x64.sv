@@ -1,0 +1,28 @@
+// ====================================================================
+// pxe_rf_128x64.sv    Two-port 128x64 register file wrapper
+// ====================================================================
+
+module pxe_rf_128x64 (
+  input  logic        clk,
+  input  logic        wen,
+  input  logic [6:0]  waddr,
+  input  logic [63:0] wdata,
+  input  logic        ren,
+  input  logic [6:0]  raddr,
+  output logic [63:0] rdata
+);
+
+  // Both ports on one clock, every bit written
+  fakeregfile_128x64 u_macro (
+    .wclk      (clk),
+    .wen_in    (wen),
+    .waddr_in  (waddr),
+    .wdata_in  (wdata),
+    .wmask_in  ({64{1'b1}}),
+    .rclk      (clk),
+    .ren_in    (ren),
+    .raddr_in  (raddr),
+    .rdata_out (rdata)
+  );
+
+endmodule
