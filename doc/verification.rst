@@ -1,0 +1,172 @@
+.. ====================================================================
+.. verification.rst    Testbench and runs of melrose_pxe
+.. ====================================================================
+
+===========================
+Melrose-PXE verification
+===========================
+
+1. Testbench
+============
+
+The top-level testbench ``melrose_pxe_tb`` (``tb/melrose_pxe_tb.sv``) holds
+one instance of ``melrose_pxe``, named ``dut``, with its default parameters,
+and works through the ports alone. It is written from the specification and
+the interface specification. The stimulus and the expected report words are
+the cases in ``tests/cases``, which the reference model generates. A run is
+chosen with ``+test=NAME``, a randomised run also takes ``+seed=N``, and
+``+period_ns`` sets the ``clk`` period (0.941 ns when absent). ``pclk`` has an
+8 ns period and its first rising edge at 2.718 ns, so its edges drift across
+every phase of ``clk``.
+
+1.1 Stimulus
+------------
+
+Every run starts with ``rst_n`` and ``presetn`` asserted together and
+released about 30 ns later. The input discards every transfer up to the
+first ``srs_last`` after a ``rst_n`` release, so each run first sends a symbol
+of one transfer, which is dropped and counted in DROPPED. Before the first
+transfer of a case symbol, the configuration registers that differ from the
+symbol's line in ``NAME.sym.hex`` are written over APB, and the first transfer
+follows 12 ``pclk`` periods after the last write. These writes start once the
+previous symbol's first transfer has been accepted, so a long symbol follows
+the previous one with no gap.
+
+Inputs change by plain assignment 100 ps after the rising edge of their own
+clock, and outputs are sampled at the edge. Inputs changed on the edge itself
+reached flops behind the clock gates early in Verilator, and delayed
+nonblocking assignments gave wrong stimulus there, so neither is used.
+
+1.2 Checks
+----------
+
+The bench keeps its own copy of the input framing rules, the register
+contents and the count of estimates and dropped symbols since the last
+``rst_n``. The checks below are made in every run:
+
+* Each accepted report word equals the model's word. The sequence field
+  [53:52] is replaced by the count of estimates since the last ``rst_n``,
+  modulo 4, because runs replay symbols and reset the block.
+* Within a report the path numbers run from 1 in order, only the final word
+  has the last flag, and exactly one word carries the earliest flag, the one
+  of smallest delay (lowest path number among equal delays). An empty report
+  is one word with the last flag, the tag and the sequence number, and zero
+  elsewhere.
+* A receiver that follows the rule of interface section 3 discards an open
+  report when a word with path number 0 or 1 arrives. The number of reports
+  it discards must equal the number that a ``rst_n`` cut off.
+* ``rpt_valid`` and ``rpt_data`` stay unchanged until the word is accepted.
+* ``srs_ready`` and ``rpt_valid`` are low at every ``clk`` edge while ``rst_n``
+  is low, and ``apb_pready`` is low at every ``pclk`` edge while ``presetn`` is
+  low. None of them is unknown once its reset has been asserted.
+* An APB access has no wait state once ``presetn`` has been high for four
+  ``pclk`` edges, and its ``apb_pslverr`` and read data are never unknown.
+* No SRS transfer is accepted within 8 ns of a ``rst_n`` release. The
+  configuration cannot arrive sooner, because it has to pass a ``pclk``
+  synchronizer first.
+* STATUS, ESTIMATES and DROPPED are read at the end of each phase and must
+  reach the bench's values within 40 polls, because they lag the ``clk`` side.
+
+A watchdog fails the run when no transfer and no report word is accepted for
+twice the largest estimate bound of the case plus 20,000 cycles. A run passes
+when every expected word has been seen and nothing failed, and only then is
+its last line ``BENCH PASS``. A failure prints ``BENCH FAIL`` with the run,
+the case, the symbol, the word index, and the expected and received words.
+
+The bench never reaches inside ``dut``, uses no DPI and writes no file.
+Outputs are judged only after their reset has been asserted and compared only
+as known values, so the same runs serve on the gate-level netlist from a
+random start state.
+
+2. Runs
+=======
+
+The twelve runs are listed below with the case each replays, what it checks
+beyond the checks of section 1.2, and the design review finding or interface
+rule that it covers.
+
+================================  ==========  ======================================================  ====================
+Run                               Case        Checks                                                  Covers
+================================  ==========  ======================================================  ====================
+``+test=workload``                workload    three symbols of 816 subcarriers, 128 bins and eight    R1, R2
+                                              paths back to back with ``rpt_ready`` high. STATUS
+                                              reads 7 while one estimate runs and one symbol waits.
+                                              ``srs_ready`` stays low while both pairs are busy.
+                                              Estimate ends at most 379,464 cycles apart. Prints
+                                              ``FIGURE estimate_cycles``
+``+test=basic``                   basic       four symbols of varied size and configuration           specification 4
+``+test=limits``                  limits      one and 1,024 subcarriers, one bin, window at both      specification 2, 4.5
+                                              ends, threshold zero with eight paths
+``+test=empty``                   empty       a symbol with no path between two normal ones gives     R3, interface 5
+                                              one empty word
+``+test=saturation``              saturation  saturating input, gains and residual                    specification 3
+``+test=opposite``                opposite    large gains of opposite sign in one reconstruction      R6
+``+test=backpressure +seed=1``    short       ``rpt_ready`` low until the input has stalled with at   interface 3 and 6
+                                              least 128 words outstanding, then random long low
+                                              periods, random ``srs_valid`` gaps and random data
+                                              while not valid. No word lost
+``+test=rst_clk``                 short       ``rst_n`` alone in mid-symbol with ``srs_valid`` held,  R4, R7, interface 2
+                                              a configuration written during the reset, the next      and 3
+                                              symbol back to back and checked, DROPPED at 1, the
+                                              configuration read back. Then ``rst_n`` with one word
+                                              of a report taken, the report cut off and discarded by
+                                              the receiver, the sequence restarted at 0
+``+test=rst_pclk``                short       ``presetn`` alone while an estimate runs and while a    R4, specification 8.4
+                                              symbol loads. Reset values read back, an access in the
+                                              first cycle after release, both estimates keep the
+                                              configuration of their first transfer
+``+test=short_resets +seed=1``    short       eight ``rst_n`` pulses of 0.35 to 7.6 ns at random      R5, specification 8.3
+                                              phases of the status transfers and of a configuration
+                                              transfer. After each, the status reads 1, 0 and 0 and
+                                              a normal symbol is checked
+``+test=framing``                 short       1,025 transfers without ``srs_last`` dropped and        R7, interface 2
+                                              counted before the rest arrives, the rest discarded
+                                              with no second count, ``srs_tag`` changed on every
+                                              transfer but the first
+``+test=apb``                     basic       reset values, every configuration register written      interface 4 and 6
+                                              and read back, errors for unmapped and misaligned
+                                              addresses, read-only registers, BINS 0, 129, 255 and
+                                              PATHS 0, 9, 15, with no register changed. A new
+                                              configuration written during an estimate leaves it
+                                              unchanged and applies to a symbol that starts 10
+                                              ``pclk`` periods later
+================================  ==========  ======================================================  ====================
+
+3. Throughput
+=============
+
+The bench cannot see the hand-off of a pair to the sequencer. For every
+estimate whose symbol ends while no earlier report is outstanding, it counts
+from the cycle after the symbol's last transfer to the cycle in which the
+report's last word is accepted with ``rpt_ready`` high. This includes the
+input latency, so it can only overstate ``estimate_cycles``. The workload run
+prints the largest such count as ``FIGURE estimate_cycles N``, which is held
+to 330,000 by the specification. The other two workload symbols wait for a
+running estimate and are covered by the check on the spacing of estimate
+ends.
+
+4. Running
+==========
+
+Verilator builds the bench with ``--binary --timing`` from the files that
+``design.json`` lists, and each run is one entry of its ``plusargs`` with
+``+period_ns=0.941`` appended. The same bench runs in the four-state
+simulator and on the netlist, as described in ``tools/README.rst``. Every run
+reads its case from ``tests/cases`` relative to the working directory, which
+``+cases=DIR`` can change.
+
+5. Limits
+=========
+
+The points below are not covered by the bench:
+
+* Scan shift and ``test_mode``. Both stay at 0, and ``scan_out`` is not
+  checked.
+* Writes that set bits above a register's field. The interface does not say
+  whether such a value is out of range, so no run writes one.
+* The exact cycle in which ``srs_ready`` rises after a configuration arrives,
+  and the exact lag of the status snapshots. Only bounds are checked.
+* STATUS bit 1 alone. It is read only together with bit 2 in the workload.
+* The short case gives every symbol the same configuration, so the runs that
+  use it show that a configuration survives a reset, not that it changes
+  between symbols. The apb run covers changes with the basic case.
