@@ -3,7 +3,7 @@
 // ====================================================================
 
 module melrose_pxe #(
-  parameter int LANES = 3
+  parameter int LANES = 4
 ) (
   input  logic        clk,
   input  logic        rst_n,
