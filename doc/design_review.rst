@@ -111,7 +111,7 @@ carries its fix. Bench runs are named as in the verification plan.
      - high
      - The configuration is copied beside the pair at the symbol's first
        accepted transfer, and the estimate uses only the copy
-       (specification, section 8.4).
+       (specification, section 9.4).
      - bench runs apb and rst_pclk
    * - S2
      - A short ``rst_n`` pulse cleared the acknowledge synchronizer, so the

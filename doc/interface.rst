@@ -120,7 +120,7 @@ Address     Name            Access  Reset        Content
 
 A write to a configuration register takes effect on the ``pclk`` side at
 once, and reads return it from the next access. The whole configuration is
-then sent to the ``clk`` side (specification, section 8.3). STATUS,
+then sent to the ``clk`` side (specification, section 9.3). STATUS,
 ESTIMATES and DROPPED are snapshots sent continuously from the ``clk`` side,
 so they lag the ``clk`` side by a few ``pclk`` periods, and read zero after
 ``presetn`` until the first snapshot arrives. A configuration written in an

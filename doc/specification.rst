@@ -45,11 +45,11 @@ The main sizes are listed below.
 ============================  ==========  =========================================
 Item                          Value       Note
 ============================  ==========  =========================================
-``LANES``                     3           3 or 4 allowed; 2 cannot meet section 9
+``LANES``                     4           3 or 4 allowed, 4 set by trial synthesis
 Subcarriers per symbol (N)    1 to 1,024  two per memory word
 Delay bins (B)                1 to 128    plus one guard bin at each end
 Paths per estimate            1 to 8      programmed limit ``MAX_PATHS``
-Path file                     1,904 bits  52 words, section 6
+Path file                     1,904 bits  52 words, section 7
 H and residual memories       6 x 256x64  three pairs of two macros
 Report buffer                 128x64      sixteen reports of up to eight words
 ============================  ==========  =========================================
@@ -113,14 +113,14 @@ each subcarrier, modulo 2**24. The phasor index is the top ten phase bits
 
 The table runs from 6 (j = 0) to 2047 (j = 255). The phasor (cos, sin) is:
 
-========  ============  ============
-q         cos           sin
-========  ============  ============
-0         ``T[255-j]``  ``T[j]``
-1         ``-T[j]``     ``T[255-j]``
-2         ``-T[255-j]`` ``-T[j]``
-3         ``T[j]``      ``-T[255-j]``
-========  ============  ============
+========  =============  =============
+q         cos            sin
+========  =============  =============
+0         ``T[255-j]``   ``T[j]``
+1         ``-T[j]``      ``T[255-j]``
+2         ``-T[255-j]``  ``-T[j]``
+3         ``T[j]``       ``-T[255-j]``
+========  =============  =============
 
 4.3 Lane product
 ----------------
@@ -245,7 +245,8 @@ The sequencer runs the following, with n the number of paths found so far:
 A pass streams the N subcarriers of one memory pair through every lane at
 one subcarrier per cycle. In a search pass lane l takes bin
 ``b = L * p + l - 1`` of pass p, so a search takes ``ceil((B + 2) / L)``
-passes, and a lane whose bin lies beyond B idles. In the correlation step
+passes. A lane whose bin lies beyond B still runs, and the peak unit discards
+its result. In the correlation step
 the n + 1 jobs (the correlation, then the Gram entries of paths 0 to n-1)
 are dealt to the lanes in order, ``ceil((n + 1) / L)`` passes. In
 reconstruction, path i is taken by lane ``i mod L`` as its slot
@@ -253,7 +254,455 @@ reconstruction, path i is taken by lane ``i mod L`` as its slot
 one for each slot. The lanes' sums are added in a registered adder before
 the subtraction.
 
-6. Path file
+6. Units
+========
+
+6.1 Overview
+------------
+
+The top, ``melrose_pxe``, contains the two reset synchronizers and five
+units, which are the input multiplier, the memory bank, the engine, the
+report buffer and the APB block. The engine (``pxe_engine``) contains the
+sequencer, ``LANES`` lanes, the peak unit, the solver and the path file, and
+only connects them. Memories, clock gates and synchronizers are instantiated
+through the wrappers of section 6.11. Every clock gate takes ``scan_en`` as
+its test enable. The scan chains are stitched in the layout, so ``scan_out``
+is driven low in the RTL.
+
+The modules and their clock gates with ``LANES`` = 3 are listed below.
+
+==================  ==========================================  ===========
+Module              Content                                     Clock gates
+==================  ==========================================  ===========
+``pxe_input``       input multiplier and pair roles             4
+``pxe_membank``     H and residual memories                     7
+``pxe_seq``         sequencer, read stream and residual         2
+``pxe_lane``        one lane, ``LANES`` instances               13 each
+``pxe_peak``        bin powers, strongest bin, interpolation    4
+``pxe_pathfile``    path file                                   52
+``pxe_solver``      gain solver and reciprocal of N             6
+``pxe_report``      report buffer and output register           0
+``pxe_apb``         APB registers and both handshakes           4
+==================  ==========================================  ===========
+
+That is 118 clock gates. With ``LANES`` = 4 a lane has two slots and 10
+clock gates, which gives 119. In the pipeline tables, edge 0 is the clock
+edge that ends the cycle named in the sentence before the table, and a
+register listed at edge k holds its new value from that edge on.
+
+6.2 Input multiplier
+--------------------
+
+``pxe_input`` holds the SRS port register, the framing state, the roles of
+the two H pairs and the write register of the loading pair. Beside each pair
+it keeps a copy of the configuration with the symbol's tag (88 bits) and the
+symbol's subcarrier count (11 bits). The reference is split as
+``r = 64 r_high + r_low``, so the first stage adds pairs of 16x6 products and
+the second makes one wide addition.
+
+The pipeline below starts at the cycle of an accepted transfer.
+
+====  ==================  =======================================================
+Edge  Register            Content
+====  ==================  =======================================================
+0     port register       ``srs_data``, ``srs_tag``, ``srs_last``, subcarrier
+                          index and loading pair
+1     partial sums        four 23-bit sums of 16x6 products, the copy at
+                          subcarrier 0 and the count at the last subcarrier
+2     rounded product     wide addition and ``rnd(x, 11)``, 19 bits
+3     write register      ``sat(x, 16)``, two subcarriers a word
+4     address register    in the memory bank (section 6.3)
+5     macro               H written
+====  ==================  =======================================================
+
+An even subcarrier waits in a hold register and is written with its odd
+neighbour, or alone with zero in bits [63:32] when it is the symbol's last.
+The framing state is an 11-bit subcarrier index and two discard flags. After
+a reset, transfers are discarded up to and including the first ``srs_last``,
+which counts one dropped symbol. The 1,025th transfer of a symbol is dropped
+and counted, and the rest of that symbol is discarded without a second count.
+
+The pair roles are kept in flags rather than a state machine. The loading
+pair changes at the last accepted transfer of each symbol. A pair is occupied
+from that transfer until ``est_done`` of its estimate. ``srs_ready`` is a
+register set when a configuration has arrived and the next loading pair is
+not occupied, and it is forced low by the reset. A pair is marked written
+when its last word is in the write register, and written pairs are handed to
+the sequencer in the order in which they were loaded. The hand-over pulse
+``est_start`` therefore comes at edge 5 of the last transfer at the earliest,
+or in the cycle after ``est_done`` when an estimate is running. The engine
+takes the configuration, tag and count from the copy of ``est_pair`` for the
+whole estimate.
+
+Clock gates enable the copy of each pair, the hold register and the write
+register.
+
+6.3 Memory bank
+---------------
+
+``pxe_membank`` holds the six macros as three pairs, H0, residual and H1 in
+floorplan order from west to east. Each pair has an address register (two
+chip enables, a write enable and an 8-bit address) and a write data register
+beside its macros, and a channel register at its pin channel. One lane
+register beside the lanes takes the channel register of the pair that was
+read. The input writes H, the sequencer writes the residual, and the
+sequencer reads either the H pair of ``est_pair`` or the residual pair. A
+write takes its pair's address register ahead of a read. A read and a write
+do not meet in one pair in one cycle, and the RTL asserts this. Only the
+addressed macro of a pair is enabled, and both chip enables of an idle pair
+stay low.
+
+The read pipeline below starts at the cycle in which ``mem_rd_en`` is high.
+
+====  ==================  =======================================================
+Edge  Register            Content
+====  ==================  =======================================================
+0     address register    chip enables and address, pair and half tags
+1     macro               read data at the pins
+2     channel register    64 bits of the macro that was read
+3     lane register       64 bits and ``mem_rd_valid``
+====  ==================  =======================================================
+
+The data is valid in the fourth cycle after the request. A write is
+registered at edge 0 and written into the macro at edge 1. The unit has no
+state machine. Clock gates enable the write data register and the channel
+register of each pair, and the lane register.
+
+6.4 Sequencer
+-------------
+
+``pxe_seq`` holds the estimate state machine and the iteration counters
+(paths found, job base, Gram word base, slot base and slot count). At the
+hand-over it registers the sizes of the estimate, which are the bin stride
+``16 LANES u``, the step ``16 u``, N - 1, the word count ceil(N / 2) and the
+first bin of the last search pass. It also holds the read stream counters,
+the broadcast register beside the lanes, the residual adder and write
+register, the earliest delay and path, the sequence number and the report
+word register.
+
+The states are listed below. K is ceil(N / 2), P is the number of paths that
+the solver or the reconstruction works on, and S is ceil(P / ``LANES``).
+
+=====================  =====================  =============================================
+State                  Cycles                 Action
+=====================  =====================  =============================================
+``IDLE``                                      waits for ``est_start``, which also starts
+                                              the search origin and the reciprocal
+``LAUNCH``             1
+``WAIT_ORIGIN``        18                     waits for the origin ``(W - 16) u``
+``SEARCH_SETUP``       ``LANES`` + 1          loads origin + 16 u l as the phase step of
+                                              lane l
+``SEARCH_RUN``         passes x max(2K, 16),  runs the search passes and waits for the
+                       plus 40 + 2 ``LANES``  peak unit
+                       at most
+``CORRELATE_SETUP``    3                      loads the jobs and reads their phase steps
+``CORRELATE_RUN``      N + 11                 one pass of up to ``LANES`` jobs, then setup
+                                              again while jobs remain
+``SOLVE``              61 P + 3               waits for the solver
+``RECONSTRUCT_SETUP``  2S + 2                 reads the phase step and gain of each slot
+``RECONSTRUCT_RUN``    S N + 8                one reconstruction pass
+``REPORT_FETCH``       4                      reads one path's delay and gain through the
+                                              solver, 1 cycle for an empty report
+``REPORT_HOLD``        1 or more              waits until the report buffer takes the word
+``FINISH``             1                      ``est_done``, sequence number incremented
+=====================  =====================  =============================================
+
+A pass reads one memory word every two cycles and lasts 2K cycles, and a
+reconstruction pass reads one every 2S cycles and lasts 2SK. A search pass
+lasts at least 16 cycles, so that the peak unit has taken the lane results of
+one pass before the next pass replaces them. The search passes follow each
+other with no gap up to the pass that holds the upper guard bin, and each
+lane adds the bin stride to its phase step at the last subcarrier of a pass. The first search of an estimate
+reads the H pair of ``est_pair``, and the later searches read the residual
+pair. Correlation and reconstruction read H.
+
+The broadcast register takes the low subcarrier of a word at edge 4 of its
+read request and the high one at edge 5, so the lanes take subcarrier 0 in
+the fifth cycle after the first read of a search or correlation pass. A
+reconstruction needs no sample. Its lanes start one cycle after the first
+read, and the H word, kept whole in the broadcast and high-half registers,
+arrives as the sums complete.
+
+The residual pipeline below starts at the cycle in which the last slot of a
+subcarrier is in lane stage 0.
+
+====  ==================  =======================================================
+Edge  Register            Content
+====  ==================  =======================================================
+2     lane accumulators   sum over the slots of each lane
+3     total register      sum of the ``LANES`` accumulators, 28 bits
+4     write register      ``sat(H - rnd(S, 5), 16)``, two subcarriers a word,
+                          and ``mem_wr_en``
+5     address register    in the memory bank
+6     macro               residual written
+====  ==================  =======================================================
+
+The subtraction and its rounding are one addition, because
+``H - floor((S + 16) / 32) = floor((32 H + ~S + 16) / 32)``.
+
+For a report word, counted from the first cycle of ``REPORT_FETCH``, the
+solver's address registers take the path at edge 1, its operand registers
+hold the delay and gain at edge 2, and the report word register loads them
+at edge 3. The earliest path is updated as each path is found, and a later
+path replaces it only with a smaller delay. Clock gates enable the broadcast
+register and the high-half register.
+
+6.5 Lanes
+---------
+
+Each ``pxe_lane`` holds its job flags (active, Gram job, result write) and
+its path file word, a read address register and an operand register for its
+path file port, its accumulators and its result register. For each of its
+ceil(7 / ``LANES``) slots (three with ``LANES`` = 3) it holds a phase step
+and a phase of 24 bits and a gain rounded to 16 bits. Slot 0 serves the
+search and the correlation. Its phase step advances by the bin stride at the
+end of each search pass, and it takes ``phi_m - phi_n`` for a Gram job. A
+slot beyond the paths found reads zero, so it adds nothing to the sum.
+
+In stage 0 the phase of the slot (zero at subcarrier 0) gives the index
+``theta[23:14]`` and two table look-ups, and the phase register adds the
+phase step. The pipeline below starts at the cycle in which a subcarrier is
+in stage 0.
+
+====  ==================  =======================================================
+Edge  Register            Content
+====  ==================  =======================================================
+0     stage 1             cos, sin and -sin (12 bits) and X, which is the
+                          sample, (16384, 0) for a Gram job, or the gain
+1     stage 2             ``t_I`` and ``t_Q`` as sum and carry words above
+                          bit 6, with one carry from the bits below and the
+                          rounding constant of ``rnd(x, 6)``
+2     accumulator         32-bit I and Q, started at 4096 for a correlation
+                          and at zero for a reconstruction
+3     result              ``rs(A, 13, 18)`` after the last subcarrier, and the
+                          path file write enable
+4     path file           result written
+====  ==================  =======================================================
+
+The accumulator starts at the rounding constant of ``rs(A, 13, 18)``, so the
+result needs only a shift and a saturation. A reconstruction negates the
+sine, so the same multiplier forms the conjugate product. A result is in the
+result register in the fourth cycle after the pass's last subcarrier leaves
+stage 0, which is when the sequencer signals the peak unit.
+
+An operand read is registered as a predecoded address at edge 0 of its read
+enable, captured by the operand register at edge 1 and loaded into the slot
+at edge 2. The gain is rounded to 16 bits at the operand register's output.
+In a search all lanes run, and the peak unit discards the results of bins
+beyond the upper guard bin. In a correlation the lanes whose job number is
+above n stay idle. A lane has no state machine. Clock gates enable the phase
+step, phase and gain of each slot, the operand register, stages 1 and 2, the
+accumulator and the result register.
+
+``pxe_product_sum`` forms signed partial products in modified Baugh-Wooley
+form, adds extra rows and one constant row, and reduces them with a Wallace
+tree of full adders to a sum word and a carry word. It has no register, and
+its user adds the two words in the next stage. It serves the lanes (two
+16x12 terms, 38 bits), the peak unit's squarer (one 18x18 term, 36 bits) and
+the solver (two 18x18 terms and two extra rows, 42 bits).
+``pxe_sine_table`` is the 256-entry table of section 4.2 as a constant. Each
+lane has two, one for the sine and one for the cosine, and the quadrant logic
+chooses the index j or 255 - j and the sign.
+
+6.6 Peak unit
+-------------
+
+``pxe_peak`` holds an issue counter, a squarer in three stages, the I power
+and bin power registers, the running maximum (C, L, R, the previous bin's
+power and the strongest bin), the state machine, a four-step divider and a
+16-step shift-and-add multiplier. It also holds the search origin and the
+new path's delay. When the sequencer signals a pass's results, the unit
+issues the I and then the Q part of each lane's result, one a cycle, for
+2 ``LANES`` cycles. It numbers the bins from 0 for the lower guard bin, and
+drops the bins above B + 1.
+
+The pipeline below starts at the cycle in which the I part of a bin is
+issued.
+
+====  ==================  =======================================================
+Edge  Register            Content
+====  ==================  =======================================================
+0     operand             18-bit part, bin number and keep flag
+1     square              sum and carry words
+2     square              final addition
+3     I power             ``c_I**2``
+4     bin power           ``P_b``, with the Q square issued a cycle later
+5     running maximum     C, L and the strongest bin when ``P_b`` is larger,
+                          and R from the bin after a new maximum
+====  ==================  =======================================================
+
+The states are listed below.
+
+============  ==========  ===========================================================
+State         Cycles      Action
+============  ==========  ===========================================================
+``IDLE``                  waits for the start of an estimate or the upper guard bin
+``DECIDE``    1           threshold test, num and den, ends with no path below the
+                          threshold
+``PREPARE``   1           ``16 |num| + den`` and ``16 den``, a den of zero or less
+                          skips the divider
+``DIVIDE``    0, 1 or 4   quotient bits 8, 4, 2 and 1, stopping at 8
+``OFFSET``    1           ``d = W + 16 m + o``, clamped
+``MULTIPLY``  16          ``(d u) mod 2**24``, or ``W u`` at the start of an estimate
+``WRITE``     1           position word and done, or the origin ``(W - 16) u``
+============  ==========  ===========================================================
+
+At the start of an estimate the unit goes from ``IDLE`` to ``MULTIPLY`` to
+compute the search origin. Clock gates enable the squarer and the previous,
+right and centre power registers.
+
+6.7 Path file
+-------------
+
+``pxe_pathfile`` holds the 52 words of section 7 in standard-cell flops
+without reset. Each reader registers its read address as a one-hot word group
+and a one-hot index, so the read path of the path file is an AND-OR tree with
+no decoder. The reader's operand register captures the data at the next edge.
+Each word has one writer by construction of the schedule, and the other write
+ports are not connected to it.
+
+The ports are listed below.
+
+===================  ==========================================================
+Port                 Words
+===================  ==========================================================
+lane read            phase steps (position bits [23:0]) and gains
+lane write           correlations (lane 0), and the Gram entries of path m in
+                     lane (m + 1) mod ``LANES``
+solver read A        delays (position bits [39:24]), correlations and Gram
+                     entries
+solver read B        gains
+solver write         gains
+peak write           positions
+===================  ==========================================================
+
+A write loads the word at its write edge, and every read port sees it from
+the next cycle. The RTL asserts that a lane writes only the words it owns and
+that two lanes do not write one word in one cycle. The unit has no state
+machine and one clock gate per word.
+
+6.8 Solver
+----------
+
+``pxe_solver`` holds ``R_N`` (32 bits) and its restoring divider, the state
+machine with its sweep, row, column and term counters, the read address
+registers, operand registers A and B, a three-stage complex
+multiply-accumulate, the saturated ``r_j``, an eight-step normaliser and the
+gain write register. The divider takes 32 cycles from the start of an
+estimate, long before the first solve. Row j reads ``c_j``, then ``G_jm``
+and ``g_m`` for m = j + 1 to n and then 0 to j - 1, so the gain of the
+previous row is read last. That read waits for the previous row's gain write.
+
+The pipeline below starts at the cycle in which a term is issued.
+
+=======  ==================  =====================================================
+Edge     Register            Content
+=======  ==================  =====================================================
+0        address registers   predecoded addresses of read ports A and B
+1        operands            ``c_j``, or ``G_jm`` (conjugate below the diagonal)
+                             and ``g_m``
+2        product             ``-G g`` as sum and carry words of 42 bits, or
+                             ``c_j * 2**16`` for the first term of a row
+3        addend              final addition
+4        sum                 ``c_j * 2**16 - S_j`` accumulated, row done
+5        residual            ``sat(r_j, 36)``
+6 to 13  normaliser          ``r_j * R_N``, four bits of ``R_N`` a step from the
+                             low end, with the rounding constant in the last step
+14       gain register       ``rs(r_j * R_N, 37, 18)``
+15       path file           gain written
+=======  ==================  =====================================================
+
+A row therefore takes 15 cycles, since its last read waits for the previous
+row's write and its other reads are issued while it waits. Four sweeps over
+P paths take 61 P + 3 cycles. The states are ``IDLE``, ``CLEAR``, which
+writes gain zero for the new path, ``ISSUE``, and ``DRAIN``, which waits for
+the last gain write and then signals done. For a report word the idle ports
+read a path's delay (port A) and gain (port B). Clock gates enable the
+divider, the operand registers, the product and addend registers, the sum,
+the residual and the normaliser.
+
+6.9 Report buffer
+-----------------
+
+``pxe_report`` holds the ``fakeregfile_128x64`` macro, 7-bit write and read
+pointers, an 8-bit word count with its full flag, a flag for the read in
+flight, two skid words and the output register at the east edge. The
+sequencer's word is written while the buffer is not full (128 words).
+
+The pipeline below starts at the cycle in which a word is written.
+
+====  ==================  =======================================================
+Edge  Register            Content
+====  ==================  =======================================================
+0     macro               word written
+1     macro read          when fewer than three words are in flight or past
+                          the buffer
+2     output register     ``rpt_data`` and ``rpt_valid``, or a skid word
+====  ==================  =======================================================
+
+A read is issued only when a place past the buffer is free whatever
+``rpt_ready`` does, so ``rpt_ready`` drives only the output register and the
+skid words and does not reach the macro's pins. With ``rpt_ready`` high the
+output moves one word a cycle. The unit has no state machine and no clock gate.
+
+6.10 APB block and handshakes
+-----------------------------
+
+On the ``pclk`` side ``pxe_apb`` holds the five configuration registers
+(84 bits), the access decode, a pending flag, a synchronizer of the ``clk``
+reset, the configuration sender and the status receiver. An access has no
+wait state, because ``apb_prdata`` and ``apb_pslverr`` are decoded from the
+access phase's inputs and a write loads its register at the end of the
+access phase. On the ``clk`` side the block holds the configuration receiver,
+whose data register is the configuration that the input copies, the 16-bit
+ESTIMATES and DROPPED counters and the status sender.
+
+The two transfers are listed below.
+
+===============  =====  ======  ========  =========================================
+Transfer         Width  From    To        Sent
+===============  =====  ======  ========  =========================================
+configuration    84     pclk    clk       after a write or ``presetn``, or while the
+                                          status shows no configuration, but not
+                                          while the ``clk`` side is in reset
+status           35     clk     pclk      continuously, starting 32 cycles after a
+                                          ``clk`` reset
+===============  =====  ======  ========  =========================================
+
+The sender (``pxe_handshake_send``) launches a transfer when it has data to
+send, its request is low and its synchronized acknowledge is low. It then
+loads its data register, which has no reset, and raises the request. It
+lowers the request when the synchronized acknowledge is high. The receiver
+(``pxe_handshake_receive``) synchronizes the request in two flops, captures
+the data when the synchronized request is high and its acknowledge still low,
+and drives the acknowledge from the synchronized request. Its valid flag
+stays set from the first capture until reset. The acknowledge synchronizer
+resets to 1 and the request synchronizer to 0. The receiver captures the data
+at its third edge after the request rises. Each of the four phases takes up
+to three edges of the clock that sees it, so a whole transfer takes about six
+edges of each clock. No request opens in the cycle of a register write, so
+each request carries every write before it. Clock gates enable the data
+register of each sender and receiver.
+
+6.11 Wrappers
+-------------
+
+The wrappers are listed below. The simulation models of the kit cells that
+they contain are in ``rtl/sim``.
+
+====================  ========================  ==========================================
+Wrapper               Contains                  Use
+====================  ========================  ==========================================
+``pxe_sram_256x64``   ``fakeram_256x64``        single port, chip and write enable
+``pxe_rf_128x64``     ``fakeregfile_128x64``    both clocks on ``clk``, every bit written
+``pxe_clock_gate``    ``ICGx1_ASAP7_75t_L``     enable latched while the clock is low,
+                                                test enable on ``SE``
+``pxe_sync``          two flops                 synchronous reset to a parameter value
+``pxe_reset_sync``    two flops                 asserted at once, released after two
+                                                edges, bypassed to the pin in test mode
+====================  ========================  ==========================================
+
+7. Path file
 ============
 
 The path file holds 52 words of standard-cell flops in one placement region
@@ -270,14 +719,19 @@ Words        Count  Bits        Content
 
 That is 320 + 288 + 288 + 1,008 = 1,904 bits. Each lane has one read and one
 write port, the solver two reads and one write, and the peak unit one write.
-The report assembly reads through the solver's read ports. A read address is
-registered in the reader, decoded and multiplexed in the path file, and
-captured by the reader's operand register at the next edge. A write is
+The report assembly reads through the solver's read ports. Each word has
+exactly one writer by schedule (the peak unit writes positions, the solver
+gains, lane 0 the correlations and lane ``(m + 1) mod LANES`` the Gram entries
+of path m), so the path file has no write multiplexer, and each read port
+reaches only the words that its reader uses. A reader registers its read
+address already decoded (one-hot by word group and index), the path file
+selects the word by an AND-OR tree, and the reader's operand register
+captures it at the next edge. A write is
 visible to every read port from the cycle after its write edge. Two writes to
 one word in one cycle never occur by construction of the schedule, and the
 RTL asserts this. Each word has its own clock gate.
 
-7. Memories
+8. Memories
 ===========
 
 Subcarrier k of a pair lies in macro ``k[9]`` of the pair, at address
@@ -302,10 +756,10 @@ The report buffer is the two-port ``fakeregfile_128x64``, with both clocks on
 ``clk``. A read and a write in the same cycle go to different words, because
 the FIFO never reads a word that it writes in that cycle.
 
-8. Clocks, resets and crossings
+9. Clocks, resets and crossings
 ===============================
 
-8.1 Clocks
+9.1 Clocks
 ----------
 
 ==========  ============  ==============  ================================
@@ -316,13 +770,15 @@ Clock       Mode func     Mode shift      Drives
                                           the handshakes
 ==========  ============  ==============  ================================
 
-8.2 Resets
+9.2 Resets
 ----------
 
 Each reset is asserted asynchronously and released through a two-flop
-synchronizer in its own domain. Every other flop takes a synchronous reset
-from its domain's synchronizer output, because ASAP7 has no scan flop with
-an asynchronous reset. In test mode the synchronizer outputs are bypassed to
+synchronizer in its own domain. Every control flop takes a synchronous
+reset from its domain's synchronizer output, because ASAP7 has no scan flop
+with an asynchronous reset. Datapath registers, the path file words, the
+per-pair configuration copies and the handshake data registers have no
+reset, because the control flops decide when their contents are used. In test mode the synchronizer outputs are bypassed to
 the reset ports. ``srs_ready``, ``rpt_valid`` and ``apb_pready`` are forced
 low from the asynchronously asserted synchronizer output of their domain, so
 no port accepts a transfer while the logic behind it is in reset.
@@ -339,9 +795,9 @@ A reset of one domain alone leaves the other domain running:
 * ``presetn`` alone: the APB registers return to their reset values, and
   once released the ``pclk`` side sends that configuration once. The running
   estimate and a loaded symbol keep the configuration that they copied
-  (section 8.4).
+  (section 9.4).
 
-8.3 Crossings
+9.3 Crossings
 -------------
 
 Configuration moves from ``pclk`` to ``clk``, and status back, each by a
@@ -368,7 +824,7 @@ no request, because the ``pclk`` side holds requests while a synchronized
 copy of the ``clk`` reset is asserted. The configuration then goes over when
 the ``clk`` side asks for it.
 
-8.4 Configuration of an estimate
+9.4 Configuration of an estimate
 --------------------------------
 
 The ``clk`` side keeps the last configuration received. At the first
@@ -379,23 +835,29 @@ uses only the copy. A register write or a ``presetn`` during an estimate, or
 while a loaded symbol waits, therefore changes only symbols whose first
 transfer comes after the new configuration has arrived.
 
-9. Cycle budget
-===============
+10. Cycle budget
+================
 
-The budget below is for 816 subcarriers, 128 bins and eight paths with
-``LANES`` = 3, at 16 cycles of overhead a pass (832 cycles a pass).
+The budget below is for 816 subcarriers, 128 bins and eight paths, at 16
+cycles of overhead a pass (832 cycles a pass). The solver, peak and report
+line is the RTL's figure (the solver alone takes 2,220 cycles over eight
+paths), and the plan's first estimate for it was 2,110.
 
-=====================================================  ======  =========
-Step                                                   Passes  Cycles
-=====================================================  ======  =========
-Search, 8 iterations of ceil(130 / 3) = 44 passes      352     292,864
-Correlation and Gram entries, n + 1 jobs in step n     15      12,480
-Reconstruction, paths 1 to 7, ceil(n / 3) cycles each  7       9,904
-Solver, peak and report (first estimate)                       2,110
-Total                                                          317,358
-=====================================================  ======  =========
+=====================================================  ==================  ==================
+Step                                                   ``LANES`` = 3       ``LANES`` = 4
+=====================================================  ==================  ==================
+Search, 8 iterations of ceil(130 / L) passes           352 passes,         264 passes,
+                                                       292,864             219,648
+Correlation and Gram entries, n + 1 jobs in step n     15 passes, 12,480   12 passes, 9,984
+Reconstruction, paths 1 to 7, ceil(n / L) cycles each  7 passes, 9,904     7 passes, 8,272
+Solver, peak and report                                about 2,600         about 2,600
+Total                                                  about 317,850       about 240,500
+=====================================================  ==================  ==================
 
-That leaves 3.8% against the 330,000-cycle goal. The figure
+That leaves 3.7% against the 330,000-cycle goal with three lanes and 27%
+with four. The RTL runs search passes back to back, without the 16 cycles
+of overhead, and its own count from hand-over to the last report word is
+312,212 cycles with three lanes and 236,302 with four. The figure
 ``estimate_cycles`` counts from the cycle in which a pair is handed to the
 sequencer to the cycle in which the estimate's last report word is accepted
 with ``rpt_ready`` held high. A 5 ms period is 5,312,500 cycles, so fourteen

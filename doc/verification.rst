@@ -111,11 +111,11 @@ Run                               Case        Checks                            
                                               configuration read back. Then ``rst_n`` with one word
                                               of a report taken, the report cut off and discarded by
                                               the receiver, the sequence restarted at 0
-``+test=rst_pclk``                short       ``presetn`` alone while an estimate runs and while a    R4, specification 8.4
+``+test=rst_pclk``                short       ``presetn`` alone while an estimate runs and while a    R4, specification 9.4
                                               symbol loads. Reset values read back, an access in the
                                               first cycle after release, both estimates keep the
                                               configuration of their first transfer
-``+test=short_resets +seed=1``    short       eight ``rst_n`` pulses of 0.35 to 7.6 ns at random      R5, specification 8.3
+``+test=short_resets +seed=1``    short       eight ``rst_n`` pulses of 0.35 to 7.6 ns at random      R5, specification 9.3
                                               phases of the status transfers and of a configuration
                                               transfer. After each, the status reads 1, 0 and 0 and
                                               a normal symbol is checked

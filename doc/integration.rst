@@ -1,0 +1,290 @@
+.. ====================================================================
+.. integration.rst    SoC integration notes of melrose_pxe
+.. ====================================================================
+
+==============================
+Melrose-PXE integration notes
+==============================
+
+1. Design
+=========
+
+``melrose_pxe`` is a flat ASAP7 block that estimates the multipath arrival
+profile of one antenna port from its SRS comb subcarriers and reports the
+paths found (specification, section 1). The SoC places two copies. Each copy
+has separate clocks, resets, APB slave, SRS input, report output, scan chains
+and supply pins, and the two copies share no state.
+
+The main figures of one copy are listed below. A target is a figure that the
+layout must meet and that has not been measured on a finished layout yet.
+
+=========================  ==============================================  ==================
+Item                       Value                                           Status
+=========================  ==============================================  ==================
+Compute clock ``clk``      1.0625 GHz (941 ps) at SS, 0.63 V and 100 C     constraint
+APB clock ``pclk``         125 MHz (8 ns), asynchronous to ``clk``         constraint
+Scan shift                 100 MHz on both clocks                          constraint
+``clk`` insertion delay    at most 350 ps at SS                            target
+``clk`` skew               at most 80 ps at SS                             target
+Placed cells               about 51,000                                    target
+Outline                    about 146 um by 133 um, width to height 1.1     target
+Macros                     six ``fakeram_256x64``, one
+                           ``fakeregfile_128x64``
+Static IR drop             at most 2% of the supply per rail               limit, shared with
+                                                                           the SoC grid
+Power                      26 mW of macros, standard cells not known       assumption for the
+                                                                           drop analysis
+Throughput                 at most 330,000 cycles an estimate for 816      goal of sign-off
+                           subcarriers, 128 bins and eight paths
+=========================  ==============================================  ==================
+
+The block is not signed off yet, and no figure of its layout is released.
+
+2. Hand-off views
+=================
+
+The views below make up the hand-off of the block. One set serves both
+copies.
+
+=================  ================================  ================================================
+View               Corners or modes                  Note
+=================  ================================  ================================================
+GDS                                                  the macros' cells are empty, because the kit has
+                                                     no layout for ``fakeram_256x64`` and
+                                                     ``fakeregfile_128x64``
+LEF abstract                                         outline, pins, supply straps and obstructions
+Liberty            SS (0.63 V, 100 C), FF (0.77 V,   one timing model a corner, with the clock
+                   0 C)                              insertion delay of the layout
+Netlist                                              routed, with the scan chains, without fill, tap
+                                                     and decap cells
+SPEF               both corners                      one extraction, because ASAP7 has one set of
+                                                     extraction rules
+SDC                ``func``, ``shift``               ``constraints/melrose_pxe.func.sdc`` and
+                                                     ``constraints/melrose_pxe.shift.sdc``
+=================  ================================  ================================================
+
+The finishing stage of the flow writes the GDS, the DEF, the netlist and the
+SPEF into ``build/melrose_pxe/final``. The LEF abstract and the Liberty
+models are not written by the flow yet. The block's SDC files source the SDC
+helper of the sign-off command, which refers the port budgets to the mean
+clock arrival at the block's registers. They serve the timing of the block
+alone, and at the SoC level the Liberty models stand for the block.
+
+3. Clocks
+=========
+
+The block has two clock inputs, and it neither generates nor forwards a
+clock. Both clocks are gated inside the block by integrated clock gates, 118
+of them with ``LANES`` = 3. The clocks are listed below.
+
+=========  ============================  ==========  ==========  ================================
+Clock      Pin                           Mode func   Mode shift  Source
+=========  ============================  ==========  ==========  ================================
+``clk``    south edge, southwest corner  941 ps      10 ns       compute clock spine of the SoC
+``pclk``   south edge, east end          8 ns        10 ns       APB clock of the SoC
+=========  ============================  ==========  ==========  ================================
+
+``clk`` drives everything but the APB registers, and it is placed at the
+southwest corner, where the SoC spine lands. Inside the block it runs on a
+trunk to the centre of the lanes and the path file. The insertion delay from
+the ``clk`` pin to every register and macro clock pin is planned at no more
+than 350 ps at SS with at most 80 ps of skew. These are targets and not
+measurements. The Liberty models will carry the measured latency, and the
+SoC balances its tree to the block's registers with it, because the port
+budgets of section 5 are given at the mean clock arrival of those registers.
+
+``pclk`` clocks only the APB registers and their half of the two handshakes.
+It has no phase or frequency relation to ``clk``. It must not run faster
+than 125 MHz, at which the APB paths are timed, and the guarantee of the
+specification, section 9.3, for ``rst_n`` pulses shorter than one ``pclk``
+period rests on the 8 ns period. Both clocks must run for a configuration or
+status transfer to complete.
+
+The constraints carry 28 ps of setup and 8 ps of hold uncertainty on both
+clocks and 5% OCV on cells and nets. The jitter of the SoC's clocks must fit
+within that uncertainty.
+
+4. Resets
+=========
+
+Each reset is asserted asynchronously and released through a two-flop
+synchronizer in its domain. The resets are listed below.
+
+============  ===========  ==========================================================
+Reset         Domain       During reset
+============  ===========  ==========================================================
+``rst_n``     ``clk``      ``srs_ready`` and ``rpt_valid`` low at once
+``presetn``   ``pclk``     ``apb_pready`` low at once
+============  ===========  ==========================================================
+
+The other flops take a synchronous reset from the synchronizer, which stays
+asserted for the first two edges of its clock after the release. A clock
+must therefore run while its reset is released, and it then resets its whole
+domain whatever the width of the reset pulse. The constraints bound the path
+from ``rst_n`` to its synchronizer and the two outputs to one ``clk`` period,
+and the path from ``presetn`` to one ``pclk`` period.
+
+At power-up both resets are asserted together with both clocks running, and
+they can be released in any order. Either reset can also be asserted alone at
+any time, and the other domain keeps running (specification, section 9.2).
+After ``rst_n`` is released, ``srs_ready`` stays low until the configuration
+has come from the ``pclk`` side, so ``pclk`` must run and ``presetn`` must be
+released before any SRS transfer is taken. The input then discards the
+transfers up to and including the first ``srs_last`` and counts one dropped
+symbol. After ``presetn`` is released, ``apb_pready`` is high from the second
+``pclk`` edge, the registers hold their reset values, and the ``pclk`` side
+sends that configuration to the ``clk`` side once.
+
+With ``test_mode`` high, each reset pin drives the synchronous resets of its
+domain directly, and the synchronizers are bypassed.
+
+5. Port timing
+==============
+
+The budgets outside the block are listed below, each at the mean clock
+arrival of the block's registers. The share left inside is the period less
+the outside delay and 28 ps of setup uncertainty.
+
+==============  ====================================  ========  ========  =========  =======
+Group           Ports                                 Clock     Outside   Outside    Inside
+                                                                max       min
+==============  ====================================  ========  ========  =========  =======
+SRS input       ``srs_*``, west edge                  ``clk``   375 ps    0          538 ps
+Reports         ``rpt_*``, east edge                  ``clk``   470 ps    0          443 ps
+APB             ``apb_*``, south edge                 ``pclk``  3.6 ns    0          4.37 ns
+Scan, func      ``scan_in``, ``scan_out``             ``clk``   470 ps    0          idle
+All, shift      other ports                           port's    5 ns      0          4.97 ns
+==============  ====================================  ========  ========  =========  =======
+
+``apb_prdata`` and ``apb_pslverr`` are decoded from the APB inputs in the
+access phase, so a path from ``apb_paddr`` through the block to
+``apb_prdata`` has 8 ns less 3.6 ns at each end and 28 ps, which is 772 ps
+inside. ``srs_ready``, ``rpt_valid`` and ``rpt_data`` come from registers,
+gated only by the reset, and ``rpt_ready`` reaches only the output register
+and its two skid words. In shift mode ``scan_en`` and ``test_mode`` are held
+at 1, and the other ports have the tester timing of the table.
+
+The constraints drive all inputs from ``BUFx4_ASAP7_75t_R`` and load the
+outputs with 4 fF, and the ``rpt_*`` outputs with 8 fF. The SoC must drive the
+inputs at least as strongly and load the outputs no more.
+
+6. Pins and outline
+===================
+
+The outline follows from the cell area at synthesis at 54% utilization with
+a width to height ratio of 1.1. It is a target of about 146 um by 133 um
+until the layout is finished, and the LEF abstract gives the final outline
+and pin places. The pin sides follow the data flow from west to east.
+
+=======  =====  ================================================================
+Edge     Layer  Pins
+=======  =====  ================================================================
+West     M4     ``srs_*`` (63), at the height of the input multiplier
+East     M4     ``rpt_*`` (66), at the height of the report buffer in the south
+                half
+South    M5     ``clk``, ``rst_n`` and ``test_mode`` at the west corner, the
+                scan pairs 0 to 6 along the edge with ``scan_en`` near its
+                middle, and ``scan_in[7]``, ``scan_out[7]``, ``apb_*`` (81),
+                ``presetn`` and ``pclk`` under the APB registers at the east end
+North                  no signal pins, along the SRAM band
+=======  =====  ================================================================
+
+Signals and power use M1 to M7, so routing of the SoC over the block is
+limited to M8 and M9.
+
+7. Power
+========
+
+The block has one supply domain with the nets ``VDD`` and ``VSS`` and no
+power gating. The rails are on M1 and M2, with straps on M5, M6 and M7. The
+M7 straps run north to south across the whole block and are the block's
+supply pins, so the SoC grid connects to them from above. Their width and
+pitch are in the LEF abstract.
+
+The static drop is held to 2% of the supply per rail (14 mV of 0.7 V). The
+two levels add, because the SoC grid drops down to the M7 straps and the
+block's grid drops from them to the cell rails, so the 2% is shared between
+the SoC and the block. The sign-off of the block checks the drop from the M7
+pins, which is not measured yet, and that figure sets the share that the SoC
+grid may use.
+
+For the drop analysis each ``fakeram_256x64`` is taken as 4 mW and the
+``fakeregfile_128x64`` as 2 mW, which is 26 mW a copy and 52 mW for two.
+These are assumed values and not characterized ones. The power of the
+standard cells is not measured yet, and the workload run of the testbench
+gives the activity for it. SLVT cells are limited to 35% of the cells to keep
+within the SoC's leakage budget.
+
+8. Scan
+=======
+
+The block has eight scan chains, stitched by location after a first global
+placement. No chain crosses a clock domain, and the chains are listed below.
+
+=========  ========  ===============================
+Chain      Clock     Ports
+=========  ========  ===============================
+0 to 6     ``clk``   ``scan_in[i]``, ``scan_out[i]``
+7          ``pclk``  ``scan_in[7]``, ``scan_out[7]``
+=========  ========  ===============================
+
+In shift mode ``scan_en`` and ``test_mode`` are held at 1 and both clocks run
+at 100 MHz. ``scan_en`` is the test enable of all clock gates, so the gated
+registers shift too. ``test_mode`` bypasses the reset synchronizers, so the
+reset pins control the resets during capture. In functional mode both are
+held at 0. Only shift is constrained as a test mode. The flops of the data
+and reset synchronizers are kept off the chains, and the SRAMs and the report
+buffer have no test logic. The flow lists the length and the flops of each
+chain in ``build/flow/results/scan_chains.txt``.
+
+The chains exist only in the routed netlist. In the RTL, ``scan_out`` is
+driven low and ``scan_in`` is not connected. The project simulates shift
+through every chain on the routed netlist, and it produces no test patterns.
+
+9. Programming
+==============
+
+The registers and their reset values are given in the interface
+specification, section 4. A copy is brought up as follows:
+
+1. Assert ``rst_n`` and ``presetn`` with both clocks running, then release
+   them in either order.
+2. Write WINDOW, STEP, THRESHOLD, BINS and PATHS. A write that ends with
+   ``apb_pslverr`` changes no register.
+3. Wait 10 ``pclk`` periods after the access phase of the last write. The
+   configuration has then reached the ``clk`` side.
+4. Send symbols. The transfers up to and including the first ``srs_last``
+   after a ``rst_n`` release are discarded, so a front end that starts with
+   a whole symbol loses that symbol. A symbol of one transfer with
+   ``srs_last`` can be sent first to avoid this.
+5. Take the report words. A report ends with the word whose last flag is
+   set. A word with path number 1 or 0 while a report is open means that the
+   open report was cut off by ``rst_n`` and must be discarded.
+
+A new configuration is written in the same way at any time, and it applies
+to the symbols whose first transfer comes 10 ``pclk`` periods or more after
+the write. A running estimate and a loaded symbol keep the configuration
+that they copied. STATUS bit 0 shows only that the ``clk`` side holds a
+configuration, and not which one.
+
+10. Two copies
+==============
+
+The two copies are identical and independent. The points below follow from
+that:
+
+* No signal runs between the copies, and neither has a shared memory,
+  register or counter. Each estimate, report stream, sequence number, tag
+  and dropped count belongs to one copy.
+* Each copy is a separate APB slave with 12 bits of byte address. The SoC
+  decodes the two address windows. Both copies read the same ID, so
+  software tells them apart by address.
+* Each copy has a ``clk`` pin at its southwest corner, so the spine must
+  reach two corners. The copies may share the clock and reset sources, and
+  each can be reset alone.
+* The report outputs are separate. The tag in a report word is the
+  ``srs_tag`` of the copy's input, so a DSP that takes both streams must
+  keep them apart by port.
+* The SoC has 16 scan chains from the two copies, and connects them as its
+  test plan needs.
+* The drop budget and the macro power of section 7 apply to each copy.
