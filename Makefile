@@ -1,0 +1,118 @@
+# ====================================================================
+# Makefile    Build flow of melrose_pxe
+# ====================================================================
+
+SHELL       := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+
+include flow/settings.mk
+
+FLOW_HOME   ?= /opt/orfs/flow
+BUILD_DIR    = $(CURDIR)/build/flow
+SYNTH_DIR    = $(CURDIR)/build/$(DESIGN)/synth
+RESULTS_DIR  = $(BUILD_DIR)/results
+REPORTS_DIR  = $(BUILD_DIR)/reports
+LOG_DIR      = $(BUILD_DIR)/logs
+STAMP_DIR    = $(BUILD_DIR)/stamps
+
+include tools/tools.mk
+
+export FLOW_DIR    = $(CURDIR)/flow
+export RESULTS_DIR
+export REPORTS_DIR
+export PLAN        = $(RESULTS_DIR)/floorplan_plan.tcl
+
+# Each stage runs again only when the hash of its inputs' content, kept
+# in its stamp, changes, whatever the dates of the files
+STAMP       = python3 flow/stamp.py
+LIBRARIES   = flow/libraries.tcl
+
+.PHONY: synth floorplan scan place flow equivalence checks pictures clean FORCE
+
+synth:     $(SYNTH_DIR)/$(DESIGN).v
+floorplan: $(RESULTS_DIR)/2_floorplan.odb
+scan:      $(RESULTS_DIR)/3_scan.odb
+place:     $(RESULTS_DIR)/4_place.odb
+flow:      place
+
+# --------------------------------------------------------------------
+# Synthesis
+# --------------------------------------------------------------------
+
+$(STAMP_DIR)/synth: FORCE
+	@$(STAMP) $@ --values "$(TOOL_VERSION) $(LANES) $(DONT_USE_CELLS) $(RTL_FILES)" \
+	    $(RTL_FILES) $(FUNC_SDC) tools/synth.tcl $(SDC_HELPER_DIR)/sdc.tcl
+
+$(SYNTH_DIR)/$(DESIGN).v: $(STAMP_DIR)/synth
+	@mkdir -p $(SYNTH_DIR) $(LOG_DIR) $(REPORTS_DIR)
+	SYNTH_DIR=$(SYNTH_DIR) $(SYNTH) > $(LOG_DIR)/1_synth.log 2>&1 || (tail -n 20 $(LOG_DIR)/1_synth.log; exit 1)
+	python3 flow/cell_report.py $@ --lib-dir $(LIB_DIR) | tee $(REPORTS_DIR)/synth_cells_by_unit.txt
+
+# --------------------------------------------------------------------
+# Floorplan
+# --------------------------------------------------------------------
+
+$(STAMP_DIR)/floorplan: FORCE | $(SYNTH_DIR)/$(DESIGN).v
+	@$(STAMP) $@ --values "$(TOOL_VERSION) $(TAP_CELL) $(TAP_DISTANCE) $(PDN_M5_PITCH) $(PDN_M6_PITCH) \
+	    $(PDN_M7_PITCH) $(PDN_MACRO_M5_PITCH) $(DONT_USE_CELLS)" \
+	    $(SYNTH_DIR)/$(DESIGN).v $(FUNC_SDC) $(LIBRARIES) flow/floorplan.py flow/netlist_area.py \
+	    flow/floorplan.toml flow/floorplan.tcl flow/pdn.tcl
+
+$(RESULTS_DIR)/2_floorplan.odb: $(STAMP_DIR)/floorplan
+	@mkdir -p $(RESULTS_DIR) $(REPORTS_DIR) $(LOG_DIR)
+	python3 flow/floorplan.py $(SYNTH_DIR)/$(DESIGN).v --lib-dir $(LIB_DIR) --lef-dir $(LEF_DIR) \
+	    -o $(PLAN) | tee $(REPORTS_DIR)/floorplan_regions.txt
+	NETLIST=$(SYNTH_DIR)/$(DESIGN).v $(PNR) flow/floorplan.tcl > $(LOG_DIR)/2_floorplan.log 2>&1 \
+	    || (tail -n 20 $(LOG_DIR)/2_floorplan.log; exit 1)
+
+# --------------------------------------------------------------------
+# Scan
+# --------------------------------------------------------------------
+
+$(STAMP_DIR)/scan: FORCE | $(RESULTS_DIR)/2_floorplan.odb
+	@$(STAMP) $@ --values "$(TOOL_VERSION) $(SCAN_CHAINS_CLK) $(SCAN_KEEP_OUT) $(PLACE_DENSITY) $(PLACE_SEED)" \
+	    $(RESULTS_DIR)/2_floorplan.odb $(FUNC_SDC) $(LIBRARIES) flow/scan.tcl
+
+$(RESULTS_DIR)/3_scan.odb: $(STAMP_DIR)/scan
+	$(PNR) flow/scan.tcl > $(LOG_DIR)/3_scan.log 2>&1 || (tail -n 20 $(LOG_DIR)/3_scan.log; exit 1)
+	grep '^scan:' $(LOG_DIR)/3_scan.log
+
+# --------------------------------------------------------------------
+# Placement
+# --------------------------------------------------------------------
+
+$(STAMP_DIR)/place: FORCE | $(RESULTS_DIR)/3_scan.odb
+	@$(STAMP) $@ --values "$(TOOL_VERSION) $(PLACE_DENSITY) $(PLACE_SEED) $(PLACE_PAD) $(MIN_LAYER) $(MAX_LAYER) \
+	    $(SETUP_MARGIN) $(REPORT_SLACK)" \
+	    $(RESULTS_DIR)/3_scan.odb $(PLAN) $(FUNC_SDC) $(LIBRARIES) flow/place.tcl flow/report_timing.tcl $(PNR_HOOKS)
+
+$(RESULTS_DIR)/4_place.odb: $(STAMP_DIR)/place
+	$(PNR) flow/place.tcl > $(LOG_DIR)/4_place.log 2>&1 || (tail -n 20 $(LOG_DIR)/4_place.log; exit 1)
+	grep '^timing:\|^area:\|^slack:\|^tns:' $(LOG_DIR)/4_place.log
+
+# --------------------------------------------------------------------
+# Own checks
+# --------------------------------------------------------------------
+
+checks: $(RESULTS_DIR)/4_place.odb
+	python3 flow/check_layout.py --def $(RESULTS_DIR)/4_place.def --floorplan-def $(RESULTS_DIR)/2_floorplan.def \
+	    --lef-dir $(LEF_DIR)
+
+# --------------------------------------------------------------------
+# Pictures
+# --------------------------------------------------------------------
+
+pictures: $(REPORTS_DIR)/floorplan.png $(REPORTS_DIR)/place.png
+
+$(REPORTS_DIR)/floorplan.png: $(RESULTS_DIR)/2_floorplan.odb flow/picture.tcl
+$(REPORTS_DIR)/place.png: $(RESULTS_DIR)/4_place.odb flow/picture.tcl
+
+$(REPORTS_DIR)/%.png:
+	PICTURE_DEF=$(patsubst %.odb,%.def,$<) PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen \
+	    openroad -no_init -exit -no_splash flow/picture.tcl > $(LOG_DIR)/picture_$*.log 2>&1 \
+	    || (tail -n 20 $(LOG_DIR)/picture_$*.log; exit 1)
+
+clean:
+	rm -rf $(SYNTH_DIR) $(RESULTS_DIR) $(REPORTS_DIR) $(LOG_DIR) $(STAMP_DIR)
+
+FORCE:

@@ -1,0 +1,240 @@
+#!/usr/bin/env python3
+# ====================================================================
+# check_layout.py    Floorplan, placement and scan checks from DEF
+# ====================================================================
+
+import argparse
+import glob
+import re
+import sys
+import tomllib
+from pathlib import Path
+
+FLOW_DIR = Path(__file__).resolve().parent
+LAYER_ORDER = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9", "Pad"]
+ORIENT_MIRRORED = {"FN", "MY"}
+ORIENT_PLAIN = {"N", "R0"}
+
+# Tolerances of the checks
+ASPECT_TOLERANCE = 0.01        # die width over height, relative
+UTILIZATION_TOLERANCE = 0.01   # starting utilization, absolute
+CHANNEL_RANGE = (8.0, 14.0)    # um between the pin edges of a pair
+CORNER_REACH = 5.0             # um from the southwest corner to clk
+EDGE_REACH = 0.5               # um from a die edge to an edge pin
+SLVT_LIMIT = 0.35
+
+
+class Def:
+    def __init__(self, path):
+        self.components = {}
+        self.pins = {}
+        self.regions = {}
+        self.layers = set()
+        text = Path(path).read_text()
+        self.dbu = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+        die = re.search(r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text)
+        self.die = [int(value) / self.dbu for value in die.groups()]
+        self._components(self._section(text, "COMPONENTS"))
+        self._pins(self._section(text, "PINS"))
+        self._regions(self._section(text, "REGIONS"))
+        for name in ("SPECIALNETS", "NETS"):
+            self.layers |= set(re.findall(r"(?:ROUTED|NEW|FIXED|COVER)\s+(\w+)", self._section(text, name)))
+
+    @staticmethod
+    def _section(text, name):
+        found = re.search(rf"^{name} \d+ ;(.*?)^END {name}", text, re.S | re.M)
+        return found.group(1) if found else ""
+
+    def _components(self, text):
+        pattern = re.compile(r"-\s+(\S+)\s+(\S+)(.*?);", re.S)
+        place = re.compile(r"\+\s+(PLACED|FIXED|COVER)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\w+)")
+        for name, master, rest in pattern.findall(text):
+            found = place.search(rest)
+            status, x, y, orient = found.groups() if found else ("UNPLACED", 0, 0, "N")
+            self.components[name.replace("\\", "")] = {
+                "master": master, "status": status, "x": int(x) / self.dbu, "y": int(y) / self.dbu, "orient": orient}
+
+    def _pins(self, text):
+        for block in re.split(r"\n\s*-\s+", text)[1:]:
+            name = block.split()[0]
+            layer = re.search(r"\+ LAYER (\w+)", block)
+            placed = re.search(r"\+ (?:PLACED|FIXED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", block)
+            if layer:
+                self.layers.add(layer.group(1))
+            if placed and "USE POWER" not in block and "USE GROUND" not in block:
+                self.pins[name.replace("\\", "")] = (int(placed.group(1)) / self.dbu, int(placed.group(2)) / self.dbu)
+
+    def _regions(self, text):
+        for name, body in re.findall(r"-\s+(\S+)((?:\s*\(\s*-?\d+\s+-?\d+\s*\))+)", text):
+            points = [int(value) / self.dbu for value in re.findall(r"-?\d+", body)]
+            self.regions[name] = [points[index:index + 4] for index in range(0, len(points), 4)]
+
+
+def read_sizes(lef_dir):
+    sizes = {}
+    for name in glob.glob(f"{lef_dir}/*.lef"):
+        text = Path(name).read_text(errors="replace")
+        for macro, body in re.findall(r"^MACRO (\S+)(.*?)^END \1", text, re.S | re.M):
+            size = re.search(r"SIZE\s+([0-9.]+)\s+BY\s+([0-9.]+)", body)
+            kind = re.search(r"CLASS\s+(\w+(?:\s+\w+)?)", body)
+            if size:
+                sizes[macro] = (float(size.group(1)), float(size.group(2)), kind.group(1) if kind else "")
+    return sizes
+
+
+class Report:
+    def __init__(self):
+        self.failed = 0
+
+    def item(self, name, passed, detail):
+        self.failed += 0 if passed else 1
+        print(f"{'PASS' if passed else 'FAIL'}  {name:<22} {detail}")
+
+
+def box_of(component, sizes):
+    width, height, _ = sizes[component["master"]]
+    if component["orient"] in {"E", "W", "FE", "FW"}:
+        width, height = height, width
+    return (component["x"], component["y"], component["x"] + width, component["y"] + height)
+
+
+def inside(box, boxes):
+    return any(box[0] >= b[0] - 1e-6 and box[1] >= b[1] - 1e-6 and box[2] <= b[2] + 1e-6 and box[3] <= b[3] + 1e-6
+               for b in boxes)
+
+
+def overlap(a, b):
+    return min(a[2], b[2]) - max(a[0], b[0]) > 1e-6 and min(a[3], b[3]) - max(a[1], b[1]) > 1e-6
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--def", dest="placed", required=True)
+    parser.add_argument("--floorplan-def", required=True)
+    parser.add_argument("--lef-dir", required=True)
+    parser.add_argument("--limits", default="signoff/melrose_pxe.limits.toml")
+    args = parser.parse_args()
+
+    with open(FLOW_DIR / "floorplan.toml", "rb") as handle:
+        settings = tomllib.load(handle)
+    with open(args.limits, "rb") as handle:
+        limits = tomllib.load(handle)
+    sizes = read_sizes(args.lef_dir)
+    placed = Def(args.placed)
+    start = Def(args.floorplan_def)
+    report = Report()
+    mac = settings["macros"]
+    x0, y0, x1, y1 = placed.die
+
+    # Outline and starting utilization
+    aspect = (x1 - x0) / (y1 - y0)
+    target = settings["outline"]["aspect"]
+    report.item("outline", abs(aspect / target - 1.0) <= ASPECT_TOLERANCE,
+                f"die {x1 - x0:.3f} x {y1 - y0:.3f} um, width over height {aspect:.3f} "
+                f"(target {target}, tolerance {ASPECT_TOLERANCE:.0%})")
+
+    margin = settings["outline"]["core_margin"]
+    core_area = (x1 - x0 - 2 * margin) * (y1 - y0 - 2 * margin)
+    logic = sum(sizes[c["master"]][0] * sizes[c["master"]][1] for c in start.components.values()
+                if sizes[c["master"]][2] not in {"CORE WELLTAP", "BLOCK"})
+    macros = sum(sizes[c["master"]][0] * sizes[c["master"]][1] for c in start.components.values()
+                 if sizes[c["master"]][2] == "BLOCK")
+    utilization = (logic + macros) / core_area
+    goal = settings["outline"]["utilization"]
+    report.item("utilization", abs(utilization - goal) <= UTILIZATION_TOLERANCE,
+                f"synthesized cells and macros {utilization:.1%} of the core (target {goal:.0%}, "
+                f"tolerance {UTILIZATION_TOLERANCE:.0%})")
+
+    # Placed cells
+    cells = {name: c for name, c in placed.components.items() if sizes[c["master"]][2] not in {"CORE WELLTAP", "BLOCK"}}
+    unplaced = [name for name, c in placed.components.items() if c["status"] == "UNPLACED"]
+    report.item("placed cells", not unplaced and len(cells) <= limits["cells"],
+                f"{len(cells)} cells, {len(unplaced)} unplaced (at most {limits['cells']})")
+    placed_area = sum(sizes[c["master"]][0] * sizes[c["master"]][1] for c in placed.components.values()
+                      if sizes[c["master"]][2] != "CORE WELLTAP")
+    print(f"      {'':<22} placed cells and macros {placed_area / core_area:.1%} of the core")
+
+    slvt = sum(1 for c in cells.values() if c["master"].endswith("_SL"))
+    report.item("slvt share", slvt <= SLVT_LIMIT * len(cells),
+                f"{slvt} of {len(cells)} cells, {slvt / len(cells):.1%} (at most {SLVT_LIMIT:.0%})")
+
+    # Path file flops in their region, the region between lanes and solver
+    region = placed.regions.get("pathfile", [])
+    prefix = settings["units"]["pathfile"][0]
+    flops = {n: c for n, c in cells.items() if n.startswith(prefix) and c["master"].startswith(("SDF", "DFF"))}
+    outside = [n for n, c in flops.items() if not inside(box_of(c, sizes), region)]
+    report.item("path file flops", bool(flops) and not outside,
+                f"{len(flops) - len(outside)} of {len(flops)} inside the region"
+                + (f", first outside {outside[0]}" if outside else ""))
+    lanes = placed.regions.get("lanes", [])
+    solver = placed.regions.get("solver", [])
+    between = bool(region and lanes and solver) and \
+        max(b[2] for b in lanes) <= min(b[0] for b in region) and max(b[2] for b in region) <= min(b[0] for b in solver)
+    report.item("path file region", between, "east of the lanes' region and west of the solver's" if between
+                else "not between the lanes' and the solver's regions")
+
+    # Pin sides
+    wrong = []
+    for name, (x, y) in placed.pins.items():
+        if any(name.startswith(p) for p in settings["pins"]["west"]):
+            ok = x - x0 <= EDGE_REACH
+        elif any(name.startswith(p) for p in settings["pins"]["east"]):
+            ok = x1 - x <= EDGE_REACH
+        elif name == "clk":
+            ok = (y - y0 <= EDGE_REACH or x - x0 <= EDGE_REACH) and x - x0 <= CORNER_REACH and y - y0 <= CORNER_REACH
+        else:
+            ok = y - y0 <= EDGE_REACH
+        if not ok:
+            wrong.append(name)
+    report.item("pin sides", not wrong and bool(placed.pins),
+                f"{len(placed.pins) - len(wrong)} of {len(placed.pins)} on their edge, clk within {CORNER_REACH} um "
+                f"of the southwest corner" + (f", first wrong {wrong[0]}" if wrong else ""))
+
+    # Macro orientation. In each pair the west macro is mirrored, so that
+    # both pin edges face the channel, and the report buffer faces west.
+    blocks = {n: c for n, c in placed.components.items() if sizes[c["master"]][2] == "BLOCK"}
+    faults = []
+    for pair in mac["pair"]:
+        members = sorted((c["x"], n) for n, c in blocks.items() if any(re.fullmatch(
+            p.replace(".", r"\.").replace("*", ".*").replace("?", "."), n) for p in pair["patterns"]))
+        if len(members) != 2:
+            faults.append(f"{pair['name']}: {len(members)} macros")
+            continue
+        west, east = (blocks[name] for _, name in members)
+        if west["orient"] not in ORIENT_MIRRORED or east["orient"] not in ORIENT_PLAIN:
+            faults.append(f"{pair['name']}: {west['orient']} {east['orient']}")
+            continue
+        channel = east["x"] - box_of(west, sizes)[2]
+        if not CHANNEL_RANGE[0] <= channel <= CHANNEL_RANGE[1]:
+            faults.append(f"{pair['name']}: channel {channel:.2f} um")
+    report_buffers = [c for c in blocks.values() if c["master"] == mac["report"]]
+    for buffer in report_buffers:
+        box = box_of(buffer, sizes)
+        if buffer["orient"] not in ORIENT_PLAIN or x1 - box[2] > margin + 0.5 or box[3] > (y0 + y1) / 2:
+            faults.append(f"report buffer {buffer['orient']} at {box[0]:.1f} {box[1]:.1f}")
+    report.item("macro orientation", not faults and len(report_buffers) == 1,
+                "pairs mirrored to a shared channel, report buffer on the east edge facing west"
+                if not faults else "; ".join(faults))
+
+    # Keep-outs round the macros
+    halo = mac["halo"]
+    keepouts = [(b[0] - halo, b[1] - halo, b[2] + halo, b[3] + halo)
+                for b in (box_of(c, sizes) for c in blocks.values())]
+    intruders = [n for n, c in cells.items() if any(overlap(box_of(c, sizes), k) for k in keepouts)]
+    report.item("keep-outs", not intruders,
+                f"no cell within {halo} um of a macro" if not intruders
+                else f"{len(intruders)} cells in a keep-out, first {intruders[0]}")
+
+    # Routing layers
+    top = limits["routing"]["top_layer"]
+    above = sorted(layer for layer in placed.layers if layer in LAYER_ORDER
+                   and LAYER_ORDER.index(layer) > LAYER_ORDER.index(top))
+    report.item("routing layers", not above,
+                f"layers in use {' '.join(sorted(placed.layers))}, none above {top}" if not above
+                else f"above {top}: {' '.join(above)}")
+
+    sys.exit(1 if report.failed else 0)
+
+
+if __name__ == "__main__":
+    main()
