@@ -92,10 +92,20 @@ set_output_delay {*}$pclk_outside -min 0    $apb_outputs
 # Scan ports, south edge, idle in functional mode
 # --------------------------------------------------------------------
 
-set_input_delay  {*}$clk_outside -max 470 [get_ports scan_in[*]]
-set_input_delay  {*}$clk_outside -min 0   [get_ports scan_in[*]]
-set_output_delay {*}$clk_outside -max 470 [get_ports scan_out[*]]
-set_output_delay {*}$clk_outside -min 0   [get_ports scan_out[*]]
+# Chains 0 to 6 run on clk, chain 7 on pclk
+set clk_scan_inputs   [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
+set clk_scan_outputs  [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
+set pclk_scan_inputs  [get_ports scan_in[7]]
+set pclk_scan_outputs [get_ports scan_out[7]]
+
+set_input_delay  {*}$clk_outside  -max 470 $clk_scan_inputs
+set_input_delay  {*}$clk_outside  -min 0   $clk_scan_inputs
+set_output_delay {*}$clk_outside  -max 470 $clk_scan_outputs
+set_output_delay {*}$clk_outside  -min 0   $clk_scan_outputs
+set_input_delay  {*}$pclk_outside -max 470 $pclk_scan_inputs
+set_input_delay  {*}$pclk_outside -min 0   $pclk_scan_inputs
+set_output_delay {*}$pclk_outside -max 470 $pclk_scan_outputs
+set_output_delay {*}$pclk_outside -min 0   $pclk_scan_outputs
 
 # --------------------------------------------------------------------
 # Resets and crossings

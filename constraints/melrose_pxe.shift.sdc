@@ -53,8 +53,11 @@ set_load 8 [get_ports rpt_*]
 # Ports on clk, tester timing at half the shift period
 # --------------------------------------------------------------------
 
-set clk_inputs  [get_ports {rst_n srs_valid srs_data[*] srs_tag[*] srs_last rpt_ready scan_in[*]}]
-set clk_outputs [get_ports {srs_ready rpt_valid rpt_data[*] scan_out[*]}]
+# Chains 0 to 6 run on clk, chain 7 on pclk
+set clk_inputs  [get_ports {rst_n srs_valid srs_data[*] srs_tag[*] srs_last rpt_ready scan_in[0] scan_in[1]
+                            scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
+set clk_outputs [get_ports {srs_ready rpt_valid rpt_data[*] scan_out[0] scan_out[1] scan_out[2] scan_out[3]
+                            scan_out[4] scan_out[5] scan_out[6]}]
 set clk_outside [at_mean_arrival clk]
 
 set_input_delay  {*}$clk_outside -max 5000 $clk_inputs
@@ -66,8 +69,8 @@ set_output_delay {*}$clk_outside -min 0    $clk_outputs
 # Ports on pclk, tester timing at half the shift period
 # --------------------------------------------------------------------
 
-set pclk_inputs  [get_ports {presetn apb_psel apb_penable apb_pwrite apb_paddr[*] apb_pwdata[*]}]
-set pclk_outputs [get_ports {apb_prdata[*] apb_pready apb_pslverr}]
+set pclk_inputs  [get_ports {presetn apb_psel apb_penable apb_pwrite apb_paddr[*] apb_pwdata[*] scan_in[7]}]
+set pclk_outputs [get_ports {apb_prdata[*] apb_pready apb_pslverr scan_out[7]}]
 set pclk_outside [at_mean_arrival pclk]
 
 set_input_delay  {*}$pclk_outside -max 5000 $pclk_inputs
