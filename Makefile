@@ -112,6 +112,28 @@ $(REPORTS_DIR)/%.png:
 	    openroad -no_init -exit -no_splash flow/picture.tcl > $(LOG_DIR)/picture_$*.log 2>&1 \
 	    || (tail -n 20 $(LOG_DIR)/picture_$*.log; exit 1)
 
+# --------------------------------------------------------------------
+# Continuous integration
+# --------------------------------------------------------------------
+
+SIGNOFF_CONFIG = signoff/$(DESIGN).toml
+SIGNOFF_OUT    = build/signoff
+
+.PHONY: ci ci-model ci-function ci-layout
+
+ci: ci-model
+	$(MAKE) -j2 ci-function ci-layout
+
+ci-model:
+	python3 -m pytest -q -p no:cacheprovider tests/test_model.py
+
+ci-function:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/ci-function
+
+ci-layout: flow
+	$(MAKE) equivalence checks
+	signoff run $(SIGNOFF_CONFIG) --early $(RESULTS_DIR)/4_place.def --out $(SIGNOFF_OUT)/ci-early
+
 clean:
 	rm -rf $(SYNTH_DIR) $(RESULTS_DIR) $(REPORTS_DIR) $(LOG_DIR) $(STAMP_DIR)
 
