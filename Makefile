@@ -96,7 +96,7 @@ $(RESULTS_DIR)/4_place.odb: $(STAMP_DIR)/place
 
 checks: $(RESULTS_DIR)/4_place.odb
 	python3 flow/check_layout.py --def $(RESULTS_DIR)/4_place.def --floorplan-def $(RESULTS_DIR)/2_floorplan.def \
-	    --lef-dir $(LEF_DIR)
+	    --lef-dir $(LEF_DIR) --chains $(RESULTS_DIR)/scan_chains.txt
 
 # --------------------------------------------------------------------
 # Pictures

@@ -22,6 +22,10 @@ CHANNEL_RANGE = (8.0, 14.0)    # um between the pin edges of a pair
 CORNER_REACH = 5.0             # um from the southwest corner to clk
 EDGE_REACH = 0.5               # um from a die edge to an edge pin
 SLVT_LIMIT = 0.35
+PLANNED_CELLS = 51000          # the plan's placed cells
+CELLS_TOLERANCE = 0.20         # relative, before the tree and hold repair
+CHAIN_CLOCKS = ["clk"] * 7 + ["pclk"]
+SYNCHRONIZER = re.compile(r"(_sync\.stage_|^u_rst_clk\.|^u_rst_pclk\.)")
 
 
 class Def:
@@ -113,6 +117,7 @@ def main():
     parser.add_argument("--floorplan-def", required=True)
     parser.add_argument("--lef-dir", required=True)
     parser.add_argument("--limits", default="signoff/melrose_pxe.limits.toml")
+    parser.add_argument("--chains", required=True)
     args = parser.parse_args()
 
     with open(FLOW_DIR / "floorplan.toml", "rb") as handle:
@@ -148,8 +153,10 @@ def main():
     # Placed cells
     cells = {name: c for name, c in placed.components.items() if sizes[c["master"]][2] not in {"CORE WELLTAP", "BLOCK"}}
     unplaced = [name for name, c in placed.components.items() if c["status"] == "UNPLACED"]
-    report.item("placed cells", not unplaced and len(cells) <= limits["cells"],
-                f"{len(cells)} cells, {len(unplaced)} unplaced (at most {limits['cells']})")
+    low, high = PLANNED_CELLS * (1 - CELLS_TOLERANCE), PLANNED_CELLS * (1 + CELLS_TOLERANCE)
+    report.item("placed cells", not unplaced and low <= len(cells) <= high,
+                f"{len(cells)} cells, {len(unplaced)} unplaced (plan {PLANNED_CELLS}, "
+                f"tolerance {CELLS_TOLERANCE:.0%})")
     placed_area = sum(sizes[c["master"]][0] * sizes[c["master"]][1] for c in placed.components.values()
                       if sizes[c["master"]][2] != "CORE WELLTAP")
     print(f"      {'':<22} placed cells and macros {placed_area / core_area:.1%} of the core")
@@ -232,6 +239,44 @@ def main():
     report.item("routing layers", not above,
                 f"layers in use {' '.join(sorted(placed.layers))}, none above {top}" if not above
                 else f"above {top}: {' '.join(above)}")
+
+    # Scan chains: seven on clk and one on pclk, every scan flop once,
+    # no synchronizer flop in a chain
+    chains = []
+    for line in Path(args.chains).read_text().splitlines():
+        words = line.split()
+        if words[:1] == ["chain"]:
+            chains.append({"index": int(words[1]), "clock": words[2], "length": int(words[3]),
+                           "in": words[4], "out": words[5], "flops": []})
+        elif words and not line.startswith("#") and chains:
+            chains[-1]["flops"].append(words[0].replace("\\", ""))
+    faults = []
+    clocks = [chain["clock"] for chain in sorted(chains, key=lambda chain: chain["index"])]
+    if clocks != CHAIN_CLOCKS:
+        faults.append(f"chain clocks {' '.join(clocks)}")
+    linked = [flop for chain in chains for flop in chain["flops"]]
+    for chain in chains:
+        index = chain["index"]
+        if (chain["in"], chain["out"]) != (f"scan_in[{index}]", f"scan_out[{index}]"):
+            faults.append(f"chain {index} runs {chain['in']} to {chain['out']}")
+        if chain["length"] != len(chain["flops"]):
+            faults.append(f"chain {index} lists {len(chain['flops'])} of {chain['length']} flops")
+    scan_flops = {n for n, c in cells.items() if c["master"].startswith("SDF")}
+    missing = sorted(scan_flops - set(linked))
+    foreign = sorted(set(linked) - scan_flops)
+    repeated = len(linked) - len(set(linked))
+    synchronizers = [flop for flop in linked if SYNCHRONIZER.search(flop)]
+    if missing:
+        faults.append(f"{len(missing)} scan flops in no chain, first {missing[0]}")
+    if foreign:
+        faults.append(f"{len(foreign)} chain entries are no scan flop, first {foreign[0]}")
+    if repeated:
+        faults.append(f"{repeated} flops in two places")
+    if synchronizers:
+        faults.append(f"{len(synchronizers)} synchronizer flops in chains, first {synchronizers[0]}")
+    report.item("scan chains", bool(chains) and not faults,
+                f"{len(chains)} chains, {' '.join(str(chain['length']) for chain in chains)} flops, "
+                f"{len(scan_flops)} scan flops each once" if not faults else "; ".join(faults))
 
     sys.exit(1 if report.failed else 0)
 
