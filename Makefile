@@ -134,6 +134,12 @@ ci-layout: flow
 	$(MAKE) equivalence checks
 	signoff run $(SIGNOFF_CONFIG) --early $(RESULTS_DIR)/4_place.def --out $(SIGNOFF_OUT)/ci-early
 
+# The README's picture, drawn from the placed DEF and reduced to 16 colours
+doc/placed.png: $(RESULTS_DIR)/4_place.odb flow/picture.tcl
+	PICTURE_DEF=$(RESULTS_DIR)/4_place.def PICTURE_PNG=$(REPORTS_DIR)/readme_placed.png PICTURE_WIDTH=800 \
+	    QT_QPA_PLATFORM=offscreen openroad -no_init -exit -no_splash flow/picture.tcl > $(LOG_DIR)/picture_readme.log 2>&1
+	convert $(REPORTS_DIR)/readme_placed.png -colors 16 PNG8:$@
+
 clean:
 	rm -rf $(SYNTH_DIR) $(RESULTS_DIR) $(REPORTS_DIR) $(LOG_DIR) $(STAMP_DIR)
 

@@ -17,4 +17,6 @@ foreach layer {M1 M2 M3 M4 M5 M6 M7 M8 M9 V1 V2 V3 V4 V5 V6 V7 V8} {
 foreach option $options {
     lappend display -display_option $option
 }
-save_image -width 1000 {*}$display $::env(PICTURE_PNG)
+set width 1000
+if {[info exists ::env(PICTURE_WIDTH)]} { set width $::env(PICTURE_WIDTH) }
+save_image -width $width {*}$display $::env(PICTURE_PNG)
