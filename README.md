@@ -18,14 +18,15 @@ sign-off run are open.
 
 ## Targets and results
 
-The figures below come from commit `bb4e0c6` (RTL, constraints and flow),
-run r02 in `runs/`, unless the row names another run.
+The layout figures come from commit `bb4e0c6`, run r02 in `runs/`. The
+throughput figures come from the sign-off bench run on commit `9e52bfe`,
+whose RTL is unchanged since.
 
 | Target | Specification | Result | Run |
 |---|---|---|---|
 | Compute clock at SS, 0.63 V, 100 C | 941 ps | +38.0 ps setup slack at placement, ideal clock | r02 |
-| Throughput, 816 subcarriers, 128 bins, 8 paths | 330,000 cycles | 236,310 cycles (`bench_estimate_cycles`) | r02 |
-| Fourteen ports in 5 ms | 379,464 cycles apart | 236,310 at most between estimate ends | r02 |
+| Throughput, 816 subcarriers, 128 bins, 8 paths | 330,000 cycles | 236,314 cycles (`bench_estimate_cycles`) | bench |
+| Fourteen ports in 5 ms | 379,464 cycles apart | 236,307 at most between estimate ends | bench |
 | Placed cells | about 51,000 | 44,277 before the clock tree and hold repair | r02 |
 | Starting utilization | 54% | 53.9% | r02 |
 | Outline | 1.1:1 | 149.094 x 135.540 um, 1.100 | r02 |
