@@ -79,6 +79,11 @@ First transfers after ``rst_n`` release     discarded up to and including the fi
 3. Report output
 ================
 
+With ``rpt_ready`` held high, the last word of a report is accepted at most
+T + 16 cycles after the later of the symbol's last transfer and the previous
+report's last word, where T is the sum of the state durations of the
+sequencer (specification, section 6.4).
+
 Each estimate writes one report into the report buffer: one word per path in
 the order of finding, or one word with path number 0 when no path was found.
 The last word of a report has its last flag set. The buffer holds 128 words.
@@ -123,7 +128,9 @@ once, and reads return it from the next access. The whole configuration is
 then sent to the ``clk`` side (specification, section 9.3). STATUS,
 ESTIMATES and DROPPED are snapshots sent continuously from the ``clk`` side,
 so they lag the ``clk`` side by a few ``pclk`` periods, and read zero after
-``presetn`` until the first snapshot arrives. A configuration written in an
+``presetn`` until the first snapshot arrives. When the ``clk`` side has been
+out of reset for at least 32 ``clk`` cycles, every access phase that starts at
+or after the fifth ``pclk`` edge after ``presetn`` rises reads a snapshot. A configuration written in an
 access phase has reached the ``clk`` side at most 10 ``pclk`` periods later,
 when the ``clk`` side is out of reset, and is used from the next symbol
 whose first transfer comes after that.

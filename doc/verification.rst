@@ -66,6 +66,14 @@ contents and the count of estimates and dropped symbols since the last
   synchronizer first.
 * STATUS, ESTIMATES and DROPPED are read at the end of each phase and must
   reach the bench's values within 40 polls, because they lag the ``clk`` side.
+* Each estimate ends, with its last word accepted, within the cycles of the
+  sequencer's state table (specification, section 6.4) plus 16 cycles for
+  the input and the report buffer. The count starts at the later of the
+  symbol's last transfer and the previous report's last word, and the check
+  is skipped when the reader held a word back in between. A reconstruction
+  pass is counted at 2SK + 8 cycles. The bench cannot see ``LANES``, so it
+  takes the larger of the figures for three and four lanes. Every estimate of
+  the runs ends 11 cycles or more before this limit, with either lane count.
 
 A watchdog fails the run when no transfer and no report word is accepted for
 twice the largest estimate bound of the case plus 20,000 cycles. A run passes
@@ -95,8 +103,13 @@ Run                               Case        Checks                            
                                               Estimate ends at most 379,464 cycles apart. Prints
                                               ``FIGURE estimate_cycles``
 ``+test=basic``                   basic       four symbols of varied size and configuration           specification 4
-``+test=limits``                  limits      one and 1,024 subcarriers, one bin, window at both      specification 2, 4.5
-                                              ends, threshold zero with eight paths
+``+test=limits``                  limits,     one and 1,024 subcarriers, one bin, window at both      specification 2, 4.5,
+                                  edges       ends, threshold zero with eight paths. Then one         4.3 and 6.4
+                                              subcarrier with one part of H on the rounding edge of
+                                              both ``rnd(x, 6)`` and ``rs(A, 13, 18)``, so that a
+                                              lane product one unit off moves the strongest bin or
+                                              the offset, and eight paths over two subcarriers and
+                                              three bins, which the solver paces
 ``+test=empty``                   empty       a symbol with no path between two normal ones gives     R3, interface 5
                                               one empty word
 ``+test=saturation``              saturation  saturating input, gains and residual                    specification 3
@@ -106,14 +119,19 @@ Run                               Case        Checks                            
                                               periods, random ``srs_valid`` gaps and random data
                                               while not valid. No word lost
 ``+test=rst_clk``                 short       ``rst_n`` alone in mid-symbol with ``srs_valid`` held,  R4, R7, interface 2
-                                              a configuration written during the reset, the next      and 3
-                                              symbol back to back and checked, DROPPED at 1, the
+                                              a configuration written during the reset, the next      and 3, specification
+                                              symbol back to back and checked, DROPPED at 1, the      9.2
                                               configuration read back. Then ``rst_n`` with one word
                                               of a report taken, the report cut off and discarded by
-                                              the receiver, the sequence restarted at 0
+                                              the receiver, the sequence restarted at 0. Last, both
+                                              resets through the ``test_mode`` bypass with
+                                              ``scan_en`` low, then the reset values, the status and
+                                              a normal symbol checked
 ``+test=rst_pclk``                short       ``presetn`` alone while an estimate runs and while a    R4, specification 9.4
-                                              symbol loads. Reset values read back, an access in the
-                                              first cycle after release, both estimates keep the
+                                              symbol loads. Reset values read back, an access in the  and 6.10
+                                              first cycle after release, STATUS shown in the access
+                                              phase that starts at the fifth ``pclk`` edge after
+                                              ``presetn`` rises, both estimates keep the
                                               configuration of their first transfer
 ``+test=short_resets +seed=1``    short       eight ``rst_n`` pulses of 0.35 to 7.6 ns at random      R5, specification 9.3
                                               phases of the status transfers and of a configuration
@@ -160,13 +178,39 @@ reads its case from ``tests/cases`` relative to the working directory, which
 
 The points below are not covered by the bench:
 
-* Scan shift and ``test_mode``. Both stay at 0, and ``scan_out`` is not
-  checked.
+* Scan shift. ``scan_en`` stays at 0, and ``scan_out`` is not checked.
+  ``test_mode`` is raised only at the end of the rst_clk run.
 * Writes that set bits above a register's field. The interface does not say
   whether such a value is out of range, so no run writes one.
 * The exact cycle in which ``srs_ready`` rises after a configuration arrives,
-  and the exact lag of the status snapshots. Only bounds are checked.
+  and the exact lag of the status snapshots while both sides run. Only
+  bounds are checked. The one exact point is the first snapshot after
+  ``presetn``, which the status request, already high, gives at the
+  receiver's third edge after its reset ends.
 * STATUS bit 1 alone. It is read only together with bit 2 in the workload.
 * The short case gives every symbol the same configuration, so the runs that
   use it show that a configuration survives a reset, not that it changes
   between symbols. The apb run covers changes with the basic case.
+
+6. Mutants without effect
+=========================
+
+Four mutants of the sign-off mutant check change nothing at the ports in any
+mode that the specification allows, so no test can catch them. They are
+listed below with the reason.
+
+==============================================  ==========================================================
+Mutant                                          Reason
+==============================================  ==========================================================
+``active`` of lane 0 stuck at 1                 Lane 0 is given a job in every pass, and no stream runs
+(``pxe_lane``)                                  between a reset and the first job load.
+Bit 5 of the settle count's decrement inverted  The count runs 32, 63, 30, 61 and on down to 2, 33, 0, so
+(``pxe_handshake_send``, status sender)         the request is still held low for exactly 32 cycles.
+Second skid word loaded from the read data in   While both skid words are full no read is issued, and the
+every stalled cycle (``pxe_report``)            register file holds its read data between reads, so the
+                                                load repeats the word already there. In other cycles the
+                                                word is rewritten before it is used.
+Difference read of a Gram job moved from the    The phase step difference reaches slot 0 one cycle later,
+second to the third cycle of                    still four cycles before the lanes take subcarrier 0.
+``CORRELATE_SETUP`` (``pxe_seq``)
+==============================================  ==========================================================

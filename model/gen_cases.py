@@ -306,6 +306,54 @@ def case_short():
     return symbols
 
 
+def edge_sample(component, target):
+    """H whose product sum at phase zero equals target in one part, with the other part odd."""
+    cosine, sine = model.phasor(0)
+    for other in sorted(range(-2047, 2048, 2), key=abs):
+        if component == 0:
+            value, remainder = divmod(target + other * sine, cosine)
+            sample = (value, other)
+        else:
+            value, remainder = divmod(target - other * sine, cosine)
+            sample = (other, value)
+        if remainder == 0 and abs(value) < 1 << 14:
+            return sample
+    raise RuntimeError("no sample on the rounding edge")
+
+
+def case_edges():
+    rng = random.Random(1008)
+    symbols = []
+    cosine, sine = model.phasor(0)
+
+    # One subcarrier puts every bin at phase zero, so all bins have equal
+    # power and the first bin wins. Each part sits on the rounding edge of
+    # both rnd(x, 6) and rs(A, 13, 18), so a product one unit off in the
+    # named direction moves one lane's correlation toward zero, and with
+    # it the strongest bin or the interpolation offset. Three bins take two
+    # search passes shorter than 16 cycles with three or four lanes.
+    configuration = model.Configuration(window=1000, step=unit_step(1), threshold=0, bins=3, path_limit=1)
+    edges = [(0, -1, 262112), (0, 1, -262177), (1, -1, 262112), (1, 1, -262177)]
+    for tag, (component, direction, target) in enumerate(edges, start=1):
+        h_i, h_q = edge_sample(component, target)
+        product = (h_i * cosine - h_q * sine, h_q * cosine + h_i * sine)[component]
+        exact, moved = model.rnd(product, 6), model.rnd(product + direction, 6)
+        require(exact != moved and abs(model.round_correlation(moved)) < abs(model.round_correlation(exact)),
+                "edges: sample not on a rounding edge")
+        symbols.append(Symbol([(2 * h_i, 2 * h_q, 1024, 0)], tag, configuration))
+
+    # Eight paths over two subcarriers and three bins, so the solver sets the pace
+    step = unit_step(2)
+    configuration = model.Configuration(window=40, step=step, threshold=0, bins=3, path_limit=8)
+    symbols.append(Symbol(synthesize(rng, 2, step, [(44, polar(9000, 70))]), 5, configuration))
+
+    evaluate(symbols)
+    require([found_paths(symbol) for symbol in symbols] == [1] * 4 + [8], "edges: unexpected path count")
+    require(all(symbol.trace["iterations"][0]["peak"].bin_index == 0 for symbol in symbols[:4]),
+            "edges: first bin not strongest")
+    return symbols
+
+
 CASES = {
     "workload": case_workload,
     "basic": case_basic,
@@ -314,6 +362,7 @@ CASES = {
     "saturation": case_saturation,
     "opposite": case_opposite,
     "short": case_short,
+    "edges": case_edges,
 }
 
 

@@ -18,6 +18,7 @@ module melrose_pxe_tb;
   localparam int BUFFER_WORDS    = 128;
   localparam int OVERLONG_COUNT  = 1025;
   localparam int END_INTERVAL    = 379464;
+  localparam int ESTIMATE_SLACK  = 16;
   localparam int MAX_CYCLES      = 6000000;
 
   localparam real PCLK_HALF_NS   = 4.0;
@@ -203,6 +204,8 @@ module melrose_pxe_tb;
   bit          watch_blocked     = 1'b0;
   longint      blocked_from      = 0;
   longint      ready_rise        = -1;
+  longint      report_end        = -1;
+  longint      stall_cycle       = -1;
 
   // Stream of symbols
   typedef struct {
@@ -310,6 +313,47 @@ module melrose_pxe_tb;
     longint paths       = longint'(symbol_field(symbol, FIELD_PATHS));
     longint pass        = subcarriers + 64;
     return paths * (((bin_count + 4) / 3) * pass + 6 * pass + 4000) + 4000;
+  endfunction
+
+  // Estimate from hand-over to est_done by the sequencer's state table,
+  // with the given number of lanes
+  function automatic longint sequence_cycles(int symbol, int lanes);
+    longint count;
+    longint words;
+    longint pass;
+    longint bin_count;
+    longint limit;
+    longint found;
+    longint searches;
+    longint slots;
+    longint total;
+
+    count     = symbol_length(symbol);
+    words     = (count + 1) / 2;
+    pass      = (2 * words > 16) ? 2 * words : 16;
+    bin_count = symbol_field(symbol, FIELD_BINS);
+    limit     = symbol_field(symbol, FIELD_PATHS);
+    found     = (word_table[first_word[symbol]][57:54] == 0) ? 0 : symbol_words(symbol);
+    searches  = (found < limit) ? found + 1 : found;
+
+    total = 1 + 18;
+    total += searches * (lanes + 1 + ((bin_count + 1 + lanes) / lanes) * pass + 40 + 2 * lanes);
+    for (int path = 1; path <= found; path++) begin
+      slots = (path + lanes - 1) / lanes;
+      total += slots * (3 + count + 11) + 61 * path + 3;
+      if (path < limit) total += 2 * slots + 2 + 2 * slots * words + 8;
+    end
+    total += (found == 0) ? 2 : 5 * found;
+    return total + 1;
+  endfunction
+
+  // LANES may be 3 or 4, and the bench cannot see which.
+  function automatic longint estimate_limit(int symbol);
+    longint three;
+    longint four;
+    three = sequence_cycles(symbol, 3);
+    four  = sequence_cycles(symbol, 4);
+    return ((three > four) ? three : four) + ESTIMATE_SLACK;
   endfunction
 
   function automatic bit file_exists(string path);
@@ -446,6 +490,7 @@ module melrose_pxe_tb;
     expected_t   entry;
     logic [3:0]  path;
     longint      duration;
+    longint      start;
 
     // Receiver rule: a word with path number 0 or 1 starts a new report.
     path = word[57:54];
@@ -495,6 +540,16 @@ module melrose_pxe_tb;
       reports_outstanding--;
       reports_checked++;
       duration = cycle - entry.loaded_cycle;
+
+      // Estimate time, unless the reader held a word back meanwhile
+      start = (report_end > entry.loaded_cycle) ? report_end : entry.loaded_cycle;
+      if (stall_cycle < start && cycle - start > estimate_limit(entry.symbol))
+        fail($sformatf("case %s symbol %0d: report ended %0d cycles after the estimate could start, limit %0d",
+                       case_name, entry.symbol, cycle - start, estimate_limit(entry.symbol)));
+      if (verbose)
+        $display("symbol %0d estimate took at most %0d of %0d cycles%s", entry.symbol, cycle - start,
+                 estimate_limit(entry.symbol), (stall_cycle < start) ? "" : ", reader stalled");
+      report_end = cycle;
       if (verbose)
         $display("report of symbol %0d checked, %0d words, %0d cycles after its last transfer",
                  entry.symbol, entry.index + 1, duration);
@@ -543,6 +598,7 @@ module melrose_pxe_tb;
         last_activity = cycle;
         accept_word(rpt_data);
       end
+      if (rst_n === 1'b1 && rpt_valid === 1'b1 && rpt_ready !== 1'b1) stall_cycle = cycle;
 
       if (watch_blocked && ready_rise < 0 && cycle > blocked_from && srs_ready === 1'b1)
         ready_rise = cycle;
@@ -963,6 +1019,17 @@ module melrose_pxe_tb;
     if (name == "empty" && empty_reports == 0) fail("case empty produced no empty report");
   endtask
 
+  // Sizes and clamps, then lane products on rounding edges
+  task automatic run_limits();
+    run_case("limits");
+    load_case("edges");
+    items.delete();
+    for (int symbol = 0; symbol < symbol_count; symbol++) add_symbol(symbol);
+    run_stream();
+    wait_reports();
+    expect_idle_counters();
+  endtask
+
   // Back-to-back symbols with rpt_ready high
   task automatic run_workload();
     logic [31:0] status;
@@ -1102,6 +1169,70 @@ module melrose_pxe_tb;
     run_stream();
     wait_reports();
     expect_idle_counters();
+
+    // Both resets through the test-mode bypass, a functional setting while
+    // scan_en is low. The resets then act and release at once.
+    #(DRIVE_SKEW_NS);
+    test_mode = 1'b1;
+    repeat (3) @(posedge pclk);
+    #1.9;
+    assert_apb_reset();
+    assert_clock_reset();
+    repeat (2) @(posedge pclk);
+    #2.3;
+    presetn = 1'b1;
+    #1.1;
+    release_clock_reset();
+    check_configuration(1'b0);
+    expect_counters(0, 0, 3'b001);
+    items.delete();
+    add_fill(1, 1'b1);
+    add_symbol(5);
+    run_stream();
+    wait_reports();
+    expect_idle_counters();
+    #(DRIVE_SKEW_NS);
+    test_mode = 1'b0;
+  endtask
+
+  // The status request is already high when presetn rises, so the receiver
+  // captures at the third edge after its own reset ends, the fifth pclk edge
+  // after presetn. A read whose access phase starts at that edge must show the
+  // snapshot. It is sampled in mid-phase, where the value is settled, because
+  // a sample taken on the edge itself could see the next value.
+  task automatic check_first_snapshot();
+    logic [31:0] data;
+    logic        ready;
+    logic        error;
+
+    while (apb_locked) @(posedge pclk);
+    apb_locked = 1'b1;
+    if (presetn !== 1'b1 || pclk_since_release >= 4)
+      fail($sformatf("bench: snapshot check begins %0d pclk edges after presetn", pclk_since_release));
+    wait (pclk_since_release == 4);
+    #(DRIVE_SKEW_NS);
+    apb_psel    = 1'b1;
+    apb_penable = 1'b0;
+    apb_pwrite  = 1'b0;
+    apb_paddr   = ADDR_STATUS;
+    @(posedge pclk);
+    #(DRIVE_SKEW_NS);
+    apb_penable = 1'b1;
+    @(negedge pclk);
+    data  = apb_prdata;
+    ready = apb_pready;
+    error = apb_pslverr;
+    @(posedge pclk);
+    #(DRIVE_SKEW_NS);
+    apb_psel    = 1'b0;
+    apb_penable = 1'b0;
+    apb_locked  = 1'b0;
+
+    if (ready !== 1'b1 || error !== 1'b0)
+      fail($sformatf("STATUS read at the fifth pclk edge after presetn: ready %b error %b", ready, error));
+    else if (data[0] !== 1'b1)
+      fail($sformatf("STATUS read %08h in the access phase from the fifth pclk edge after presetn, no snapshot yet",
+                     data));
   endtask
 
   // presetn alone, during an estimate and during a load
@@ -1127,6 +1258,7 @@ module melrose_pxe_tb;
         #2.9;
         presetn = 1'b1;
         apb_expect(ADDR_THRESHOLD, RESET_THRESHOLD, 1'b0);
+        check_first_snapshot();
         check_configuration();
         apb_read(ADDR_ESTIMATES, value);
         if (value > 1) fail($sformatf("ESTIMATES read %08h after presetn", value));
@@ -1353,8 +1485,9 @@ module melrose_pxe_tb;
     verbose = $test$plusargs("verbose");
 
     if (test_name == "workload") run_workload();
-    else if (test_name == "basic" || test_name == "limits" || test_name == "empty" ||
-             test_name == "saturation" || test_name == "opposite") run_case(test_name);
+    else if (test_name == "basic" || test_name == "empty" || test_name == "saturation" ||
+             test_name == "opposite") run_case(test_name);
+    else if (test_name == "limits") run_limits();
     else if (test_name == "backpressure") run_backpressure();
     else if (test_name == "rst_clk") run_rst_clk();
     else if (test_name == "rst_pclk") run_rst_pclk();
