@@ -28,6 +28,11 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 set_case_analysis 1 [get_ports scan_en]
 set_case_analysis 1 [get_ports test_mode]
 
+# The tester holds both resets released and static while it shifts, so
+# no reset path through the test-mode bypass switches in this mode
+set_case_analysis 1 [get_ports rst_n]
+set_case_analysis 1 [get_ports presetn]
+
 # --------------------------------------------------------------------
 # Derates
 # --------------------------------------------------------------------
@@ -54,7 +59,7 @@ set_load 8 [get_ports rpt_*]
 # --------------------------------------------------------------------
 
 # Chains 0 to 6 run on clk, chain 7 on pclk
-set clk_inputs  [get_ports {rst_n srs_valid srs_data[*] srs_tag[*] srs_last rpt_ready scan_in[0] scan_in[1]
+set clk_inputs  [get_ports {srs_valid srs_data[*] srs_tag[*] srs_last rpt_ready scan_in[0] scan_in[1]
                             scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
 set clk_outputs [get_ports {srs_ready rpt_valid rpt_data[*] scan_out[0] scan_out[1] scan_out[2] scan_out[3]
                             scan_out[4] scan_out[5] scan_out[6]}]
@@ -69,7 +74,7 @@ set_output_delay {*}$clk_outside -min 0    $clk_outputs
 # Ports on pclk, tester timing at half the shift period
 # --------------------------------------------------------------------
 
-set pclk_inputs  [get_ports {presetn apb_psel apb_penable apb_pwrite apb_paddr[*] apb_pwdata[*] scan_in[7]}]
+set pclk_inputs  [get_ports {apb_psel apb_penable apb_pwrite apb_paddr[*] apb_pwdata[*] scan_in[7]}]
 set pclk_outputs [get_ports {apb_prdata[*] apb_pready apb_pslverr scan_out[7]}]
 set pclk_outside [at_mean_arrival pclk]
 
