@@ -16,6 +16,7 @@ LOG_DIR      = $(BUILD_DIR)/logs
 STAMP_DIR    = $(BUILD_DIR)/stamps
 
 include tools/tools.mk
+include tools/layout.mk
 
 export FLOW_DIR    = $(CURDIR)/flow
 export RESULTS_DIR
@@ -26,6 +27,8 @@ export PLAN        = $(RESULTS_DIR)/floorplan_plan.tcl
 # in its stamp, changes, whatever the dates of the files
 STAMP       = python3 flow/stamp.py
 LIBRARIES   = flow/libraries.tcl
+
+include flow/backend.mk
 
 .PHONY: synth floorplan scan place flow equivalence checks pictures clean FORCE
 
@@ -133,6 +136,20 @@ ci-function:
 ci-layout: flow
 	$(MAKE) equivalence checks
 	signoff run $(SIGNOFF_CONFIG) --early $(RESULTS_DIR)/4_place.def --out $(SIGNOFF_OUT)/ci-early
+
+# --------------------------------------------------------------------
+# Sign-off
+# --------------------------------------------------------------------
+
+# The whole sign-off run, then the project's own checks; every one runs,
+# and the target fails if any of them failed
+.PHONY: signoff
+
+signoff: layout
+	status=0; \
+	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)/$(DESIGN) || status=1; \
+	for check in checks check_clock scan_shift reset_check; do $(MAKE) $$check || status=1; done; \
+	exit $$status
 
 # The README's picture, drawn from the placed DEF and reduced to 16 colours
 doc/placed.png: $(RESULTS_DIR)/4_place.odb flow/picture.tcl

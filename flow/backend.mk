@@ -1,0 +1,226 @@
+# ====================================================================
+# backend.mk    Clock tree, routing, finishing and GDS stages
+# ====================================================================
+
+# --------------------------------------------------------------------
+# Design and folders
+# --------------------------------------------------------------------
+
+DESIGN          ?= melrose_pxe
+PLACED_DB       ?= $(RESULTS_DIR)/4_place.odb
+LAYOUT_DIR      ?= $(CURDIR)/build/backend
+FINAL_DIR       ?= $(CURDIR)/build/$(DESIGN)/final
+PLATFORM_DIR    ?= $(FLOW_HOME)/platforms/asap7
+FUNC_SDC        ?= constraints/$(DESIGN).func.sdc
+SHIFT_SDC       ?= constraints/$(DESIGN).shift.sdc
+LAYOUT_THREADS  ?= $(or $(THREADS),4)
+PYTHON_EXE      ?= python3
+
+LAYOUT_REPORTS  := $(LAYOUT_DIR)/reports
+LAYOUT_LOGS     := $(LAYOUT_DIR)/logs
+
+# --------------------------------------------------------------------
+# Libraries, both corners
+# --------------------------------------------------------------------
+
+layout_lib_dir  := $(PLATFORM_DIR)/lib/NLDM
+layout_libs      = $(foreach vt,LVT SLVT RVT, \
+                   $(layout_lib_dir)/asap7sc7p5t_AO_$(vt)_$(1)_nldm_211120.lib.gz \
+                   $(layout_lib_dir)/asap7sc7p5t_INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
+                   $(layout_lib_dir)/asap7sc7p5t_OA_$(vt)_$(1)_nldm_211120.lib.gz \
+                   $(layout_lib_dir)/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz \
+                   $(layout_lib_dir)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib) \
+                   $(layout_lib_dir)/fakeram_256x64.lib $(layout_lib_dir)/fakeregfile_128x64.lib
+
+LAYOUT_SLOW_LIBS ?= $(call layout_libs,SS)
+LAYOUT_FAST_LIBS ?= $(call layout_libs,FF)
+
+LAYOUT_LEFS     ?= $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+                   $(foreach vt,L SL R,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+                   $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
+LAYOUT_GDS      ?= $(foreach vt,L SL R,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+# --------------------------------------------------------------------
+# Cells and layers
+# --------------------------------------------------------------------
+
+# Repairs keep to LVT and SLVT. The HB delay cells are freed for hold,
+# since the fakeram inputs each need about 50 ps at every corner.
+LAYOUT_DONT_USE ?= *_ASAP7_75t_R *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFL* DHL* DLL* SDFL* ICGx*DC*
+LAYOUT_HOLD     ?= HB*xp67_ASAP7_75t_L HB*xp67_ASAP7_75t_SL
+SIGNAL_LAYERS   ?= $(or $(MIN_LAYER),M2)-$(or $(MAX_LAYER),M7)
+CLOCK_LAYERS    ?= M4-M7
+TAP_CELL        ?= TAPCELL_ASAP7_75t_*
+FILL_CELLS      ?= $(foreach vt,L SL R,$(foreach cell,DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 \
+                   FILLER FILLERxp5,$(cell)_ASAP7_75t_$(vt)))
+GDS_ALLOW_EMPTY ?= fakeram.*|fakeregfile.*
+
+# --------------------------------------------------------------------
+# Clock tree
+# --------------------------------------------------------------------
+
+CLOCK_PORT           ?= clk
+OTHER_CLOCK_PORTS    ?= pclk
+SCAN_ENABLE_PORT     ?= scan_en
+CLOCK_GATE_CELLS     ?= ICG*
+CLOCK_GATE_CLOCK_PIN ?= CLK
+TAP_UNITS            ?= u_engine.g_lane* u_engine.u_lane* u_engine.u_pathfile.*
+TRUNK_STEP           ?= 45
+# M6 and M7 take only the widths of their width table (0.032, 0.16, 0.288
+# um and up), so a double-width rule of 0.064 um would be tapered back to
+# the minimum. The trunk is 0.16 um wide, with the 0.072 um spacing that
+# the spacing table asks of wires that wide, over twice the minimum.
+TRUNK_WIDTH          ?= 0.16
+TRUNK_SPACING        ?= 0.072
+TRUNK_BUFFER         ?= BUFx12_ASAP7_75t_SL
+TAP_BUFFER           ?= BUFx16f_ASAP7_75t_SL
+CTS_BUFFERS          ?= BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL
+CTS_ROOT_BUFFER      ?= BUFx16f_ASAP7_75t_SL
+CTS_MAX_SKEW         ?= 50
+CTS_CLUSTER_SIZE     ?= 30
+CTS_CLUSTER_DIAMETER ?= 40
+MACRO_CLOCK_BUFFER   ?= BUFx8_ASAP7_75t_SL
+CTS_SETUP_MARGIN     ?= 20
+CTS_HOLD_MARGIN      ?= 10
+CLOCK_MAX_LATENCY    ?= 350
+CLOCK_MAX_SKEW       ?= 80
+
+# --------------------------------------------------------------------
+# Routing
+# --------------------------------------------------------------------
+
+# The platform holds back a quarter of every layer. M4 to M7 reach no
+# cell pins and keep 0.15: on the first placed design this took the
+# global overflow from 233 tracks to 43, and detailed routing closed
+# either way.
+ROUTE_ADJUSTMENT     ?= M2-M3 0.25 M4-M7 0.15
+ROUTE_SETUP_MARGIN   ?= 10
+ROUTE_HOLD_MARGIN    ?= 10
+ROUTE_ITERATIONS     ?= 64
+DIODE_CELL           ?=
+ANTENNA_MARGIN       ?= 10
+IMAGE_RESOLUTION     ?= 0.08
+
+# --------------------------------------------------------------------
+# Stage environment
+# --------------------------------------------------------------------
+
+layout_env = DESIGN=$(DESIGN) PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(LAYOUT_THREADS) \
+    STAGE_REPORTS=$(LAYOUT_REPORTS) FINAL_DIR=$(FINAL_DIR) \
+    SLOW_LIBS="$(strip $(LAYOUT_SLOW_LIBS))" FAST_LIBS="$(strip $(LAYOUT_FAST_LIBS))" \
+    DONT_USE="$(LAYOUT_DONT_USE)" HOLD_CELLS="$(LAYOUT_HOLD)" \
+    SIGNAL_LAYERS=$(SIGNAL_LAYERS) CLOCK_LAYERS=$(CLOCK_LAYERS) \
+    FUNC_SDC=$(FUNC_SDC) SHIFT_SDC=$(SHIFT_SDC) \
+    PNR_HOOKS="$(PNR_HOOKS)" LAYOUT_HOOK="$(LAYOUT_HOOK)" \
+    CLOCK_PORT=$(CLOCK_PORT) OTHER_CLOCK_PORTS="$(OTHER_CLOCK_PORTS)" \
+    SCAN_ENABLE_PORT=$(SCAN_ENABLE_PORT) CLOCK_GATE_CELLS="$(CLOCK_GATE_CELLS)" \
+    CLOCK_GATE_CLOCK_PIN=$(CLOCK_GATE_CLOCK_PIN) TAP_UNITS="$(TAP_UNITS)" \
+    TRUNK_STEP=$(TRUNK_STEP) TRUNK_BUFFER=$(TRUNK_BUFFER) TAP_BUFFER=$(TAP_BUFFER) \
+    TRUNK_WIDTH=$(TRUNK_WIDTH) TRUNK_SPACING=$(TRUNK_SPACING) \
+    CTS_BUFFERS="$(CTS_BUFFERS)" CTS_ROOT_BUFFER=$(CTS_ROOT_BUFFER) \
+    CTS_MAX_SKEW=$(CTS_MAX_SKEW) CTS_CLUSTER_SIZE=$(CTS_CLUSTER_SIZE) \
+    CTS_CLUSTER_DIAMETER=$(CTS_CLUSTER_DIAMETER) MACRO_CLOCK_BUFFER=$(MACRO_CLOCK_BUFFER) \
+    CTS_SETUP_MARGIN=$(CTS_SETUP_MARGIN) CTS_HOLD_MARGIN=$(CTS_HOLD_MARGIN) \
+    CLOCK_MAX_LATENCY=$(CLOCK_MAX_LATENCY) CLOCK_MAX_SKEW=$(CLOCK_MAX_SKEW) \
+    ROUTE_ADJUSTMENT="$(ROUTE_ADJUSTMENT)" ROUTE_SETUP_MARGIN=$(ROUTE_SETUP_MARGIN) \
+    ROUTE_HOLD_MARGIN=$(ROUTE_HOLD_MARGIN) ROUTE_ITERATIONS=$(ROUTE_ITERATIONS) \
+    TAP_CELL="$(TAP_CELL)" FILL_CELLS="$(FILL_CELLS)" DIODE_CELL="$(DIODE_CELL)" \
+    ANTENNA_MARGIN=$(ANTENNA_MARGIN)
+
+layout_stage_files := flow/stage_open.tcl $(FUNC_SDC) $(LAYOUT_HOOK)
+
+# --------------------------------------------------------------------
+# Stages
+# --------------------------------------------------------------------
+
+.PHONY: cts route finish gds image congestion timing layout check_clock scan_shift reset_check
+
+cts:    $(LAYOUT_DIR)/cts.odb
+route:  $(LAYOUT_DIR)/route.odb
+finish: $(FINAL_DIR)/$(DESIGN).def
+gds:    $(FINAL_DIR)/$(DESIGN).gds
+image:  $(FINAL_DIR)/$(DESIGN).png
+congestion: $(LAYOUT_REPORTS)/congestion.png
+timing: $(LAYOUT_REPORTS)/timing_func.txt $(LAYOUT_REPORTS)/timing_shift.txt
+layout: gds image congestion timing
+
+# Each stage reruns only when the content of its inputs or its settings
+# changed: the stamp is rewritten only then
+LAYOUT_STAMPS   := $(LAYOUT_DIR)/stamps
+layout_settings  = $(TOOL_VERSION) $(subst ",,$(layout_env))
+
+$(LAYOUT_STAMPS)/cts: FORCE | $(PLACED_DB)
+	@$(STAMP) $@ --values "$(layout_settings)" $(PLACED_DB:.odb=.def) flow/cts.tcl $(layout_stage_files)
+
+$(LAYOUT_STAMPS)/route: FORCE | $(LAYOUT_DIR)/cts.odb
+	@$(STAMP) $@ --values "$(layout_settings)" $(LAYOUT_STAMPS)/cts flow/route.tcl $(layout_stage_files)
+
+$(LAYOUT_STAMPS)/finish: FORCE | $(LAYOUT_DIR)/route.odb
+	@$(STAMP) $@ --values "$(layout_settings)" $(LAYOUT_STAMPS)/route flow/finish.tcl $(layout_stage_files)
+
+$(LAYOUT_STAMPS)/gds: FORCE | $(FINAL_DIR)/$(DESIGN).def
+	@$(STAMP) $@ --values "$(LAYOUT_LEFS) $(LAYOUT_GDS) $(GDS_ALLOW_EMPTY)" $(FINAL_DIR)/$(DESIGN).def flow/gds.py
+
+$(LAYOUT_STAMPS)/timing: FORCE | $(FINAL_DIR)/$(DESIGN).def
+	@$(STAMP) $@ --values "$(layout_settings)" $(FINAL_DIR)/$(DESIGN).def flow/timing.tcl $(SHIFT_SDC) \
+	    $(layout_stage_files)
+
+$(LAYOUT_DIR)/cts.odb: $(LAYOUT_STAMPS)/cts
+	@mkdir -p $(LAYOUT_LOGS) $(LAYOUT_REPORTS)
+	@echo "$@"; $(layout_env) STAGE_IN=$(PLACED_DB) STAGE_OUT=$@ $(PNR) flow/cts.tcl > $(LAYOUT_LOGS)/cts.log 2>&1 \
+	    || { tail -20 $(LAYOUT_LOGS)/cts.log; exit 1; }
+
+$(LAYOUT_DIR)/route.odb: $(LAYOUT_STAMPS)/route
+	@echo "$@"; $(layout_env) STAGE_IN=$(LAYOUT_DIR)/cts.odb STAGE_OUT=$@ $(PNR) flow/route.tcl > $(LAYOUT_LOGS)/route.log 2>&1 \
+	    || { tail -20 $(LAYOUT_LOGS)/route.log; exit 1; }
+
+$(FINAL_DIR)/$(DESIGN).def: $(LAYOUT_STAMPS)/finish
+	@echo "$@"; $(layout_env) STAGE_IN=$(LAYOUT_DIR)/route.odb $(PNR) flow/finish.tcl > $(LAYOUT_LOGS)/finish.log 2>&1 \
+	    || { tail -20 $(LAYOUT_LOGS)/finish.log; exit 1; }
+
+$(FINAL_DIR)/$(DESIGN).gds: $(LAYOUT_STAMPS)/gds
+	@echo "$@"; $(PYTHON_EXE) flow/gds.py $(FINAL_DIR)/$(DESIGN).def --lyt $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	    $(addprefix --lef ,$(LAYOUT_LEFS)) $(addprefix --gds ,$(LAYOUT_GDS)) \
+	    --allow-empty '$(GDS_ALLOW_EMPTY)' -o $@ > $(LAYOUT_LOGS)/gds.log 2>&1 \
+	    || { tail -20 $(LAYOUT_LOGS)/gds.log; exit 1; }
+
+$(LAYOUT_REPORTS)/congestion.png: $(LAYOUT_DIR)/route.odb flow/congestion.py
+	@echo "$@"; python3 flow/congestion.py $(LAYOUT_REPORTS)/route_segments.txt \
+	    $(LAYOUT_REPORTS)/route_boxes.txt --adjustment "$(ROUTE_ADJUSTMENT)" -o $@ \
+	    > $(LAYOUT_REPORTS)/congestion.txt && cat $(LAYOUT_REPORTS)/congestion.txt
+
+$(FINAL_DIR)/$(DESIGN).png: $(FINAL_DIR)/$(DESIGN).def flow/image.tcl
+	@echo "$@"; QT_QPA_PLATFORM=offscreen IMAGE_DEF=$< IMAGE_LEFS="$(LAYOUT_LEFS)" IMAGE_OUT=$@ \
+	    IMAGE_CLOCK_OUT=$(FINAL_DIR)/$(DESIGN)_clock.png IMAGE_RESOLUTION=$(IMAGE_RESOLUTION) openroad -no_init -exit flow/image.tcl \
+	    > $(LAYOUT_LOGS)/image.log 2>&1 || { tail -20 $(LAYOUT_LOGS)/image.log; exit 1; }
+
+$(LAYOUT_REPORTS)/timing_%.txt: $(LAYOUT_STAMPS)/timing
+	@echo "$@"; $(layout_env) STAGE_IN=$(FINAL_DIR)/$(DESIGN).odb TIMING_MODE=$* \
+	    STAGE_SPEF=$(FINAL_DIR)/$(DESIGN).spef $(PNR) flow/timing.tcl \
+	    > $(LAYOUT_LOGS)/timing_$*.log 2>&1 || { tail -20 $(LAYOUT_LOGS)/timing_$*.log; exit 1; }
+
+# --------------------------------------------------------------------
+# Own checks
+# --------------------------------------------------------------------
+
+CHECK_DB   ?= $(FINAL_DIR)/$(DESIGN).odb
+CHECK_SPEF ?= $(FINAL_DIR)/$(DESIGN).spef
+
+check_clock: $(CHECK_DB)
+	@mkdir -p $(LAYOUT_LOGS) $(LAYOUT_REPORTS)
+	@echo "$@"; $(layout_env) STAGE_IN=$(CHECK_DB) STAGE_SPEF=$(CHECK_SPEF) $(PNR) flow/check_clock.tcl \
+	    > $(LAYOUT_LOGS)/check_clock.log 2>&1; status=$$?; \
+	    sed -n '/^Clock /,$$p' $(LAYOUT_LOGS)/check_clock.log; exit $$status
+
+SIM_MODELS   ?= $(PLATFORM_DIR)/verilog/stdcell
+MACRO_MODELS ?= rtl/sim/fakeram_256x64.sv rtl/sim/fakeregfile_128x64.sv
+
+scan_shift: $(FINAL_DIR)/$(DESIGN).def tests/scan_shift_tb.sv
+	NETLIST_SIM="$(NETLIST_SIM)" python3 flow/scan_shift.py $(FINAL_DIR)/$(DESIGN).v \
+	    --models $(SIM_MODELS) --macro-models $(MACRO_MODELS) --bench tests/scan_shift_tb.sv \
+	    --work $(LAYOUT_DIR)/scan_shift
+
+reset_check: $(FINAL_DIR)/$(DESIGN).def tests/reset_check_tb.sv
+	NETLIST_SIM="$(NETLIST_SIM)" python3 flow/reset_check.py --netlist $(FINAL_DIR)/$(DESIGN).v \
+	    --models $(SIM_MODELS) --macro-models $(MACRO_MODELS) --bench tests/reset_check_tb.sv \
+	    --work $(LAYOUT_DIR)/reset_check
