@@ -42,6 +42,9 @@ define_pdn_grid -name macros -voltage_domains CORE -macro -cells {fakeram_256x64
 add_pdn_stripe -grid macros -layer M5 -width 0.120 -spacing 0.072 -pitch $::env(PDN_MACRO_M5_PITCH) -offset 0.600
 add_pdn_connect -grid macros -layers {M4 M5}
 add_pdn_connect -grid macros -layers {M5 M6}
-add_pdn_connect -grid macros -layers {M6 M7} -cut_pitch {0.34 0.08}
+
+# The core grid's M6 and M7 straps cross the macros too, so their V6
+# arrays come from the core grid alone: a second array from this grid
+# overlapped the first and broke the 45 nm V6 spacing in the SRAM band
 
 pdngen

@@ -168,6 +168,7 @@ for {set index 0} {$index < $::env(SCAN_CHAINS_CLK)} {incr index} {
 lappend chains [list $::env(SCAN_CHAINS_CLK) pclk [serpentine [dict get $domains pclk]]]
 if {[dict size $domains] != 2} { error "scan flops on clocks [dict keys $domains]" }
 
+set gate_master [$db findMaster AND2x2_ASAP7_75t_L]
 set list_file [open $::env(RESULTS_DIR)/scan_chains.txt w]
 puts $list_file "# chain clock length scan_in scan_out, then the flops from scan_in on"
 puts $list_file "# Every SDFH drives its next SI from QN, so each stage inverts."
@@ -184,11 +185,18 @@ foreach chain $chains {
         }
     }
 
-    # The port's tie cell goes once nothing else reads it
+    # scan_out is gated by scan_en, so it stays low in functional mode as
+    # in the RTL, whatever the last flop holds after a reset. The port's
+    # tie cell goes once nothing else reads it.
+    set gate [odb::dbInst_create $block $gate_master "scan_out_gate_$index"]
+    set gated [odb::dbNet_create $block "scan_out_gated_$index"]
+    [$gate findITerm A] connect $previous
+    [$gate findITerm B] connect $scan_enable
+    [$gate findITerm Y] connect $gated
     set port [$block findBTerm scan_out\[$index\]]
     set old [$port getNet]
     $port disconnect
-    $port connect $previous
+    $port connect $gated
     if {$old ne "NULL"} { remove_unread $old }
 
     puts $list_file "chain $index $clock [llength $flops] scan_in\[$index\] scan_out\[$index\]"
@@ -200,6 +208,11 @@ close $list_file
 # --------------------------------------------------------------------
 # Results
 # --------------------------------------------------------------------
+
+# The swapped flops and the gates get their supply pins
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
 
 write_db  $::env(RESULTS_DIR)/3_scan.odb
 write_def $::env(RESULTS_DIR)/3_scan.def
