@@ -10,10 +10,11 @@ Each run that decided something has a record in this folder. Slack is at
 the SS corner for ``clk`` in mode ``func``, with the SDC's derates and
 uncertainty. A dash means that the stage did not produce the figure.
 
-=====  =======  ===============  ========  =======  ========  ========  =====  ==============  ======
-Run    Commit   Stage reached    WNS ps    TNS ps   Hold ps   Overflow  DRC    Area um2        Cells
-=====  =======  ===============  ========  =======  ========  ========  =====  ==============  ======
-r01a   3f5f38d  placement, L=3   +88.3     0        -         -         -      5,465 synth     39,429
-r01b   3f5f38d  placement, L=4   +35.7     0        -         -         -      6,075 synth     44,073
-r02    bb4e0c6  placement        +38.0     0        -         -         -      6,928 placed    44,277
-=====  =======  ===============  ========  =======  ========  ========  =====  ==============  ======
+====  =======  ==============  ======  ======  =======  ========  ========  ============  ======
+Run   Commit   Stage reached   WNS ps  TNS ps  Hold ps  Overflow  DRC       Area um2      Cells
+====  =======  ==============  ======  ======  =======  ========  ========  ============  ======
+r01a  3f5f38d  placement, L=3  +88.3   0       -        -         -         5,465 synth   39,429
+r01b  3f5f38d  placement, L=4  +35.7   0       -        -         -         6,075 synth   44,073
+r02   bb4e0c6  placement       +38.0   0       -        -         -         6,928 placed  44,277
+r03   ddafaeb  detailed route  +35.0   0       +7.9     0         816 (V6)  7,205 cells   48,391
+====  =======  ==============  ======  ======  =======  ========  ========  ============  ======

@@ -61,3 +61,35 @@ hold   = { scan_en = 0, test_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "the chains are stitched after placement; scan ports stand unconnected in the RTL"
+
+# --------------------------------------------------------------------
+# Crossings
+# --------------------------------------------------------------------
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n", "presetn"]
+modes  = ["func"]
+reason = "asynchronous reset inputs, each released through the two-flop synchronizer of its domain"
+
+[[crossing]]
+scheme = "other"
+from   = ["rst_n", "presetn"]
+modes  = ["shift"]
+reason = "the test-mode bypass takes the reset pins straight to the flops, and the tester holds both resets static while it shifts"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_apb.u_config_send.req", "u_apb.u_config_receive.ack", "u_apb.u_status_send.req", "u_apb.u_status_receive.ack"]
+reason = "four-phase handshake requests and acknowledges, each into a two-flop synchronizer of the other clock"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_rst_clk.stage_second"]
+to     = ["u_apb.u_clk_reset_sync.*"]
+reason = "the clk side's reset state, synchronized into pclk so that the configuration sender holds its requests"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_apb.u_config_send.data", "u_apb.u_status_send.data"]
+reason = "handshake data held stable by the sender while its request is high, captured once the synchronized request is high"
