@@ -55,7 +55,7 @@ set_load 4 [all_outputs]
 set_load 8 [get_ports rpt_*]
 
 # --------------------------------------------------------------------
-# Ports on clk, tester timing at half the shift period
+# Ports on clk, tester timing: 4.5 ns of the 10 ns period outside each way
 # --------------------------------------------------------------------
 
 # Chains 0 to 6 run on clk, chain 7 on pclk
@@ -65,22 +65,22 @@ set clk_outputs [get_ports {srs_ready rpt_valid rpt_data[*] scan_out[0] scan_out
                             scan_out[4] scan_out[5] scan_out[6]}]
 set clk_outside [at_mean_arrival clk]
 
-set_input_delay  {*}$clk_outside -max 5000 $clk_inputs
+set_input_delay  {*}$clk_outside -max 4500 $clk_inputs
 set_input_delay  {*}$clk_outside -min 0    $clk_inputs
-set_output_delay {*}$clk_outside -max 5000 $clk_outputs
+set_output_delay {*}$clk_outside -max 4500 $clk_outputs
 set_output_delay {*}$clk_outside -min 0    $clk_outputs
 
 # --------------------------------------------------------------------
-# Ports on pclk, tester timing at half the shift period
+# Ports on pclk, tester timing: 4.5 ns of the 10 ns period outside each way
 # --------------------------------------------------------------------
 
 set pclk_inputs  [get_ports {apb_psel apb_penable apb_pwrite apb_paddr[*] apb_pwdata[*] scan_in[7]}]
 set pclk_outputs [get_ports {apb_prdata[*] apb_pready apb_pslverr scan_out[7]}]
 set pclk_outside [at_mean_arrival pclk]
 
-set_input_delay  {*}$pclk_outside -max 5000 $pclk_inputs
+set_input_delay  {*}$pclk_outside -max 4500 $pclk_inputs
 set_input_delay  {*}$pclk_outside -min 0    $pclk_inputs
-set_output_delay {*}$pclk_outside -max 5000 $pclk_outputs
+set_output_delay {*}$pclk_outside -max 4500 $pclk_outputs
 set_output_delay {*}$pclk_outside -min 0    $pclk_outputs
 
 # --------------------------------------------------------------------

@@ -33,12 +33,13 @@ modes     = ["func"]
 input_ns  = [0.0, 0.470]
 output_ns = [0.0, 0.470]
 
-# Tester timing in shift mode, half of the 10 ns period outside
+# Tester timing in shift mode: 4.5 ns of the 10 ns period outside each
+# way, which leaves 1 ns for the APB read path from address to data
 [[timing.port]]
 name      = "*"
 modes     = ["shift"]
-input_ns  = [0.0, 5.0]
-output_ns = [0.0, 5.0]
+input_ns  = [0.0, 4.5]
+output_ns = [0.0, 4.5]
 
 # --------------------------------------------------------------------
 # Macros
