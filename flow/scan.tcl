@@ -169,6 +169,7 @@ lappend chains [list $::env(SCAN_CHAINS_CLK) pclk [serpentine [dict get $domains
 if {[dict size $domains] != 2} { error "scan flops on clocks [dict keys $domains]" }
 
 set gate_master [$db findMaster AND2x2_ASAP7_75t_L]
+set port_buffer_master [$db findMaster BUFx4_ASAP7_75t_L]
 set list_file [open $::env(RESULTS_DIR)/scan_chains.txt w]
 puts $list_file "# chain clock length scan_in scan_out, then the flops from scan_in on"
 puts $list_file "# Every SDFH drives its next SI from QN, so each stage inverts."
@@ -188,15 +189,21 @@ foreach chain $chains {
     # scan_out is gated by scan_en, so it stays low in functional mode as
     # in the RTL, whatever the last flop holds after a reset. The port's
     # tie cell goes once nothing else reads it.
+    # A buffer drives the port itself, because placement's port buffering
+    # passes over a net that case analysis holds constant.
     set gate [odb::dbInst_create $block $gate_master "scan_out_gate_$index"]
     set gated [odb::dbNet_create $block "scan_out_gated_$index"]
     [$gate findITerm A] connect $previous
     [$gate findITerm B] connect $scan_enable
     [$gate findITerm Y] connect $gated
+    set buffer [odb::dbInst_create $block $port_buffer_master "scan_out_buffer_$index"]
+    set buffered [odb::dbNet_create $block "scan_out_buffered_$index"]
+    [$buffer findITerm A] connect $gated
+    [$buffer findITerm Y] connect $buffered
     set port [$block findBTerm scan_out\[$index\]]
     set old [$port getNet]
     $port disconnect
-    $port connect $gated
+    $port connect $buffered
     if {$old ne "NULL"} { remove_unread $old }
 
     puts $list_file "chain $index $clock [llength $flops] scan_in\[$index\] scan_out\[$index\]"
