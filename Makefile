@@ -121,6 +121,7 @@ $(REPORTS_DIR)/%.png:
 
 SIGNOFF_CONFIG = signoff/$(DESIGN).toml
 SIGNOFF_OUT    = build/signoff
+SIGNOFF_FLAGS ?=
 
 .PHONY: ci ci-model ci-function ci-layout
 
@@ -147,7 +148,7 @@ ci-layout: flow
 
 signoff: layout
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)/$(DESIGN) || status=1; \
+	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)/$(DESIGN) $(SIGNOFF_FLAGS) || status=1; \
 	for check in checks check_clock scan_shift reset_check; do $(MAKE) $$check || status=1; done; \
 	exit $$status
 
