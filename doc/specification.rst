@@ -864,3 +864,13 @@ with ``rpt_ready`` held high. A 5 ms period is 5,312,500 cycles, so fourteen
 ports allow at most 379,464 cycles between the ends of successive estimates.
 With two lanes the search alone would take 65 passes an iteration, 432,640
 cycles, so ``LANES`` = 2 cannot serve fourteen ports.
+
+11. RTL freeze
+==============
+
+The RTL is frozen at commit ``9e52bfe``. The first whole sign-off run on
+the routed block (run r04) found no fault in it: the bench, gate-level
+simulation from random starts, equivalence with the RTL, coverage (98.8% of
+lines and 98.6% of branches) and the mutant check (27 of 30 and 19 of 20)
+pass. A later change to the RTL needs a reason from a report, a review or a
+failing test, written in its commit.

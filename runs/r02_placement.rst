@@ -2,9 +2,9 @@
 .. r02_placement.rst    First placement of the four-lane design
 .. ====================================================================
 
-=================================
+==================================
 Run r02: placement with four lanes
-=================================
+==================================
 
 The flow of commit ``bb4e0c6`` ran from synthesis to detailed placement
 (``make flow``, four threads) with ``LANES`` = 4, then the floorplan

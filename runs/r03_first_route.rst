@@ -2,9 +2,9 @@
 .. r03_first_route.rst    First clock tree, routing and GDS
 .. ====================================================================
 
-=======================================
+========================================
 Run r03: first clock tree, route and GDS
-=======================================
+========================================
 
 The back-end stages ran on the placed design of run r02 (44,277 cells),
 with the flow files that commit ``ddafaeb`` holds, four threads. The tree

@@ -17,4 +17,5 @@ r01a  3f5f38d  placement, L=3  +88.3   0       -        -         -         5,46
 r01b  3f5f38d  placement, L=4  +35.7   0       -        -         -         6,075 synth   44,073
 r02   bb4e0c6  placement       +38.0   0       -        -         -         6,928 placed  44,277
 r03   ddafaeb  detailed route  +35.0   0       +7.9     0         816 (V6)  7,205 cells   48,391
+r04   29c0e15  sign-off        +27.3   0       +7.2     0         0         7,220 cells   48,688
 ====  =======  ==============  ======  ======  =======  ========  ========  ============  ======
