@@ -1,5 +1,5 @@
 # ====================================================================
-# backend.mk    Clock tree, routing, finishing and GDS stages
+# backend.mk    Clock tree, routing, ECO, finishing and GDS stages
 # ====================================================================
 
 # --------------------------------------------------------------------
@@ -80,6 +80,11 @@ CTS_MAX_SKEW         ?= 50
 CTS_CLUSTER_SIZE     ?= 30
 CTS_CLUSTER_DIAMETER ?= 40
 MACRO_CLOCK_BUFFER   ?= BUFx8_ASAP7_75t_SL
+# Windows in ps on placement estimates: clock gate branches around the
+# mean of all registers, each macro clock pin around the registers it
+# exchanges data with
+CTS_GATE_WINDOW      ?= 20
+MACRO_CLOCK_WINDOW   ?= 10
 CTS_SETUP_MARGIN     ?= 20
 CTS_HOLD_MARGIN      ?= 10
 CLOCK_MAX_LATENCY    ?= 350
@@ -102,6 +107,15 @@ ANTENNA_MARGIN       ?= 10
 IMAGE_RESOLUTION     ?= 0.08
 
 # --------------------------------------------------------------------
+# ECO
+# --------------------------------------------------------------------
+
+# Small margins, since on the routed design every end under them is
+# padded and its nets are routed again
+ECO_SETUP_MARGIN     ?= 5
+ECO_HOLD_MARGIN      ?= 2
+
+# --------------------------------------------------------------------
 # Stage environment
 # --------------------------------------------------------------------
 
@@ -120,23 +134,26 @@ layout_env = DESIGN=$(DESIGN) PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(LAYOUT_THRE
     CTS_BUFFERS="$(CTS_BUFFERS)" CTS_ROOT_BUFFER=$(CTS_ROOT_BUFFER) \
     CTS_MAX_SKEW=$(CTS_MAX_SKEW) CTS_CLUSTER_SIZE=$(CTS_CLUSTER_SIZE) \
     CTS_CLUSTER_DIAMETER=$(CTS_CLUSTER_DIAMETER) MACRO_CLOCK_BUFFER=$(MACRO_CLOCK_BUFFER) \
+    CTS_GATE_WINDOW=$(CTS_GATE_WINDOW) MACRO_CLOCK_WINDOW=$(MACRO_CLOCK_WINDOW) \
     CTS_SETUP_MARGIN=$(CTS_SETUP_MARGIN) CTS_HOLD_MARGIN=$(CTS_HOLD_MARGIN) \
     CLOCK_MAX_LATENCY=$(CLOCK_MAX_LATENCY) CLOCK_MAX_SKEW=$(CLOCK_MAX_SKEW) \
     ROUTE_ADJUSTMENT="$(ROUTE_ADJUSTMENT)" ROUTE_SETUP_MARGIN=$(ROUTE_SETUP_MARGIN) \
     ROUTE_HOLD_MARGIN=$(ROUTE_HOLD_MARGIN) ROUTE_ITERATIONS=$(ROUTE_ITERATIONS) \
+    ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
     TAP_CELL="$(TAP_CELL)" FILL_CELLS="$(FILL_CELLS)" DIODE_CELL="$(DIODE_CELL)" \
     ANTENNA_MARGIN=$(ANTENNA_MARGIN)
 
-layout_stage_files := flow/stage_open.tcl $(FUNC_SDC) $(LAYOUT_HOOK)
+layout_stage_files := flow/stage_open.tcl flow/regions.tcl $(FUNC_SDC) $(LAYOUT_HOOK)
 
 # --------------------------------------------------------------------
 # Stages
 # --------------------------------------------------------------------
 
-.PHONY: cts route finish gds image congestion timing layout check_clock scan_shift reset_check
+.PHONY: cts route eco finish gds image congestion timing layout check_clock scan_shift reset_check
 
 cts:    $(LAYOUT_DIR)/cts.odb
 route:  $(LAYOUT_DIR)/route.odb
+eco:    $(LAYOUT_DIR)/eco.odb
 finish: $(FINAL_DIR)/$(DESIGN).def
 gds:    $(FINAL_DIR)/$(DESIGN).gds
 image:  $(FINAL_DIR)/$(DESIGN).png
@@ -155,8 +172,12 @@ $(LAYOUT_STAMPS)/cts: FORCE | $(PLACED_DB)
 $(LAYOUT_STAMPS)/route: FORCE | $(LAYOUT_DIR)/cts.odb
 	@$(STAMP) $@ --values "$(layout_settings)" $(LAYOUT_STAMPS)/cts flow/route.tcl $(layout_stage_files)
 
-$(LAYOUT_STAMPS)/finish: FORCE | $(LAYOUT_DIR)/route.odb
-	@$(STAMP) $@ --values "$(layout_settings)" $(LAYOUT_STAMPS)/route flow/finish.tcl $(layout_stage_files)
+$(LAYOUT_STAMPS)/eco: FORCE | $(LAYOUT_DIR)/route.odb
+	@$(STAMP) $@ --values "$(layout_settings)" $(LAYOUT_STAMPS)/route flow/eco.tcl $(SHIFT_SDC) \
+	    $(layout_stage_files)
+
+$(LAYOUT_STAMPS)/finish: FORCE | $(LAYOUT_DIR)/eco.odb
+	@$(STAMP) $@ --values "$(layout_settings)" $(LAYOUT_STAMPS)/eco flow/finish.tcl $(layout_stage_files)
 
 $(LAYOUT_STAMPS)/gds: FORCE | $(FINAL_DIR)/$(DESIGN).def
 	@$(STAMP) $@ --values "$(LAYOUT_LEFS) $(LAYOUT_GDS) $(GDS_ALLOW_EMPTY)" $(FINAL_DIR)/$(DESIGN).def flow/gds.py
@@ -174,8 +195,13 @@ $(LAYOUT_DIR)/route.odb: $(LAYOUT_STAMPS)/route
 	@echo "$@"; $(layout_env) STAGE_IN=$(LAYOUT_DIR)/cts.odb STAGE_OUT=$@ $(PNR) flow/route.tcl > $(LAYOUT_LOGS)/route.log 2>&1 \
 	    || { tail -20 $(LAYOUT_LOGS)/route.log; exit 1; }
 
+$(LAYOUT_DIR)/eco.odb: $(LAYOUT_STAMPS)/eco
+	@echo "$@"; $(layout_env) STAGE_IN=$(LAYOUT_DIR)/route.odb STAGE_OUT=$@ $(PNR) flow/eco.tcl > $(LAYOUT_LOGS)/eco.log 2>&1 \
+	    || { tail -20 $(LAYOUT_LOGS)/eco.log; exit 1; }
+	@grep '^eco:' $(LAYOUT_LOGS)/eco.log; cat $(LAYOUT_REPORTS)/eco_slack.txt
+
 $(FINAL_DIR)/$(DESIGN).def: $(LAYOUT_STAMPS)/finish
-	@echo "$@"; $(layout_env) STAGE_IN=$(LAYOUT_DIR)/route.odb $(PNR) flow/finish.tcl > $(LAYOUT_LOGS)/finish.log 2>&1 \
+	@echo "$@"; $(layout_env) STAGE_IN=$(LAYOUT_DIR)/eco.odb $(PNR) flow/finish.tcl > $(LAYOUT_LOGS)/finish.log 2>&1 \
 	    || { tail -20 $(LAYOUT_LOGS)/finish.log; exit 1; }
 
 $(FINAL_DIR)/$(DESIGN).gds: $(LAYOUT_STAMPS)/gds
