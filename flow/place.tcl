@@ -17,36 +17,7 @@ if {[info exists ::env(PNR_HOOKS)]} { source $::env(PNR_HOOKS) }
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-# Repair and port buffers join no region. Before each legalization every
-# such cell that lies in a region's box joins that region's group, so
-# that the legalizer keeps it where it was put.
-proc adopt_new_cells {} {
-    global block
-    set boxes {}
-    foreach region [$block getRegions] {
-        set group [lindex [$region getGroups] 0]
-        foreach box [$region getBoundaries] {
-            lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] $group]
-        }
-    }
-    set adopted 0
-    foreach inst [$block getInsts] {
-        if {[$inst getGroup] ne "NULL" || [[$inst getMaster] isBlock]} continue
-        if {[$inst getPlacementStatus] in {FIRM LOCKED COVER}} continue
-        set box [$inst getBBox]
-        set x [expr {([$box xMin] + [$box xMax]) / 2}]
-        set y [expr {([$box yMin] + [$box yMax]) / 2}]
-        foreach candidate $boxes {
-            lassign $candidate x0 y0 x1 y1 group
-            if {$x >= $x0 && $x < $x1 && $y >= $y0 && $y < $y1} {
-                $group addInst $inst
-                incr adopted
-                break
-            }
-        }
-    }
-    puts "regions: $adopted new cells joined the region they lie in"
-}
+source $::env(FLOW_DIR)/regions.tcl
 
 # --------------------------------------------------------------------
 # Global placement
@@ -64,7 +35,7 @@ global_placement -timing_driven -density $::env(PLACE_DENSITY) -random_seed $::e
 estimate_parasitics -placement
 repair_design
 
-adopt_new_cells
+join_regions
 detailed_placement
 estimate_parasitics -placement
 
@@ -74,7 +45,7 @@ repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
 # Legalization
 # --------------------------------------------------------------------
 
-adopt_new_cells
+join_regions
 detailed_placement
 optimize_mirroring
 check_placement -verbose

@@ -13,6 +13,21 @@ from gatelevel import Netlist, cell_kind, run_simulator, simulator_command, writ
 CHAINS = 8
 
 
+def buffered_root(netlist, drivers, net):
+    """Follows buffers back to the net that they repeat."""
+    for _ in range(10_000):
+        if net in netlist.assigns:
+            net = netlist.assigns[net]
+            continue
+        if net not in drivers:
+            return net
+        name, master, _ = drivers[net]
+        if cell_kind(master) != "buffer":
+            return net
+        net = netlist.cells[name][1].get("A")
+    return net
+
+
 def trace_chain(netlist, drivers, index):
     """Walks back from scan_out to scan_in, counting flops and inversions."""
     net = f"scan_out[{index}]"
@@ -39,6 +54,9 @@ def trace_chain(netlist, drivers, index):
             net = pins.get("A")
         elif kind == "inverter":
             invert ^= 1
+            net = pins.get("A")
+        elif master.startswith("AND2") and buffered_root(netlist, drivers, pins.get("B")) == "scan_en":
+            # The stitch stage gates each scan_out by scan_en
             net = pins.get("A")
         else:
             raise ValueError(f"chain {index} passes through {name} ({master})")
