@@ -6,7 +6,9 @@
 Melrose-PXE run table
 =====================
 
-Each run that decided something has a record in this folder. Slack is at
+Each run that decided something has a record in this folder, and
+``signoff.csv`` holds the main figures of the signed-off run, written by
+the sign-off command's ``--record``. Slack is at
 the SS corner for ``clk`` in mode ``func``, with the SDC's derates and
 uncertainty. A dash means that the stage did not produce the figure.
 
@@ -18,4 +20,5 @@ r01b  3f5f38d  placement, L=4  +35.7   0       -        -         -         6,07
 r02   bb4e0c6  placement       +38.0   0       -        -         -         6,928 placed  44,277
 r03   ddafaeb  detailed route  +35.0   0       +7.9     0         816 (V6)  7,205 cells   48,391
 r04   29c0e15  sign-off        +27.3   0       +7.2     0         0         7,220 cells   48,688
+r05   d9c474e  sign-off PASS   +63.6   0       +8.7     3 tracks  0         7,245 cells   49,129
 ====  =======  ==============  ======  ======  =======  ========  ========  ============  ======

@@ -10,63 +10,77 @@ reports the path list with the earliest path flagged. The block holds four
 correlation lanes, a path file of 1,904 flops, six 256x64 SRAMs and a
 128x64 report buffer.
 
-![Placed melrose_pxe](doc/placed.png)
+![Routed melrose_pxe](doc/layout.png)
 
-The block is **not signed off**. The design is placed on its floorplan and
-meets its clock at placement; the clock tree, routing, GDS and the whole
-sign-off run are open.
+The picture is the routed layout of run r05, drawn by `flow/image.tcl`
+and reduced by `make doc/layout.png`.
+
+`make signoff` from a clean checkout of commit `d9c474e` gave
+**SIGNOFF PASS** (28 checks passed, five not applicable), and every one of
+the project's own checks passed (run r05 in `runs/`). The SRAM and report
+buffer views are typical-only models, so timing, power and IR figures that
+touch them are estimates.
 
 ## Targets and results
 
-The layout figures come from commit `bb4e0c6`, run r02 in `runs/`. The
-throughput figures come from the sign-off bench run on commit `9e52bfe`,
-whose RTL is unchanged since.
+Every figure below comes from run r05, on commit `d9c474e`.
 
-| Target | Specification | Result | Run |
-|---|---|---|---|
-| Compute clock at SS, 0.63 V, 100 C | 941 ps | +38.0 ps setup slack at placement, ideal clock | r02 |
-| Throughput, 816 subcarriers, 128 bins, 8 paths | 330,000 cycles | 236,314 cycles (`bench_estimate_cycles`) | bench |
-| Fourteen ports in 5 ms | 379,464 cycles apart | 236,307 at most between estimate ends | bench |
-| Placed cells | about 51,000 | 44,277 before the clock tree and hold repair | r02 |
-| Starting utilization | 54% | 53.9% | r02 |
-| Outline | 1.1:1 | 149.094 x 135.540 um, 1.100 | r02 |
-| SLVT share | at most 35% | 6.1% | r02 |
-| Path file in one region between lanes and solver | yes | 1,904 of 1,904 flops inside | r02 |
-| Insertion delay, skew at SS | 350 ps, 80 ps | open: no clock tree yet | |
-| Static IR drop per rail | 2% | open: not analysed yet | |
-| Setup and hold, both modes, extracted | no violation | open: not routed yet | |
-| DRC and LVS | no class beyond a stock block's | open: no GDS yet | |
+| Target | Specification | Result |
+|---|---|---|
+| Compute clock at SS, 0.63 V, 100 C | 941 ps | setup slack +63.6 ps (SS), +181.0 ps (TT), +231.7 ps (FF) |
+| Hold, every corner and mode | no violation | +8.7 ps worst (FF) |
+| Scan shift at 100 MHz | no violation | setup +595.5 ps at SS |
+| Throughput, 816 subcarriers, 128 bins, 8 paths | 330,000 cycles | 236,314 cycles (`bench_estimate_cycles`) |
+| Fourteen ports in 5 ms | 379,464 cycles apart | 236,307 at most between estimate ends |
+| Insertion delay at SS (own check) | at most 350 ps | 310.6 ps |
+| Skew at SS, registers and macro pins (own check) | at most 80 ps | 58.5 ps |
+| Placed cells | about 51,000 | 49,129 after the tree and hold repair |
+| Starting utilization | 54% | 53.9% (60.3% when routed) |
+| Outline | 1.1:1 | 149.094 x 135.540 um, 1.100 |
+| SLVT share | at most 35% | 9.1% of the routed cells |
+| Path file in one region between lanes and solver | yes | 1,904 of 1,904 flops inside |
+| Static IR drop per rail | 2% | 1.09% (7.65 mV) |
+| Routing layers | M1 to M7 | nothing above M7 |
+| DRC, LVS | no class beyond a stock block's | clean, clean |
+| Power on the workload | | 64.5 mW |
 
 ## Closed and open
 
-Closed: the specification, interface and review table (`doc/`), the
-bit-exact model and its cases, the RTL at full size with `LANES` = 4, the
-twelve-run testbench (`signoff run --only lock,design,bench` passes, with
-coverage), the constraints of both modes (`--early` passes), synthesis,
-floorplan, power grid, scan swap and stitch, and placement, with the
-synthesized netlist proved equal to the RTL.
+Closed: the specification, interface, integration notes and review table
+(`doc/`), the bit-exact model and its cases, the RTL at full size with
+`LANES` = 4, frozen at commit `9e52bfe`, the twelve-run testbench
+(coverage 98.8% of lines and 98.6% of branches, mutants 27 of 30 and 19 of
+20), both modes' constraints, and the flow from synthesis to GDS with the
+clock trunk, macro clock balancing, the post-route ECO stage and the
+hand-off views.
 
-Open, each listed in `signoff/pending`: the mutant score (24 of 30, 26
-needed), the clock tree, routing and the GDS, and the whole sign-off run.
-The locked cell count (102,000) is twice the planned 51,000 for one block,
-and is listed as a misstatement.
+Open: the locked cell count (102,000) is twice the planned 51,000 for one
+block and stands in `signoff/pending` as a misstatement of the
+requirements. Global routing ends with 3 tracks over the adjusted capacity
+on 3 gcell edges, which detailed routing closed with no violation. The DRC
+deck ran on 42 of the die's 210 windows, as the sign-off command samples
+them. The SRAM and report buffer models are typical-only, so their
+figures are estimates.
 
 ## Use
 
 The tools that the project needs are the sign-off command `signoff`, the
 four tools named in `tools/README.rst` (synthesis, place and route,
-simulation and equivalence), OpenROAD for pictures, Python 3 with numpy and
-pytest, and make.
+simulation and equivalence), OpenROAD and KLayout for pictures and the GDS
+merge, ImageMagick's `convert` for the README picture, Python 3 with numpy
+and pytest, and make.
 
 | Command | What it does |
 |---|---|
 | `make ci` | the test command: model tests, function checks, flow to placement, equivalence, floorplan checks and the early sign-off run |
-| `make flow` | synthesis, floorplan, scan and placement into `build/flow/` |
-| `make checks` | the floorplan, placement and scan target checks |
-| `make equivalence` | the synthesized netlist against the RTL |
-| `signoff run signoff/melrose_pxe.toml` | the whole sign-off |
+| `make flow` | synthesis, floorplan, scan and placement |
+| `make layout` | clock tree, routing, ECO, finishing, GDS, pictures and timing reports |
+| `make handoff` | GDS, LEF abstract, Liberty of each corner, netlist, SPEF and SDC into `build/melrose_pxe/handoff/` |
+| `make signoff` | everything to GDS, then the whole sign-off and the own checks |
+| `make checks check_clock scan_shift reset_check` | the own checks alone |
 
-`build/` holds every generated file and is never committed.
+`build/` holds every generated file and is never committed. A whole
+`make signoff` takes about 30 minutes on 15 cores.
 
 ## Contents
 
@@ -76,9 +90,9 @@ pytest, and make.
 | `rtl/` | SystemVerilog RTL, one module per file; `rtl/sim/` macro and clock gate models |
 | `tb/` | the self-checking testbench |
 | `model/` | the bit-exact reference model and the case generator |
-| `tests/` | model tests and the generated cases |
+| `tests/` | model tests, netlist testbenches and the generated cases |
 | `constraints/` | SDC of the modes `func` and `shift` |
 | `flow/` | the flow's stages, settings and checks |
 | `tools/` | tool command lines, the synthesis script and tool notes |
 | `signoff/` | sign-off configuration, locked limits and open items |
-| `runs/` | the run table and run records |
+| `runs/` | the run table, run records and the sign-off record |
