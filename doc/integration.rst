@@ -15,8 +15,9 @@ paths found (specification, section 1). The SoC places two copies. Each copy
 has separate clocks, resets, APB slave, SRS input, report output, scan chains
 and supply pins, and the two copies share no state.
 
-The main figures of one copy are listed below. A target is a figure that the
-layout must meet and that has not been measured on a finished layout yet.
+The main figures of one copy are listed below. A measured figure comes from
+the signed-off run r05 (commit ``d9c474e``); figures that touch the SRAMs
+or the report buffer rest on typical-only views and are estimates.
 
 =========================  ==============================================  ==================
 Item                       Value                                           Status
@@ -24,21 +25,21 @@ Item                       Value                                           Statu
 Compute clock ``clk``      1.0625 GHz (941 ps) at SS, 0.63 V and 100 C     constraint
 APB clock ``pclk``         125 MHz (8 ns), asynchronous to ``clk``         constraint
 Scan shift                 100 MHz on both clocks                          constraint
-``clk`` insertion delay    at most 350 ps at SS                            target
-``clk`` skew               at most 80 ps at SS                             target
-Placed cells               about 51,000                                    target
-Outline                    about 146 um by 133 um, width to height 1.1     target
+``clk`` insertion delay    310.6 ps at SS, limit 350 ps                    measured
+``clk`` skew               58.5 ps at SS, limit 80 ps                      measured
+Placed cells               49,129, planned about 51,000                    measured
+Outline                    149.094 um by 135.540 um, width to height 1.1   measured
 Macros                     six ``fakeram_256x64``, one
                            ``fakeregfile_128x64``
-Static IR drop             at most 2% of the supply per rail               limit, shared with
-                                                                           the SoC grid
-Power                      26 mW of macros, standard cells not known       assumption for the
-                                                                           drop analysis
-Throughput                 at most 330,000 cycles an estimate for 816      goal of sign-off
-                           subcarriers, 128 bins and eight paths
+Static IR drop             1.09% (7.65 mV) from the M7 pins, limit 2%      measured, limit
+                                                                           shared with the SoC
+Power                      64.5 mW on the workload, 26 mW of it assumed    estimate
+                           for the macros
+Throughput                 236,314 cycles an estimate for 816              measured, goal
+                           subcarriers, 128 bins and eight paths           330,000
 =========================  ==============================================  ==================
 
-The block is not signed off yet, and no figure of its layout is released.
+The block passed the whole sign-off in run r05.
 
 2. Hand-off views
 =================
@@ -53,8 +54,8 @@ GDS                                                  the macros' cells are empty
                                                      no layout for ``fakeram_256x64`` and
                                                      ``fakeregfile_128x64``
 LEF abstract                                         outline, pins, supply straps and obstructions
-Liberty            SS (0.63 V, 100 C), FF (0.77 V,   one timing model a corner, with the clock
-                   0 C)                              insertion delay of the layout
+Liberty            SS (0.63 V, 100 C), TT, FF        one timing model a corner, each written
+                   (0.77 V, 0 C)                     alone, with the clock insertion delay
 Netlist                                              routed, with the scan chains, without fill, tap
                                                      and decap cells
 SPEF               both corners                      one extraction, because ASAP7 has one set of
@@ -63,9 +64,9 @@ SDC                ``func``, ``shift``               ``constraints/melrose_pxe.f
                                                      ``constraints/melrose_pxe.shift.sdc``
 =================  ================================  ================================================
 
-The finishing stage of the flow writes the GDS, the DEF, the netlist and the
-SPEF into ``build/melrose_pxe/final``. The LEF abstract and the Liberty
-models are not written by the flow yet. The block's SDC files source the SDC
+``make handoff`` collects every view in ``build/melrose_pxe/handoff``. The
+timing models are written from the functional SDC without its driving cell,
+whose delay a model would otherwise count into every arc. The block's SDC files source the SDC
 helper of the sign-off command, which refers the port budgets to the mean
 clock arrival at the block's registers. They serve the timing of the block
 alone, and at the SoC level the Liberty models stand for the block.
@@ -74,8 +75,8 @@ alone, and at the SoC level the Liberty models stand for the block.
 =========
 
 The block has two clock inputs, and it neither generates nor forwards a
-clock. Both clocks are gated inside the block by integrated clock gates, 118
-of them with ``LANES`` = 3. The clocks are listed below.
+clock. Both clocks are gated inside the block by integrated clock gates, 119
+of them with ``LANES`` = 4. The clocks are listed below.
 
 =========  ============================  ==========  ==========  ================================
 Clock      Pin                           Mode func   Mode shift  Source
@@ -87,9 +88,9 @@ Clock      Pin                           Mode func   Mode shift  Source
 ``clk`` drives everything but the APB registers, and it is placed at the
 southwest corner, where the SoC spine lands. Inside the block it runs on a
 trunk to the centre of the lanes and the path file. The insertion delay from
-the ``clk`` pin to every register and macro clock pin is planned at no more
-than 350 ps at SS with at most 80 ps of skew. These are targets and not
-measurements. The Liberty models will carry the measured latency, and the
+the ``clk`` pin to every register and macro clock pin is 310.6 ps at SS with
+58.5 ps of skew (run r05), against limits of 350 ps and 80 ps. The Liberty
+models carry the measured latency, and the
 SoC balances its tree to the block's registers with it, because the port
 budgets of section 5 are given at the mean clock arrival of those registers.
 
@@ -204,15 +205,14 @@ pitch are in the LEF abstract.
 The static drop is held to 2% of the supply per rail (14 mV of 0.7 V). The
 two levels add, because the SoC grid drops down to the M7 straps and the
 block's grid drops from them to the cell rails, so the 2% is shared between
-the SoC and the block. The sign-off of the block checks the drop from the M7
-pins, which is not measured yet, and that figure sets the share that the SoC
-grid may use.
+the SoC and the block. The block's own drop from the M7 pins is 1.09%
+(7.65 mV, run r05), which leaves 0.91% (6.35 mV) for the SoC grid.
 
 For the drop analysis each ``fakeram_256x64`` is taken as 4 mW and the
 ``fakeregfile_128x64`` as 2 mW, which is 26 mW a copy and 52 mW for two.
-These are assumed values and not characterized ones. The power of the
-standard cells is not measured yet, and the workload run of the testbench
-gives the activity for it. SLVT cells are limited to 35% of the cells to keep
+These are assumed values and not characterized ones. On the workload run of
+the testbench the block draws 64.5 mW at the typical corner (run r05), of which
+1.0 mW is leakage. SLVT cells are limited to 35% of the cells to keep
 within the SoC's leakage budget.
 
 8. Scan
