@@ -835,7 +835,108 @@ uses only the copy. A register write or a ``presetn`` during an estimate, or
 while a loaded symbol waits, therefore changes only symbols whose first
 transfer comes after the new configuration has arrived.
 
-10. Cycle budget
+10. Floorplan
+=============
+
+The outline follows from the cell area at synthesis and the 54% starting
+utilization of standard cells and macros over the core, at a width to
+height of 1.1. With four lanes the synthesized cells take 6,075 um2 and the
+seven macros 4,494 um2, so the core is 10,569 / 0.54 = 19,572 um2, which
+on the row and site grid gives a core of 146.934 um by 133.380 um. A margin
+of 1.08 um (four rows) on every side gives the die of 149.094 um by
+135.540 um, at a width to height of 1.100.
+
+The floorplan follows the data flow from the SRS pins in the west to the
+report pins in the east. The six SRAMs stand in a north band, pairs H0,
+residual and H1 from west to east, so that the residual pair's pin channel
+lies over the lanes. In each pair the west macro is mirrored, so that both
+pin edges face a shared channel of 10 um, and every macro has a 1 um
+keep-out and a 2.5 um partial blockage along its pin edge for hold buffers.
+The report buffer stands against the east edge in the south half, with its
+pins facing west. Each unit has an exclusive placement region sized from
+its synthesized area, listed below at the four-lane synthesis.
+
+==========  ===========  ===========  ========  ==========================================
+Region      Cells um2    Free um2     Density   Place
+==========  ===========  ===========  ========  ==========================================
+input       415.8        807.6        51.5%     west column, at the height of the SRS pins
+lanes       2,424.2      4,699.1      51.6%     centre, under the residual pair's channel
+peak        547.4        1,058.7      51.7%     slot between the lanes and the path file
+pathfile    577.1        1,117.3      51.7%     one region between the lanes and the solver
+solver      1,075.6      2,053.5      52.4%     east, L-shaped round the report buffer
+report      116.2        378.8        30.7%     southeast, beside the report buffer
+apb         145.0        281.2        51.6%     south band, east end
+seq         377.1        884.4        42.6%     south band
+membank     201.1        1,491.9      13.5%     strip under the SRAM band and the channels
+==========  ===========  ===========  ========  ==========================================
+
+Every region stays under the 65% local density of the plan. Repair,
+tree and hold cells raise the routed utilization to 60%.
+
+11. Power grid
+==============
+
+The rails are on M1 and M2. Straps run on M5 (vertical, 0.12 um wide at a
+5.4 um pitch), M6 (horizontal, 0.288 um at 5.4 um) and M7 (vertical,
+0.544 um at 8.64 um), and the M7 straps are the block's supply pins. Over
+the SRAMs a finer M5 grid (2.7 um pitch) crosses the macros' M4 supply pins.
+The M6 to M7 via arrays use a cut pitch of 0.34 um by 0.08 um, because the
+default arrays break the 45 nm V6 spacing.
+
+The pitch is set by the densest region in current. At placement the solver
+drew 28.4 mW over 2,054 um2 and the lanes 53.1 mW over 4,699 um2, so the
+worst current density is 1.97e-5 A/um2 at 0.7 V. With the kit's
+resistances that gives the drops below, from the M7 pins to the M1 rails.
+
+=========================  ==========
+Part                       Drop mV
+=========================  ==========
+M1 and M2 rails            0.5
+V2 to V4 stack             1.3
+M5 straps                  1.5
+V5                         2.3
+M6 straps                  1.3
+V6                         0.9
+Total                      7.8
+=========================  ==========
+
+That is 1.1% of 0.7 V against the 2% limit. Each SRAM's 4 mW drops less
+than 0.5 mV through the straps above it. The whole sign-off of run r05
+measured 7.65 mV (1.09%) on the workload, with 4 mW for each 256x64 SRAM
+and 2 mW for the report buffer. The two levels' drops add, so the SoC grid
+may use the remaining 0.91%.
+
+12. Clock and port budgets
+==========================
+
+``clk`` enters at the southwest corner and runs on a trunk of three
+buffers, 122 um long on M6 and M7 with a non-default rule (0.16 um wide,
+0.072 um spacing, since those layers take only the widths of their width
+table), to a tap at the centroid of the lanes and the path file. The tree
+below the tap is built with a skew bound of 50 ps. Every macro clock pin is
+a sink on a leaf buffer of its own, measured against the registers that
+exchange data with it and corrected to within about 15 ps of them, and
+clock gate branches are moved toward the mean. The budget is 350 ps of
+insertion delay and 80 ps of skew at SS, from the ``clk`` pin to every
+register and macro clock pin. Run r05 measured 310.6 ps and 58.5 ps.
+
+The port budgets leave the time below inside the block, counted from the
+mean clock arrival at the registers, after the 28 ps setup uncertainty.
+
+==================  ============  =============  =====================================
+Interface           Outside       Inside         Path inside the block
+==================  ============  =============  =====================================
+SRS input           375 ps        538 ps         pin to the port register
+Reports             470 ps        443 ps         output register to pin
+APB                 3.6 ns each   772 ps         address to read data, combinational
+Scan, mode shift    4.5 ns each   972 ps         APB read path at 100 MHz
+==================  ============  =============  =====================================
+
+The SRAM inputs need about 50 ps of hold at every corner. The hold margin
+at those inputs comes from the measured latency of each macro pin against
+its registers, and run r05 left 13.5 ps of hold slack at the fast corner.
+
+13. Cycle budget
 ================
 
 The budget below is for 816 subcarriers, 128 bins and eight paths, at 16
@@ -865,7 +966,7 @@ ports allow at most 379,464 cycles between the ends of successive estimates.
 With two lanes the search alone would take 65 passes an iteration, 432,640
 cycles, so ``LANES`` = 2 cannot serve fourteen ports.
 
-11. RTL freeze
+14. RTL freeze
 ==============
 
 The RTL is frozen at commit ``9e52bfe``. The first whole sign-off run on
