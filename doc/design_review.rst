@@ -9,7 +9,7 @@ Melrose-PXE design review
 1. Findings
 ===========
 
-The plan was reviewed against the requirements before design work, in
+The plan was checked against the requirements before design work, in
 three separate searches for faults in ordinary operation, in limits and mode
 changes, and in budgets. A second reading of the plan added the cases S1 to
 S4. Each fault below was shown with a failing case, and the specification
