@@ -43,6 +43,11 @@ Static IR drop                      1.09%            1.09%
 Power on the workload               64.2 mW          64.5 mW
 ==================================  ===============  ===============
 
+The sign-off command then ran again on the same build, without
+``--record`` and against the committed ``runs/signoff.csv``, and ended with
+``SIGNOFF PASS melrose_pxe: 29 passed; not applicable: frozen, antenna,
+rebuilt, levels, faults`` in 25 minutes.
+
 What was not checked or stays open: global routing ended with 3 tracks
 over the adjusted capacity on 3 gcell edges, which detailed routing closed
 with no violation; the DRC deck ran on 42 of the die's 210 windows; the

@@ -17,7 +17,9 @@ and reduced by `make doc/layout.png`.
 
 `make signoff` from a clean checkout of commit `d9c474e` gave
 **SIGNOFF PASS** (28 checks passed, five not applicable), and every one of
-the project's own checks passed (run r05 in `runs/`). The SRAM and report
+the project's own checks passed (run r05 in `runs/`). The sign-off command
+run again on that build, against the committed record, passed 29 checks
+with the record check among them. The SRAM and report
 buffer views are typical-only models, so timing, power and IR figures that
 touch them are estimates.
 
