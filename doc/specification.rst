@@ -54,6 +54,11 @@ H and residual memories       6 x 256x64  three pairs of two macros
 Report buffer                 128x64      sixteen reports of up to eight words
 ============================  ==========  =========================================
 
+The block is planned at about 51,000 placed cells. The sign-off's size check
+takes 102,000 cells as its ceiling, twice the planned size, because
+synthesis settings alone move the count by about half. The planned size is
+held by the project's own placed-cell check, at 51,000 cells within 20%.
+
 3. Number formats
 =================
 

@@ -80,3 +80,13 @@ load_ff = 4
 [[goal]]
 figure = "bench_estimate_cycles"
 max    = 330000
+
+# ------------------------------------------------------------------
+# Die cost
+# ------------------------------------------------------------------
+
+# Outline at 54% starting utilization and 1.1:1: synthesized cells and
+# macros over the core, with the four-row margin to the die edge
+[[goal]]
+figure = "die_area_um2"
+max    = 20300
