@@ -13,6 +13,7 @@ FINAL_DIR       ?= $(CURDIR)/build/$(DESIGN)/final
 PLATFORM_DIR    ?= $(FLOW_HOME)/platforms/asap7
 FUNC_SDC        ?= constraints/$(DESIGN).func.sdc
 SHIFT_SDC       ?= constraints/$(DESIGN).shift.sdc
+CAPTURE_SDC     ?= constraints/$(DESIGN).capture.sdc
 LAYOUT_THREADS  ?= $(or $(THREADS),4)
 PYTHON_EXE      ?= python3
 
@@ -124,7 +125,7 @@ layout_env = DESIGN=$(DESIGN) PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(LAYOUT_THRE
     SLOW_LIBS="$(strip $(LAYOUT_SLOW_LIBS))" FAST_LIBS="$(strip $(LAYOUT_FAST_LIBS))" \
     DONT_USE="$(LAYOUT_DONT_USE)" HOLD_CELLS="$(LAYOUT_HOLD)" \
     SIGNAL_LAYERS=$(SIGNAL_LAYERS) CLOCK_LAYERS=$(CLOCK_LAYERS) \
-    FUNC_SDC=$(FUNC_SDC) SHIFT_SDC=$(SHIFT_SDC) \
+    FUNC_SDC=$(FUNC_SDC) SHIFT_SDC=$(SHIFT_SDC) CAPTURE_SDC=$(CAPTURE_SDC) \
     PNR_HOOKS="$(PNR_HOOKS)" LAYOUT_HOOK="$(LAYOUT_HOOK)" \
     CLOCK_PORT=$(CLOCK_PORT) OTHER_CLOCK_PORTS="$(OTHER_CLOCK_PORTS)" \
     SCAN_ENABLE_PORT=$(SCAN_ENABLE_PORT) CLOCK_GATE_CELLS="$(CLOCK_GATE_CELLS)" \
@@ -158,7 +159,7 @@ finish: $(FINAL_DIR)/$(DESIGN).def
 gds:    $(FINAL_DIR)/$(DESIGN).gds
 image:  $(FINAL_DIR)/$(DESIGN).png
 congestion: $(LAYOUT_REPORTS)/congestion.png
-timing: $(LAYOUT_REPORTS)/timing_func.txt $(LAYOUT_REPORTS)/timing_shift.txt
+timing: $(LAYOUT_REPORTS)/timing_func.txt $(LAYOUT_REPORTS)/timing_shift.txt $(LAYOUT_REPORTS)/timing_capture.txt
 layout: gds image congestion timing
 
 # Each stage reruns only when the content of its inputs or its settings
@@ -173,7 +174,7 @@ $(LAYOUT_STAMPS)/route: FORCE | $(LAYOUT_DIR)/cts.odb
 	@$(STAMP) $@ --values "$(layout_settings)" $(LAYOUT_STAMPS)/cts flow/route.tcl $(layout_stage_files)
 
 $(LAYOUT_STAMPS)/eco: FORCE | $(LAYOUT_DIR)/route.odb
-	@$(STAMP) $@ --values "$(layout_settings)" $(LAYOUT_STAMPS)/route flow/eco.tcl $(SHIFT_SDC) \
+	@$(STAMP) $@ --values "$(layout_settings)" $(LAYOUT_STAMPS)/route flow/eco.tcl $(SHIFT_SDC) $(CAPTURE_SDC) \
 	    $(layout_stage_files)
 
 $(LAYOUT_STAMPS)/finish: FORCE | $(LAYOUT_DIR)/eco.odb
@@ -183,7 +184,7 @@ $(LAYOUT_STAMPS)/gds: FORCE | $(FINAL_DIR)/$(DESIGN).def
 	@$(STAMP) $@ --values "$(LAYOUT_LEFS) $(LAYOUT_GDS) $(GDS_ALLOW_EMPTY)" $(FINAL_DIR)/$(DESIGN).def flow/gds.py
 
 $(LAYOUT_STAMPS)/timing: FORCE | $(FINAL_DIR)/$(DESIGN).def
-	@$(STAMP) $@ --values "$(layout_settings)" $(FINAL_DIR)/$(DESIGN).def flow/timing.tcl $(SHIFT_SDC) \
+	@$(STAMP) $@ --values "$(layout_settings)" $(FINAL_DIR)/$(DESIGN).def flow/timing.tcl $(SHIFT_SDC) $(CAPTURE_SDC) \
 	    $(layout_stage_files)
 
 $(LAYOUT_DIR)/cts.odb: $(LAYOUT_STAMPS)/cts

@@ -13,8 +13,9 @@ set summary $reports/eco_slack.txt
 # Modes and parasitics
 # --------------------------------------------------------------------
 
-# Both modes are timed in one session. The corners become the scenes of
-# func, and shift gets two scenes on the same libraries and parasitics.
+# Every mode is timed in one session. The corners become the scenes of
+# func, and shift and capture get two scenes each on the same libraries
+# and parasitics.
 proc read_parasitics {spef} {
     foreach corner {slow fast} {
         read_spef -corner $corner $spef
@@ -33,9 +34,13 @@ read_parasitics $spef
 set_mode shift
 define_scene shift_slow -mode shift -liberty $::env(SLOW_LIBS) -spef routed
 define_scene shift_fast -mode shift -liberty $::env(FAST_LIBS) -spef routed
+set_mode capture
+define_scene capture_slow -mode capture -liberty $::env(SLOW_LIBS) -spef routed
+define_scene capture_fast -mode capture -liberty $::env(FAST_LIBS) -spef routed
 set_mode func
 read_sdc -mode func $::env(FUNC_SDC)
 read_sdc -mode shift $::env(SHIFT_SDC)
+read_sdc -mode capture $::env(CAPTURE_SDC)
 read_parasitics $spef
 
 # --------------------------------------------------------------------
@@ -187,8 +192,8 @@ global_route -start_incremental
 
 # scan_en keeps the value of each mode. Left free, it changes which
 # conditional arcs the timer takes: the end that missed hold by 0.5 ps
-# in func mode then read +15 ps, and no repair saw it. Shift paths are
-# repaired in the shift scenes.
+# in func mode then read +15 ps, and no repair saw it. Shift and capture
+# paths are repaired in their own scenes.
 repair_design
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN)
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)

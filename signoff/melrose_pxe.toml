@@ -22,6 +22,20 @@ sdc  = ["constraints/melrose_pxe.func.sdc"]
 name = "shift"
 sdc  = ["constraints/melrose_pxe.shift.sdc"]
 
+[[mode]]
+name = "capture"
+sdc  = ["constraints/melrose_pxe.capture.sdc"]
+
+# --------------------------------------------------------------------
+# Capture clocks, from the tester
+# --------------------------------------------------------------------
+
+[[timing.clock]]
+name           = "*"
+modes          = ["capture"]
+period_ns      = 10.0
+uncertainty_ns = [0.008, 0.028]
+
 # --------------------------------------------------------------------
 # Port budgets the specification leaves to the block
 # --------------------------------------------------------------------
@@ -38,6 +52,14 @@ output_ns = [0.0, 0.470]
 [[timing.port]]
 name      = "*"
 modes     = ["shift"]
+input_ns  = [0.0, 4.5]
+output_ns = [0.0, 4.5]
+
+# Tester timing in capture mode, as in shift; the reset pins are timed
+# inputs here, since test_mode bypasses their synchronizers
+[[timing.port]]
+name      = "*"
+modes     = ["capture"]
 input_ns  = [0.0, 4.5]
 output_ns = [0.0, 4.5]
 
