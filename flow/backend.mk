@@ -150,9 +150,10 @@ layout_stage_files := flow/stage_open.tcl flow/regions.tcl $(FUNC_SDC) $(LAYOUT_
 # Stages
 # --------------------------------------------------------------------
 
-.PHONY: cts route eco finish gds image congestion timing layout check_clock scan_shift reset_check
+.PHONY: cts groute route eco finish gds image congestion timing layout check_clock scan_shift reset_check
 
 cts:    $(LAYOUT_DIR)/cts.odb
+groute: $(LAYOUT_DIR)/groute.odb
 route:  $(LAYOUT_DIR)/route.odb
 eco:    $(LAYOUT_DIR)/eco.odb
 finish: $(FINAL_DIR)/$(DESIGN).def
@@ -170,8 +171,11 @@ layout_settings  = $(TOOL_VERSION) $(subst ",,$(layout_env))
 $(LAYOUT_STAMPS)/cts: FORCE | $(PLACED_DB)
 	@$(STAMP) $@ --values "$(layout_settings)" $(PLACED_DB:.odb=.def) flow/cts.tcl $(layout_stage_files)
 
-$(LAYOUT_STAMPS)/route: FORCE | $(LAYOUT_DIR)/cts.odb
-	@$(STAMP) $@ --values "$(layout_settings)" $(LAYOUT_STAMPS)/cts flow/route.tcl $(layout_stage_files)
+$(LAYOUT_STAMPS)/groute: FORCE | $(LAYOUT_DIR)/cts.odb
+	@$(STAMP) $@ --values "$(layout_settings)" $(LAYOUT_STAMPS)/cts flow/groute.tcl $(layout_stage_files)
+
+$(LAYOUT_STAMPS)/route: FORCE | $(LAYOUT_DIR)/groute.odb
+	@$(STAMP) $@ --values "$(layout_settings)" $(LAYOUT_STAMPS)/groute flow/route.tcl $(layout_stage_files)
 
 $(LAYOUT_STAMPS)/eco: FORCE | $(LAYOUT_DIR)/route.odb
 	@$(STAMP) $@ --values "$(layout_settings)" $(LAYOUT_STAMPS)/route flow/eco.tcl $(SHIFT_SDC) $(CAPTURE_SDC) \
@@ -192,8 +196,12 @@ $(LAYOUT_DIR)/cts.odb: $(LAYOUT_STAMPS)/cts
 	@echo "$@"; $(layout_env) STAGE_IN=$(PLACED_DB) STAGE_OUT=$@ $(PNR) flow/cts.tcl > $(LAYOUT_LOGS)/cts.log 2>&1 \
 	    || { tail -20 $(LAYOUT_LOGS)/cts.log; exit 1; }
 
+$(LAYOUT_DIR)/groute.odb: $(LAYOUT_STAMPS)/groute
+	@echo "$@"; $(layout_env) STAGE_IN=$(LAYOUT_DIR)/cts.odb STAGE_OUT=$@ $(PNR) flow/groute.tcl > $(LAYOUT_LOGS)/groute.log 2>&1 \
+	    || { tail -20 $(LAYOUT_LOGS)/groute.log; exit 1; }
+
 $(LAYOUT_DIR)/route.odb: $(LAYOUT_STAMPS)/route
-	@echo "$@"; $(layout_env) STAGE_IN=$(LAYOUT_DIR)/cts.odb STAGE_OUT=$@ $(PNR) flow/route.tcl > $(LAYOUT_LOGS)/route.log 2>&1 \
+	@echo "$@"; $(layout_env) STAGE_IN=$(LAYOUT_DIR)/groute.odb STAGE_OUT=$@ $(PNR) flow/route.tcl > $(LAYOUT_LOGS)/route.log 2>&1 \
 	    || { tail -20 $(LAYOUT_LOGS)/route.log; exit 1; }
 
 $(LAYOUT_DIR)/eco.odb: $(LAYOUT_STAMPS)/eco
@@ -211,7 +219,7 @@ $(FINAL_DIR)/$(DESIGN).gds: $(LAYOUT_STAMPS)/gds
 	    --allow-empty '$(GDS_ALLOW_EMPTY)' -o $@ > $(LAYOUT_LOGS)/gds.log 2>&1 \
 	    || { tail -20 $(LAYOUT_LOGS)/gds.log; exit 1; }
 
-$(LAYOUT_REPORTS)/congestion.png: $(LAYOUT_DIR)/route.odb flow/congestion.py
+$(LAYOUT_REPORTS)/congestion.png: $(LAYOUT_DIR)/groute.odb flow/congestion.py
 	@echo "$@"; python3 flow/congestion.py $(LAYOUT_REPORTS)/route_segments.txt \
 	    $(LAYOUT_REPORTS)/route_boxes.txt --adjustment "$(ROUTE_ADJUSTMENT)" -o $@ \
 	    > $(LAYOUT_REPORTS)/congestion.txt && cat $(LAYOUT_REPORTS)/congestion.txt

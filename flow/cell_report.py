@@ -15,7 +15,7 @@ def main():
     args = parser.parse_args()
 
     settings = load_settings()
-    table, macros, vt_count = summarize(args.netlist, args.lib_dir, settings)
+    table, macros, vt_count, _ = summarize(args.netlist, args.lib_dir, settings)
     order = list(settings["units"]) + ["top"]
 
     print(f"{'unit':<10} {'cells':>8} {'flops':>7} {'gates':>8} {'icg':>5} {'area um2':>10}")

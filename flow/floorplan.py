@@ -86,7 +86,7 @@ def plan(args):
     settings = load_settings()
     out, mac, reg = settings["outline"], settings["macros"], settings["regions"]
     site, row = out["site_width"], out["row_height"]
-    table, macros, _ = summarize(args.netlist, args.lib_dir, settings)
+    table, macros, _, absorbed = summarize(args.netlist, args.lib_dir, settings)
     area = {unit: row_["area"] for unit, row_ in table.items()}
     cell_area = sum(area.values())
 
@@ -235,7 +235,7 @@ def plan(args):
         sys.exit(f"floorplan: a region is over {reg['max_density'] * 100:.0f}% density")
 
     pins = place_pins(read_ports(args.netlist), die, core, regions, settings)
-    write_plan(args.output, die, core, slots, report_x, report_y, regions, hold, pins, settings)
+    write_plan(args.output, die, core, slots, report_x, report_y, regions, hold, pins, absorbed, settings)
 
 
 def spread(names, start, stop):
@@ -299,7 +299,7 @@ def place_pins(ports, die, core, regions, settings):
     return placed
 
 
-def write_plan(path, die, core, slots, report_x, report_y, regions, hold, pins, settings):
+def write_plan(path, die, core, slots, report_x, report_y, regions, hold, pins, absorbed, settings):
     mac = settings["macros"]
     lines = ["# Written by floorplan.py from the synthesized netlist", ""]
     lines.append(f"set die_area  {die.tcl()}")
@@ -320,6 +320,11 @@ def write_plan(path, die, core, slots, report_x, report_y, regions, hold, pins, 
         lines.append(f"    {{{unit} {{{prefixes}}} {{{' '.join(box.tcl() for box in boxes)}}}}}")
     lines.append("}")
     lines.append(f"set hold_strips {{{' '.join(box.tcl() for box in hold)}}}")
+    lines.append("")
+    lines.append("set absorbed {")
+    for name, unit in sorted(absorbed.items()):
+        lines.append(f"    {{{name}}} {unit}")
+    lines.append("}")
     lines.append("")
     lines.append("set pins {")
     for name, layer, x, y in pins:

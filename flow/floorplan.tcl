@@ -88,7 +88,9 @@ foreach pin $pins {
 # Regions
 # --------------------------------------------------------------------
 
+# Read mux cells named after a reader go with the registers they read
 set instances [$block getInsts]
+set taken [dict create {*}$absorbed]
 foreach region $regions {
     lassign $region unit prefixes boxes
     set fence [odb::dbRegion_create $block $unit]
@@ -104,14 +106,22 @@ foreach region $regions {
     foreach inst $instances {
         if {[[$inst getMaster] isBlock]} continue
         set name [string map {\\ {}} [$inst getName]]
-        foreach prefix $prefixes {
-            if {[string first $prefix $name] == 0} {
-                $group addInst $inst
-                set master [$inst getMaster]
-                set area [expr {$area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
-                incr count
-                break
+        if {[dict exists $taken $name]} {
+            set member [expr {[dict get $taken $name] eq $unit}]
+        } else {
+            set member 0
+            foreach prefix $prefixes {
+                if {[string first $prefix $name] == 0} {
+                    set member 1
+                    break
+                }
             }
+        }
+        if {$member} {
+            $group addInst $inst
+            set master [$inst getMaster]
+            set area [expr {$area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+            incr count
         }
     }
     puts [format "region %-9s %6d cells %9.1f um2" $unit $count $area]

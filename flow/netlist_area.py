@@ -13,6 +13,9 @@ FLOW_DIR = Path(__file__).resolve().parent
 CELL_PATTERN = re.compile(r"^\s*cell\s*\(\s*\"?([\w.]+)\"?\s*\)")
 AREA_PATTERN = re.compile(r"^\s*area\s*:\s*([0-9.eE+-]+)")
 INSTANCE_PATTERN = re.compile(r"^\s*([A-Za-z_]\w*)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\(")
+STATEMENT_PATTERN = re.compile(r"^\s*([A-Za-z_]\w*)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\((.*?)\);", re.S | re.M)
+CONNECTION_PATTERN = re.compile(r"\.(\w+)\(\s*(\\\S+\s|[^()\s]+)\s*\)")
+OUTPUT_PINS = {"Y", "Q", "QN", "CON", "SN", "GCLK"}
 KEYWORDS = {"module", "input", "output", "inout", "wire", "assign", "reg", "endmodule", "supply0", "supply1"}
 
 
@@ -54,6 +57,60 @@ def read_instances(netlist):
     return instances
 
 
+def read_connections(netlist):
+    """{instance: (cell, input nets, output nets)} of every cell"""
+    found = {}
+    text = Path(netlist).read_text()
+    for cell, name, body in STATEMENT_PATTERN.findall(text):
+        if cell in KEYWORDS:
+            continue
+        inputs, outputs = [], []
+        for pin, net in CONNECTION_PATTERN.findall(body):
+            (outputs if pin in OUTPUT_PINS else inputs).append(net.strip())
+        found[name.lstrip("\\")] = (cell, inputs, outputs)
+    return found
+
+
+def absorbed_cells(netlist, settings):
+    """{instance: unit} of the read muxes that synthesis named after a reader
+
+    A combinational cell of a reader joins the unit that owns the registers
+    when it reads one of those registers, or two or more cells already taken.
+    Cells that merge one read bit into the reader's own logic stay with it.
+    """
+    rules = settings.get("absorb", {})
+    if not rules:
+        return {}
+    cells = read_connections(netlist)
+    driver = {}
+    loads = defaultdict(list)
+    for name, (_, inputs, outputs) in cells.items():
+        for net in outputs:
+            driver[net] = name
+        for net in inputs:
+            loads[net].append(name)
+    taken = {}
+    for unit, rule in rules.items():
+        owned = {name for name in cells if name.startswith(rule["registers"])}
+        frontier = [net for name in owned for net in cells[name][2]]
+        while frontier:
+            following = []
+            for net in frontier:
+                for reader in loads[net]:
+                    if reader in owned or reader in taken or is_flop(cells[reader][0]):
+                        continue
+                    if not any(reader.startswith(prefix) for prefix in rule["readers"]):
+                        continue
+                    sources = [driver.get(net_in) for net_in in cells[reader][1]]
+                    direct = sum(1 for source in sources if source in owned)
+                    inside = direct + sum(1 for source in sources if taken.get(source) == unit)
+                    if direct or inside >= 2:
+                        taken[reader] = unit
+                        following.extend(cells[reader][2])
+            frontier = following
+    return taken
+
+
 def unit_of(name, units):
     for unit, prefixes in units.items():
         if any(name.startswith(prefix) for prefix in prefixes):
@@ -77,6 +134,7 @@ def summarize(netlist, lib_dir, settings=None):
     macro_list = []
     vt_count = defaultdict(int)
     missing = set()
+    absorbed = absorbed_cells(netlist, settings)
     for cell, name in read_instances(netlist):
         if cell not in areas:
             missing.add(cell)
@@ -84,7 +142,7 @@ def summarize(netlist, lib_dir, settings=None):
         if cell in macros:
             macro_list.append((cell, name, areas[cell]))
             continue
-        row = table[unit_of(name, settings["units"])]
+        row = table[absorbed.get(name) or unit_of(name, settings["units"])]
         row["cells"] += 1
         row["area"] += areas[cell]
         if is_flop(cell):
@@ -96,4 +154,4 @@ def summarize(netlist, lib_dir, settings=None):
         vt_count[vt_of(cell)] += 1
     if missing:
         raise SystemExit(f"cells without Liberty area: {' '.join(sorted(missing))}")
-    return dict(table), macro_list, dict(vt_count)
+    return dict(table), macro_list, dict(vt_count), absorbed
