@@ -29,6 +29,7 @@ STAMP       = python3 flow/stamp.py
 LIBRARIES   = flow/libraries.tcl
 
 include flow/backend.mk
+include flow/picture.mk
 
 .PHONY: synth floorplan scan place flow equivalence checks pictures clean FORCE
 

@@ -1,0 +1,24 @@
+# ====================================================================
+# picture.mk    Placement picture of the floorplan for the documents
+# ====================================================================
+
+PLACEMENT_PICTURE = $(REPORTS_DIR)/placement.png
+
+.PHONY: placement_picture
+
+placement_picture: doc/placement.png
+
+# Regions, cells, macros and pins come from the placed DEF, which holds
+# the floorplan's regions, and the clock trunk from the final DEF
+$(PLACEMENT_PICTURE): $(RESULTS_DIR)/4_place.odb $(FINAL_DIR)/$(DESIGN).def flow/floorplan.toml \
+        flow/placement_picture.py
+	@mkdir -p $(REPORTS_DIR)
+	$(PYTHON_EXE) flow/placement_picture.py --placed-def $(RESULTS_DIR)/4_place.def \
+	    --final-def $(FINAL_DIR)/$(DESIGN).def --floorplan flow/floorplan.toml \
+	    $(addprefix --lef ,$(LAYOUT_LEFS)) --design $(DESIGN) -o $@
+
+# Mapped onto the picture's own colours. Quantized to 32 colours, the
+# report unit's cyan fell into the input unit's blue and the region
+# fills into white.
+doc/placement.png: $(PLACEMENT_PICTURE)
+	convert $< -resize 640x +dither -remap $< PNG8:$@
