@@ -125,7 +125,10 @@ if {[llength $macro_inputs]} {
 
 set insertion_result [expr {$insertion <= $max_latency ? "pass" : "FAIL"}]
 set skew_result [expr {$skew <= $max_skew ? "pass" : "FAIL"}]
-if {$insertion_result eq "FAIL" || $skew_result eq "FAIL" || [llength $unclocked]} {
+# A macro clock pin off balance shows first as a hold miss at the
+# macro's inputs
+if {$insertion_result eq "FAIL" || $skew_result eq "FAIL" || [llength $unclocked] || $hold_failing
+        || $hold_worst eq ""} {
     set failed 1
 }
 

@@ -120,6 +120,18 @@ def main():
     if failed:
         sys.exit("scan_shift: FAIL, the chains could not be traced")
 
+    # Every scan flop in exactly one chain
+    scan_flops = {name for name, (master, _) in netlist.cells.items() if cell_kind(master) == "scan"}
+    chained = [flop for index in range(CHAINS) for flop in trace_chain(netlist, drivers, index)[0]]
+    missing = scan_flops - set(chained)
+    twice = len(chained) - len(set(chained))
+    print(f"scan flops {len(scan_flops)}, in chains {len(set(chained))}, in no chain {len(missing)}, "
+          f"in two chains {twice}")
+    if missing or twice:
+        for name in sorted(missing)[:10]:
+            print(f"scan_shift: {name} is in no chain")
+        sys.exit("scan_shift: FAIL, the chains do not hold every scan flop once")
+
     # Shift simulation
     models, defined = write_models(netlist, args.models, work)
     macros = {re.search(r"module\s+(\w+)", Path(m).read_text()).group(1) for m in args.macro_models}
