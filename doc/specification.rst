@@ -861,14 +861,21 @@ The report buffer stands against the east edge in the south half, with its
 pins facing west. Each unit has an exclusive placement region sized from
 its synthesized area, listed below at the four-lane synthesis.
 
+Flat synthesis names part of the path file's read mux after the solver,
+which reads through it. Those cells (752 cells, 108 um2) are placed in the
+path file region with the registers they read, so that only the two
+36-bit read words cross to the solver. Placed in the solver's region they
+drew every entry bit across the column edge, and global routing overflowed
+there.
+
 ==========  ===========  ===========  ========  ==========================================
 Region      Cells um2    Free um2     Density   Place
 ==========  ===========  ===========  ========  ==========================================
 input       415.8        807.6        51.5%     west column, at the height of the SRS pins
 lanes       2,424.2      4,699.1      51.6%     centre, under the residual pair's channel
 peak        547.4        1,058.7      51.7%     slot between the lanes and the path file
-pathfile    577.1        1,117.3      51.7%     one region between the lanes and the solver
-solver      1,075.6      2,053.5      52.4%     east, L-shaped round the report buffer
+pathfile    688.0        1,330.7      51.7%     one region between the lanes and the solver
+solver      964.7        1,840.1      52.4%     east, L-shaped round the report buffer
 report      116.2        378.8        30.7%     southeast, beside the report buffer
 apb         145.0        281.2        51.6%     south band, east end
 seq         377.1        884.4        42.6%     south band
@@ -877,6 +884,17 @@ membank     201.1        1,491.9      13.5%     strip under the SRAM band and th
 
 Every region stays under the 65% local density of the plan. Repair,
 tree and hold cells raise the routed utilization to 60%.
+
+The placement below shows each unit's region and cells, the macros, the
+pin groups and the clock trunk, next to the routed layout.
+
+.. figure:: placement.png
+
+   Placement, with regions by unit (``make doc/placement.png``)
+
+.. figure:: layout.png
+
+   Routed layout (``make doc/layout.png``)
 
 11. Power grid
 ==============
@@ -935,7 +953,16 @@ SRS input           375 ps        538 ps         pin to the port register
 Reports             470 ps        443 ps         output register to pin
 APB                 3.6 ns each   772 ps         address to read data, combinational
 Scan, mode shift    4.5 ns each   972 ps         APB read path at 100 MHz
+Scan, mode capture  4.5 ns each   972 ps         APB read path at 100 MHz
 ==================  ============  =============  =====================================
+
+In capture mode (``test_mode`` 1, ``scan_en`` 0) the tester runs both clocks
+at 100 MHz and pulses one of them in each capture cycle, so no pattern
+captures a path from one clock to the other. Every port keeps the tester
+budget of shift mode. ``rst_n`` and ``presetn`` reach the synchronous resets
+through the test-mode bypass, so the tester drives them as inputs of
+``clk`` and ``pclk``, with the same budget, and their removal at the reset
+synchronizers' flops is timed too.
 
 The SRAM inputs need about 50 ps of hold at every corner. The hold margin
 at those inputs comes from the measured latency of each macro pin against

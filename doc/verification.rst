@@ -214,3 +214,42 @@ Difference read of a Gram job moved from the    The phase step difference reache
 second to the third cycle of                    still four cycles before the lanes take subcarrier 0.
 ``CORRELATE_SETUP`` (``pxe_seq``)
 ==============================================  ==========================================================
+
+7. Project faults
+=================
+
+The sign-off's faults check plants each fault below in a copy of the
+project and its build, and expects the named check to fail. The first four
+damage a built file and are caught by the project's own checks. The last
+four are RTL patches that undo a high-severity fix of the design review,
+and each is caught by a bench run.
+
+========================  ================================================  ==========================
+Fault                     Damage                                            Caught by
+========================  ================================================  ==========================
+pathfile_flop_outside     one path file flop moved 2.16 um out of its       floorplan check, path file
+                          region in the placed DEF                          flops
+macro_clock_off_balance   clock wire of one SRAM 50 times as long in the    clock check, skew and macro
+                          final SPEF                                        input hold
+scan_link_cut             scan input of one flop tied to 0                  scan shift check
+control_reset_dropped     reset of the register before ``rpt_valid``        four-state reset check
+                          removed in the final netlist
+R1                        ``srs_ready`` ignores a pair under estimation     bench run workload
+R2                        every report word waits 16 cycles instead of 4    bench, cycle bound of the
+                                                                            short runs
+R4                        no configuration request after ``rst_n``          bench run rst_clk
+S1                        an estimate takes the live unit step, not its     bench run rst_pclk
+                          pair's copy
+========================  ================================================  ==========================
+
+The following weaknesses were found while the faults were written.
+
+* S2 has no fault. An acknowledge synchronizer reset to 0 passed all twelve
+  bench runs, even with the status sender's settle count cut from 32 to 8.
+  Catching it needs a run with a ``presetn`` pulse of a few cycles while a
+  configuration transfer is open, which the bench does not have.
+* The R2 fault misses the short runs' cycle bound by only 4 to 5 cycles, and
+  the workload run does not catch it, since at four lanes the workload ends
+  far inside the 379,464-cycle interval.
+* The apb run, which the design review names as the cover of S1, does not
+  catch the S1 fault. The rst_pclk run does.

@@ -123,6 +123,15 @@ from   = ["u_rst_clk.stage_second"]
 to     = ["u_apb.u_clk_reset_sync.*"]
 reason = "the clk side's reset state, synchronized into pclk so that the configuration sender holds its requests"
 
+# In capture the tester drives rst_n as an input of clk, and its assertion
+# reaches the pclk side through the clear of the clk synchronizer
+[[crossing]]
+scheme = "synchroniser"
+from   = ["rst_n"]
+to     = ["u_apb.u_clk_reset_sync.*"]
+modes  = ["capture"]
+reason = "the clk side's reset state, cleared at once by rst_n through the clk synchronizer and synchronized into pclk in two flops"
+
 [[crossing]]
 scheme = "qualified"
 from   = ["u_apb.u_config_send.data", "u_apb.u_status_send.data"]
