@@ -30,6 +30,7 @@ LIBRARIES   = flow/libraries.tcl
 
 include flow/backend.mk
 include flow/picture.mk
+include flow/risk.mk
 
 .PHONY: synth floorplan scan place flow equivalence checks pictures clean FORCE
 
