@@ -31,6 +31,7 @@ LIBRARIES   = flow/libraries.tcl
 include flow/backend.mk
 include flow/picture.mk
 include flow/risk.mk
+include flow/handoff.mk
 
 .PHONY: synth floorplan scan place flow equivalence checks pictures clean FORCE
 
@@ -141,51 +142,18 @@ ci-layout: flow
 	signoff run $(SIGNOFF_CONFIG) --early $(RESULTS_DIR)/4_place.def --out $(SIGNOFF_OUT)/ci-early
 
 # --------------------------------------------------------------------
-# Hand-off views
-# --------------------------------------------------------------------
-
-# GDS, LEF abstract, Liberty of each corner, netlist, SPEF and the SDC of
-# each mode. The timing views come from an SDC without the driving cell,
-# whose delay the model would otherwise count into every arc.
-HANDOFF_DIR     = $(CURDIR)/build/$(DESIGN)/handoff
-HANDOFF_CORNERS = SS TT FF
-
-.PHONY: handoff
-
-define handoff_corner
-	DESIGN=$(DESIGN) PLATFORM_DIR=$(PLATFORM_DIR) HANDOFF_CORNER=$(1) HANDOFF_DIR=$(HANDOFF_DIR) \
-	    HANDOFF_LIBS="$(strip $(call layout_libs,$(1)))" FINAL_DB=$(FINAL_DIR)/$(DESIGN).odb \
-	    FINAL_SPEF=$(FINAL_DIR)/$(DESIGN).spef HANDOFF_SDC=$(HANDOFF_DIR)/timing_model.sdc \
-	    $(PNR) flow/handoff.tcl > $(LOG_DIR)/handoff_$(1).log 2>&1 || { tail -20 $(LOG_DIR)/handoff_$(1).log; exit 1; }
-
-endef
-
-handoff: $(STAMP_DIR)/handoff
-
-$(STAMP_DIR)/handoff.inputs: FORCE | $(FINAL_DIR)/$(DESIGN).def
-	@$(STAMP) $@ --values "$(TOOL_VERSION) $(HANDOFF_CORNERS)" $(FINAL_DIR)/$(DESIGN).def $(FINAL_DIR)/$(DESIGN).spef \
-	    $(FINAL_DIR)/$(DESIGN).gds $(FUNC_SDC) $(SHIFT_SDC) flow/handoff.tcl
-
-$(STAMP_DIR)/handoff: $(STAMP_DIR)/handoff.inputs
-	@mkdir -p $(HANDOFF_DIR)
-	grep -v set_driving_cell $(FUNC_SDC) > $(HANDOFF_DIR)/timing_model.sdc
-	$(foreach corner,$(HANDOFF_CORNERS),$(call handoff_corner,$(corner)))
-	cp $(FINAL_DIR)/$(DESIGN).gds $(FINAL_DIR)/$(DESIGN).v $(FINAL_DIR)/$(DESIGN).spef $(HANDOFF_DIR)/
-	cp $(FUNC_SDC) $(SHIFT_SDC) $(HANDOFF_DIR)/
-	touch $@
-
-# --------------------------------------------------------------------
 # Sign-off
 # --------------------------------------------------------------------
 
-# The whole sign-off run, then the project's own checks; every one runs,
-# and the target fails if any of them failed
+# The whole sign-off run, then the project's own checks, the hand-off
+# checks and the risk-path report; every one runs, and the target fails
+# if any of them failed
 .PHONY: signoff
 
-signoff: layout
+signoff: layout handoff
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)/$(DESIGN) $(SIGNOFF_FLAGS) || status=1; \
-	for check in checks check_clock scan_shift reset_check; do $(MAKE) $$check || status=1; done; \
+	for check in checks check_clock scan_shift reset_check check_handoff risk_paths; do $(MAKE) $$check || status=1; done; \
 	exit $$status
 
 # The README's picture, the routed layout reduced to 640 pixels and 32

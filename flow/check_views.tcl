@@ -1,0 +1,57 @@
+# ====================================================================
+# check_views.tcl    Flat port timing of one corner
+# ====================================================================
+
+foreach lef $::env(CHECK_LEFS) { read_lef $lef }
+foreach lib $::env(CHECK_LIBS) { read_liberty $lib }
+read_verilog $::env(CHECK_NETLIST)
+link_design $::env(DESIGN)
+read_sdc $::env(CHECK_SDC)
+read_spef $::env(CHECK_SPEF)
+
+sta::set_analysis_type_cmd on_chip_variation
+sta::set_recovery_removal_checks_enabled 1
+sta::set_gated_clk_checks_enabled 1
+
+# --------------------------------------------------------------------
+# Clocks and port paths
+# --------------------------------------------------------------------
+
+set table [open $::env(CHECK_OUT) w]
+foreach clock [all_clocks] {
+    puts $table [join [list clock [get_name $clock] [format %.4f [expr {[$clock period] * 1e12}]]] \t]
+}
+
+# Inputs give their worst slack from an edge at the clock port
+foreach pattern $::env(CHECK_INPUTS) {
+    foreach port [get_ports $pattern] {
+        foreach edge {rise fall} {
+            foreach side {max min} {
+                set path [lindex [find_timing_paths -path_delay $side -${edge}_from $port -sort_by_slack] 0]
+                if {$path eq ""} continue
+                puts $table [join [list input [get_full_name $port] $edge $side \
+                    [format %.4f [expr {[$path slack] * 1e12}]] [get_name [get_property $path endpoint_clock]]] \t]
+            }
+        }
+    }
+}
+# Outputs give their latest and earliest arrival after that edge from a
+# register. Paths from input ports through the APB read mux are skipped.
+foreach pattern $::env(CHECK_OUTPUTS) {
+    foreach port [get_ports $pattern] {
+        foreach edge {rise fall} {
+            foreach side {max min} {
+                foreach path [find_timing_paths -path_delay $side -${edge}_to $port -sort_by_slack \
+                        -group_path_count 100 -endpoint_path_count 100] {
+                    if {[[get_property $path startpoint] is_top_level_port]} continue
+                    puts $table [join [list output [get_full_name $port] $edge $side \
+                        [format %.4f [expr {[$path data_arrival_time] * 1e12}]] \
+                        [get_name [get_property $path startpoint_clock]]] \t]
+                    break
+                }
+            }
+        }
+    }
+}
+puts $table end
+close $table
