@@ -45,31 +45,57 @@ The block passed the whole sign-off in run r05.
 =================
 
 The views below make up the hand-off of the block. One set serves both
-copies.
+copies. ``make handoff`` builds every view from the routed database into
+``build/melrose_pxe/handoff``, and the LEF abstract, the timing models and
+the SDC files are also committed in ``handoff/``, where the sign-off's
+rebuilt check holds them equal to each fresh build.
 
-=================  ================================  ================================================
-View               Corners or modes                  Note
-=================  ================================  ================================================
-GDS                                                  the macros' cells are empty, because the kit has
-                                                     no layout for ``fakeram_256x64`` and
-                                                     ``fakeregfile_128x64``
-LEF abstract                                         outline, pins, supply straps and obstructions
-Liberty            SS (0.63 V, 100 C), TT, FF        one timing model a corner, each written
-                   (0.77 V, 0 C)                     alone, with the clock insertion delay
-Netlist                                              routed, with the scan chains, without fill, tap
-                                                     and decap cells
-SPEF               both corners                      one extraction, because ASAP7 has one set of
-                                                     extraction rules
-SDC                ``func``, ``shift``               ``constraints/melrose_pxe.func.sdc`` and
-                                                     ``constraints/melrose_pxe.shift.sdc``
-=================  ================================  ================================================
+=======================  ==============================  ===============================================
+View                     Corner or mode                  Held to the layout by
+=======================  ==============================  ===============================================
+``melrose_pxe.gds``                                      sign-off DRC and LVS; the macros' cells are
+                                                         empty, because the kit has no layout for
+                                                         ``fakeram_256x64`` and ``fakeregfile_128x64``
+``melrose_pxe.lef``                                      own view check: size, pins, layers and
+                                                         obstructions against the final DEF
+``melrose_pxe_SS.lib``   SS (0.63 V, 100 C)              own view check: port arcs against flat timing
+``melrose_pxe_TT.lib``   TT                              the same
+``melrose_pxe_FF.lib``   FF (0.77 V, 0 C)                the same
+``melrose_pxe.v``                                        sign-off equivalence, LVS and gate simulation;
+                                                         routed, with the scan chains, without fill,
+                                                         tap and decap cells
+``melrose_pxe_*.spef``   SS, TT, FF                      one extraction, equal to the sign-off's line for
+                                                         line; ASAP7 has one set of extraction rules, so
+                                                         the three files are the same
+``melrose_pxe.*.sdc``    ``func``, ``shift``,            own SDC check: port slacks against the
+                         ``capture``                     sign-off's
+=======================  ==============================  ===============================================
 
-``make handoff`` collects every view in ``build/melrose_pxe/handoff``. The
-timing models are written from the functional SDC without its driving cell,
-whose delay a model would otherwise count into every arc. The block's SDC files source the SDC
-helper of the sign-off command, which refers the port budgets to the mean
-clock arrival at the block's registers. They serve the timing of the block
-alone, and at the SoC level the Liberty models stand for the block.
+The SDC files stand alone. Each port budget is written against a named
+reference register, the one whose clock arrival lies nearest the mean
+arrival of the block's registers at all three corners, and a comment
+gives that register's arrival and the mean at each corner. A fresh timing
+session of the netlist, the SPEF and each SDC gives the sign-off's port
+slacks within 5 ps at every corner (``make check_handoff``). One register
+serves all three corners, where the sign-off picks one at each, so the APB
+ports read up to 4.3 ps apart at FF. The reference
+registers exist only in the netlist, so at the SoC level the Liberty
+models stand for the block.
+
+The timing models are written one corner a session, from the functional
+SDC without its driving cell and without its derates. The model writer
+would count the driving cell into every arc, and it applies the derates
+to the setup and hold arcs but not to clock-to-output. The models
+therefore carry no on-chip variation, and the SoC applies its own derates
+to them. The block was signed off with 5% on cells and nets and 10% on
+the macros. The view check compares each port arc (setup and hold at
+``srs_*``, ``rpt_ready`` and ``apb_*``, clock-to-output at ``rpt_*``,
+``srs_ready`` and ``apb_prdata``) with flat timing of the routed design
+at that corner, without derates. An arc may be optimistic by at most 1 ps
+or 1%, and pessimistic by at most 15 ps, since the model merges paths of
+different slews. Pin names and directions of the LEF and of each model are
+checked against the RTL's ports, and LEF rectangles against the DEF
+within 0.001 um.
 
 3. Clocks
 =========
@@ -78,12 +104,12 @@ The block has two clock inputs, and it neither generates nor forwards a
 clock. Both clocks are gated inside the block by integrated clock gates, 119
 of them with ``LANES`` = 4. The clocks are listed below.
 
-=========  ============================  ==========  ==========  ================================
-Clock      Pin                           Mode func   Mode shift  Source
-=========  ============================  ==========  ==========  ================================
-``clk``    south edge, southwest corner  941 ps      10 ns       compute clock spine of the SoC
-``pclk``   south edge, east end          8 ns        10 ns       APB clock of the SoC
-=========  ============================  ==========  ==========  ================================
+=========  ============================  ==========  ===============  ================================
+Clock      Pin                           Mode func   Shift, capture   Source
+=========  ============================  ==========  ===============  ================================
+``clk``    south edge, southwest corner  941 ps      10 ns            compute clock spine of the SoC
+``pclk``   south edge, east end          8 ns        10 ns            APB clock of the SoC
+=========  ============================  ==========  ===============  ================================
 
 ``clk`` drives everything but the APB registers, and it is placed at the
 southwest corner, where the SoC spine lands. Inside the block it runs on a
@@ -154,7 +180,8 @@ SRS input       ``srs_*``, west edge                  ``clk``   375 ps    0     
 Reports         ``rpt_*``, east edge                  ``clk``   470 ps    0          443 ps
 APB             ``apb_*``, south edge                 ``pclk``  3.6 ns    0          4.37 ns
 Scan, func      ``scan_in``, ``scan_out``             ``clk``   470 ps    0          idle
-All, shift      other ports                           port's    5 ns      0          4.97 ns
+All, shift      every port                            port's    4.5 ns    0          972 ps
+All, capture    every port, resets included           port's    4.5 ns    0          972 ps
 ==============  ====================================  ========  ========  =========  =======
 
 ``apb_prdata`` and ``apb_pslverr`` are decoded from the APB inputs in the
@@ -162,8 +189,10 @@ access phase, so a path from ``apb_paddr`` through the block to
 ``apb_prdata`` has 8 ns less 3.6 ns at each end and 28 ps, which is 772 ps
 inside. ``srs_ready``, ``rpt_valid`` and ``rpt_data`` come from registers,
 gated only by the reset, and ``rpt_ready`` reaches only the output register
-and its two skid words. In shift mode ``scan_en`` and ``test_mode`` are held
-at 1, and the other ports have the tester timing of the table.
+and its two skid words. In the test modes every port has the tester timing
+of the table, which leaves 972 ps for the APB read path from address to
+data, and in capture mode ``rst_n`` and ``presetn`` are inputs of ``clk``
+and ``pclk``.
 
 The constraints drive all inputs from ``BUFx4_ASAP7_75t_R`` and load the
 outputs with 4 fF, and the ``rpt_*`` outputs with 8 fF. The SoC must drive the
@@ -228,14 +257,26 @@ Chain      Clock     Ports
 7          ``pclk``  ``scan_in[7]``, ``scan_out[7]``
 =========  ========  ===============================
 
-In shift mode ``scan_en`` and ``test_mode`` are held at 1 and both clocks run
-at 100 MHz. ``scan_en`` is the test enable of all clock gates, so the gated
-registers shift too. ``test_mode`` bypasses the reset synchronizers, so the
-reset pins control the resets during capture. In functional mode both are
-held at 0. Only shift is constrained as a test mode. The flops of the data
-and reset synchronizers are kept off the chains, and the SRAMs and the report
-buffer have no test logic. The flow lists the length and the flops of each
-chain in ``build/flow/results/scan_chains.txt``.
+The test modes are listed below. Both are constrained and signed off at
+every corner, with the tester timing of section 5.
+
+=========  ============  ==============  ===========================================
+Mode       ``scan_en``   ``test_mode``   Clocks
+=========  ============  ==============  ===========================================
+shift      1             1               both at 100 MHz
+capture    0             1               both at 100 MHz, one pulsed in each capture
+                                         cycle
+=========  ============  ==============  ===========================================
+
+``scan_en`` and ``test_mode`` are the test enables of all clock gates, so
+the gated registers shift and capture too. ``test_mode`` bypasses the reset
+synchronizers, so the reset pins control the synchronous resets during
+capture, as inputs of their clocks. The tester must pulse only one of the
+two clocks in a capture cycle, because the paths between the clocks are
+not timed for capture. In functional mode both pins are held at 0. The
+flops of the data and reset synchronizers are kept off the chains, and the
+SRAMs and the report buffer have no test logic. The flow lists the length
+and the flops of each chain in ``build/flow/results/scan_chains.txt``.
 
 The chains exist only in the routed netlist. In the RTL, ``scan_out`` is
 driven low and ``scan_in`` is not connected. The project simulates shift

@@ -86,6 +86,22 @@ stage  = "layout"
 reason = "the chains are stitched after placement; scan ports stand unconnected in the RTL"
 
 # --------------------------------------------------------------------
+# Hand-off views, committed and rebuilt by make handoff
+# --------------------------------------------------------------------
+
+[[rebuilt]]
+committed = "handoff/melrose_pxe.lef"
+built     = "build/melrose_pxe/handoff/melrose_pxe.lef"
+
+[[rebuilt]]
+committed = "handoff/melrose_pxe_*.lib"
+built     = "build/melrose_pxe/handoff/melrose_pxe_*.lib"
+
+[[rebuilt]]
+committed = "handoff/melrose_pxe.*.sdc"
+built     = "build/melrose_pxe/handoff/melrose_pxe.*.sdc"
+
+# --------------------------------------------------------------------
 # Crossings
 # --------------------------------------------------------------------
 
