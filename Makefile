@@ -150,7 +150,8 @@ ci-layout: flow
 # if any of them failed
 .PHONY: signoff
 
-signoff: layout handoff
+signoff: layout
+	$(MAKE) -j3 handoff
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)/$(DESIGN) $(SIGNOFF_FLAGS) || status=1; \
 	for check in checks check_clock scan_shift reset_check check_handoff risk_paths; do $(MAKE) $$check || status=1; done; \

@@ -16,30 +16,32 @@ has separate clocks, resets, APB slave, SRS input, report output, scan chains
 and supply pins, and the two copies share no state.
 
 The main figures of one copy are listed below. A measured figure comes from
-the signed-off run r05 (commit ``d9c474e``); figures that touch the SRAMs
-or the report buffer rest on typical-only views and are estimates.
+run r06, the whole sign-off of commit ``742f491`` from a clean checkout.
+Figures that touch the SRAMs or the report buffer rest on typical-only
+views and are estimates.
 
 =========================  ==============================================  ==================
 Item                       Value                                           Status
 =========================  ==============================================  ==================
 Compute clock ``clk``      1.0625 GHz (941 ps) at SS, 0.63 V and 100 C     constraint
 APB clock ``pclk``         125 MHz (8 ns), asynchronous to ``clk``         constraint
-Scan shift                 100 MHz on both clocks                          constraint
-``clk`` insertion delay    310.6 ps at SS, limit 350 ps                    measured
-``clk`` skew               58.5 ps at SS, limit 80 ps                      measured
-Placed cells               49,129, planned about 51,000                    measured
+Scan shift and capture     100 MHz on both clocks                          constraint
+``clk`` insertion delay    310.8 ps at SS, limit 350 ps                    measured
+``clk`` skew               58.4 ps at SS, limit 80 ps                      measured
+Placed cells               48,424, planned about 51,000                    measured
 Outline                    149.094 um by 135.540 um, width to height 1.1   measured
 Macros                     six ``fakeram_256x64``, one
                            ``fakeregfile_128x64``
 Static IR drop             1.09% (7.65 mV) from the M7 pins, limit 2%      measured, limit
                                                                            shared with the SoC
-Power                      64.5 mW on the workload, 26 mW of it assumed    estimate
+Power                      64.8 mW on the workload, 26 mW of it assumed    estimate
                            for the macros
 Throughput                 236,314 cycles an estimate for 816              measured, goal
                            subcarriers, 128 bins and eight paths           330,000
 =========================  ==============================================  ==================
 
-The block passed the whole sign-off in run r05.
+The block passed the whole sign-off in run r06, in the modes func, shift
+and capture.
 
 2. Hand-off views
 =================
@@ -114,8 +116,8 @@ Clock      Pin                           Mode func   Shift, capture   Source
 ``clk`` drives everything but the APB registers, and it is placed at the
 southwest corner, where the SoC spine lands. Inside the block it runs on a
 trunk to the centre of the lanes and the path file. The insertion delay from
-the ``clk`` pin to every register and macro clock pin is 310.6 ps at SS with
-58.5 ps of skew (run r05), against limits of 350 ps and 80 ps. The Liberty
+the ``clk`` pin to every register and macro clock pin is 310.8 ps at SS with
+58.4 ps of skew (run r06), against limits of 350 ps and 80 ps. The Liberty
 models carry the measured latency, and the
 SoC balances its tree to the block's registers with it, because the port
 budgets of section 5 are given at the mean clock arrival of those registers.
@@ -201,26 +203,33 @@ inputs at least as strongly and load the outputs no more.
 6. Pins and outline
 ===================
 
-The outline follows from the cell area at synthesis at 54% utilization with
-a width to height ratio of 1.1. It is a target of about 146 um by 133 um
-until the layout is finished, and the LEF abstract gives the final outline
-and pin places. The pin sides follow the data flow from west to east.
+The LEF abstract of run r06 gives an outline of 149.094 um by 135.540 um (20,208 um2),
+from the cell area at synthesis at 54% utilization and a width to height
+of 1.1. The pin places below are read from it, in um from the southwest
+corner along the edge. They follow the data flow from west to east.
 
-=======  =====  ================================================================
-Edge     Layer  Pins
-=======  =====  ================================================================
-West     M4     ``srs_*`` (63), at the height of the input multiplier
-East     M4     ``rpt_*`` (66), at the height of the report buffer in the south
-                half
-South    M5     ``clk``, ``rst_n`` and ``test_mode`` at the west corner, the
-                scan pairs 0 to 6 along the edge with ``scan_en`` near its
-                middle, and ``scan_in[7]``, ``scan_out[7]``, ``apb_*`` (81),
-                ``presetn`` and ``pclk`` under the APB registers at the east end
-North                  no signal pins, along the SRAM band
-=======  =====  ================================================================
+=====  =====  ====================================================  =========================
+Edge   Layer  Pins                                                  Place um
+=====  =====  ====================================================  =========================
+West   M4     ``srs_valid``, ``srs_ready``                          9.8, 11.0
+West   M4     ``srs_data`` (56)                                     12.3 to 79.9
+West   M4     ``srs_tag`` (4), ``srs_last``                         81.1 to 86.1
+East   M4     ``rpt_valid``, ``rpt_ready``                          9.5, 10.0
+East   M4     ``rpt_data`` (64)                                     10.6 to 46.7
+South  M5     ``clk``, ``rst_n``, ``test_mode``                     1.6, 2.6, 3.6
+South  M5     ``scan_in[i]``, ``scan_out[i]``, i = 0 to 6           8.7 to 105.7, 16 um apart
+South  M5     ``scan_en``                                           57.2
+South  M5     ``scan_in[7]``, ``scan_out[7]``                       113.8, 114.3
+South  M5     ``apb_psel``, ``apb_penable``, ``apb_pwrite``         115.0 to 115.7
+South  M5     ``apb_paddr`` (12), ``apb_pwdata`` (32)               116.1 to 132.4
+South  M5     ``apb_prdata`` (32), ``apb_pready``, ``apb_pslverr``  132.8 to 145.3
+South  M5     ``presetn``, ``pclk``                                 146.0, 147.0
+North         no signal pins
+=====  =====  ====================================================  =========================
 
 Signals and power use M1 to M7, so routing of the SoC over the block is
-limited to M8 and M9.
+limited to M8 and M9. The supply pins ``VDD`` and ``VSS`` are 17 M7 straps
+each, running north to south over the whole height.
 
 7. Power
 ========
@@ -235,12 +244,12 @@ The static drop is held to 2% of the supply per rail (14 mV of 0.7 V). The
 two levels add, because the SoC grid drops down to the M7 straps and the
 block's grid drops from them to the cell rails, so the 2% is shared between
 the SoC and the block. The block's own drop from the M7 pins is 1.09%
-(7.65 mV, run r05), which leaves 0.91% (6.35 mV) for the SoC grid.
+(7.65 mV, run r06), which leaves 0.91% (6.35 mV) for the SoC grid.
 
 For the drop analysis each ``fakeram_256x64`` is taken as 4 mW and the
 ``fakeregfile_128x64`` as 2 mW, which is 26 mW a copy and 52 mW for two.
 These are assumed values and not characterized ones. On the workload run of
-the testbench the block draws 64.5 mW at the typical corner (run r05), of which
+the testbench the block draws 64.8 mW at the typical corner (run r06), of which
 1.0 mW is leakage. SLVT cells are limited to 35% of the cells to keep
 within the SoC's leakage budget.
 

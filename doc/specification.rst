@@ -923,11 +923,14 @@ V6                         0.9
 Total                      7.8
 =========================  ==========
 
-That is 1.1% of 0.7 V against the 2% limit. Each SRAM's 4 mW drops less
-than 0.5 mV through the straps above it. The whole sign-off of run r05
-measured 7.65 mV (1.09%) on the workload, with 4 mW for each 256x64 SRAM
-and 2 mW for the report buffer. The two levels' drops add, so the SoC grid
-may use the remaining 0.91%.
+That is 1.1% of 0.7 V against the 2% limit. The solver's region later
+shrank to 1,840 um2, when the read mux that synthesis had named after it
+moved to the path file. Taken with the same 28.4 mW, the solver's density
+then gives 8.7 mV (1.24%), still within the limit. Each SRAM's 4 mW drops
+less than 0.5 mV through the straps above it. The whole sign-off of run
+r06 measured 7.65 mV (1.09%) on the workload, with 4 mW for each 256x64
+SRAM and 2 mW for the report buffer. The two levels' drops add, so the SoC
+grid may use the remaining 0.91%.
 
 12. Clock and port budgets
 ==========================
@@ -941,7 +944,7 @@ a sink on a leaf buffer of its own, measured against the registers that
 exchange data with it and corrected to within about 15 ps of them, and
 clock gate branches are moved toward the mean. The budget is 350 ps of
 insertion delay and 80 ps of skew at SS, from the ``clk`` pin to every
-register and macro clock pin. Run r05 measured 310.6 ps and 58.5 ps.
+register and macro clock pin. Run r06 measured 310.8 ps and 58.4 ps.
 
 The port budgets leave the time below inside the block, counted from the
 mean clock arrival at the registers, after the 28 ps setup uncertainty.
@@ -966,7 +969,30 @@ synchronizers' flops is timed too.
 
 The SRAM inputs need about 50 ps of hold at every corner. The hold margin
 at those inputs comes from the measured latency of each macro pin against
-its registers, and run r05 left 13.5 ps of hold slack at the fast corner.
+its registers, and run r06 left 12.3 ps of hold slack at the fast corner.
+
+The requirements name three timing risks: the path file's one-cycle read
+to the lanes and the solver, the 218 ps SRAM read across the block to the
+lanes, and the clock entering at the corner farthest from the lanes and the
+path file. Their worst paths in run r06 are listed below, setup at SS and
+hold at FF in mode func (``make risk_paths``). The SRAM read reaches the
+lanes through four register stages, and each stage is listed.
+
+===========================================  ==========  ==========
+Path                                         Setup ps    Hold ps
+===========================================  ==========  ==========
+Path file read to a lane operand register    +306.4      +20.9
+Path file read to a solver operand register  +237.4      +20.6
+SRAM to the channel register                 +532.8      +169.1
+Channel register to the read data register   +621.0      +26.9
+Read data register to the sequencer          +670.6      +21.3
+Sequencer sample to a lane                   +531.3      +51.9
+===========================================  ==========  ==========
+
+The clock reaches the path file's registers between 226.4 and 265.7 ps
+after the ``clk`` pin at SS, and the lanes' between 230.7 and 274.6 ps.
+Their means differ by 0.3 ps. No timing exception starts, passes or ends
+in the path file.
 
 13. Cycle budget
 ================

@@ -10,7 +10,11 @@ Each run that decided something has a record in this folder, and
 ``signoff.csv`` holds the main figures of the signed-off run, written by
 the sign-off command's ``--record``. Slack is at
 the SS corner for ``clk`` in mode ``func``, with the SDC's derates and
-uncertainty. A dash means that the stage did not produce the figure.
+uncertainty, and hold is the worst of every mode at FF. Overflow counts
+the gcell edges over capacity at the end of global routing. A dash means
+that the stage did not produce the figure. Run r06a was the working build
+of the read mux placement, whose whole sign-off failed only the capture
+crossing and the record; run r06 rebuilt it from a clean checkout.
 
 ====  =======  ==============  ======  ======  =======  ========  ========  ============  ======
 Run   Commit   Stage reached   WNS ps  TNS ps  Hold ps  Overflow  DRC       Area um2      Cells
@@ -20,5 +24,7 @@ r01b  3f5f38d  placement, L=4  +35.7   0       -        -         -         6,07
 r02   bb4e0c6  placement       +38.0   0       -        -         -         6,928 placed  44,277
 r03   ddafaeb  detailed route  +35.0   0       +7.9     0         816 (V6)  7,205 cells   48,391
 r04   29c0e15  sign-off        +27.3   0       +7.2     0         0         7,220 cells   48,688
-r05   d9c474e  sign-off PASS   +63.6   0       +8.7     3 tracks  0         7,245 cells   49,129
+r05   d9c474e  sign-off PASS   +63.6   0       +8.7     7 edges   0         7,245 cells   49,129
+r06a  a6260bf  sign-off FAIL   +64.0   0       +6.0     0         0         7,242 cells   48,424
+r06   742f491  sign-off PASS   +64.0   0       +6.0     0         0         7,242 cells   48,424
 ====  =======  ==============  ======  ======  =======  ========  ========  ============  ======

@@ -1,15 +1,15 @@
 name,figure,value
 melrose_pxe,bench_estimate_cycles,236314
-melrose_pxe,cell_area_um2,7244.58
+melrose_pxe,cell_area_um2,7242
 melrose_pxe,core_area_um2,19598.1
 melrose_pxe,die_area_um2,20208.2
-melrose_pxe,excepted_endpoints,1184
-melrose_pxe,exceptions,18
-melrose_pxe,hold_slack_ns,0.00867
+melrose_pxe,excepted_endpoints,1432
+melrose_pxe,exceptions,24
+melrose_pxe,hold_slack_ns,0.006036
 melrose_pxe,max_delays_ns,18.941
 melrose_pxe,period_ns,0.941
-melrose_pxe,power_mw,64.547
-melrose_pxe,setup_slack_ns,0.06361
+melrose_pxe,power_mw,64.7529
+melrose_pxe,setup_slack_ns,0.06398
 melrose_pxe,synth_cells,42294
-melrose_pxe,timed_endpoints,31892
-melrose_pxe,wire_length_um,361441
+melrose_pxe,timed_endpoints,47836
+melrose_pxe,wire_length_um,346190
