@@ -1,0 +1,95 @@
+.. ====================================================================
+.. release.rst    Release notes of melrose_pxe
+.. ====================================================================
+
+===========================
+Melrose-PXE release notes
+===========================
+
+1. Release 1.0
+==============
+
+Release 1.0 is the block ``melrose_pxe`` with ``LANES`` = 4, the RTL frozen
+at commit ``9e52bfe``, and the layout of run r06. It is the first release
+to SoC integration. The release commit is the one that adds these notes,
+and its release run is recorded in the run table.
+
+2. Contents
+===========
+
+The release holds the files below. The committed views are rebuilt by
+``make handoff`` and held equal to each build by the sign-off's rebuilt
+check, and the built views come from the same make target.
+
+===================================  ======================================================
+File                                 Content
+===================================  ======================================================
+``rtl/``, ``design.json``            SystemVerilog RTL and its file list
+``constraints/``                     SDC of the modes func, shift and capture
+``handoff/melrose_pxe.lef``          LEF abstract
+``handoff/melrose_pxe_SS.lib``       timing model at SS, and likewise TT and FF, without
+                                     on-chip variation
+``handoff/melrose_pxe.func.sdc``     stand-alone SDC of mode func, and likewise shift and
+                                     capture
+GDS, netlist, SPEF                   built by ``make handoff`` in
+                                     ``build/melrose_pxe/handoff/``
+``doc/``                             specification, interface, integration notes,
+                                     verification plan, design review
+``runs/signoff.csv``                 sign-off record of run r06
+===================================  ======================================================
+
+3. Sign-off record
+==================
+
+Run r06 built commit ``742f491`` from a clean checkout with ``make
+signoff``, and the sign-off ended with ``SIGNOFF PASS melrose_pxe: 30
+passed; not applicable: frozen, antenna, levels, record``. Its main
+figures are listed below.
+
+=======================================  =========================
+Figure                                   Run r06
+=======================================  =========================
+Setup slack, func, SS                    +64.0 ps at 941 ps
+Hold slack, every mode, FF               +6.0 ps
+Capture setup, SS                        +568.8 ps at 10 ns
+Estimate of 816 subcarriers, 8 paths     236,314 cycles
+Outline                                  149.094 um by 135.540 um
+Placed cells                             48,424
+Static IR drop                           1.09% (7.65 mV)
+Power on the workload                    64.8 mW
+=======================================  =========================
+
+4. Known limitations
+====================
+
+The limitations below hold for this release.
+
+* The kit has no layout or corner views for ``fakeram_256x64`` and
+  ``fakeregfile_128x64``. Their views are typical-only, their power is
+  assumed (4 mW and 2 mW), and their cells in the GDS are empty, so every
+  timing, power and IR figure that touches them is an estimate.
+* The DRC deck ran on 42 of the die's 210 windows, as the sign-off command
+  samples them.
+* The kit has no LVS deck. LVS traced the GDS's metal and vias to the
+  cells' pins, and extracted no device.
+* The RTL equivalence check compared the design with ``scan_en`` and
+  ``test_mode`` at 0 only, left the scan outputs out, and rested 194 of
+  23,775 compare points on 20,000 random cycles instead of a proof.
+* The crossing from the reset synchronizers' outputs into synchronous
+  resets is listed with its reason, and the sign-off does not verify it.
+* Capture is timed with one clock pulsed in each capture cycle, so the
+  tester must not capture both clocks together.
+* The guarantee for ``rst_n`` pulses shorter than one ``pclk`` period
+  rests on ``pclk`` at 8 ns or faster.
+* The hand-off SDCs name a reference register of the netlist and give the
+  sign-off's port slacks within 5 ps. The timing models carry no on-chip
+  variation, so the SoC must apply its own derates, and their arcs are up
+  to 12.6 ps pessimistic against flat timing.
+* The flow's own timing reports of shift and capture leave out the
+  registers behind clock gates whose test enable is held at 1. The
+  sign-off times them, and every mode passed.
+* Four mutants change nothing at the ports, design review item S2 has no
+  fault that a bench run catches, and the R2 fault misses its bench bound
+  by only 4 to 5 cycles (verification plan, sections 6 and 7).
+* The 16 cycles of overhead a pass in the cycle budget are a plan figure.
+  The RTL runs search passes back to back.

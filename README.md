@@ -26,6 +26,9 @@ risk-path report passed (run r06 in `runs/`). The SRAM and report buffer
 views are typical-only models, so timing, power and IR figures that touch
 them are estimates.
 
+Release 1.0 is described in `doc/release.rst`, with its contents, its
+sign-off record and its known limitations.
+
 ## Targets and results
 
 Every figure below comes from run r06, on commit `742f491`.
