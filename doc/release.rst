@@ -11,8 +11,11 @@ Melrose-PXE release notes
 
 Release 1.0 is the block ``melrose_pxe`` with ``LANES`` = 4, the RTL frozen
 at commit ``9e52bfe``, and the layout of run r06. It is the first release
-to SoC integration. The release commit is the one that adds these notes,
-and its release run is recorded in the run table.
+to SoC integration. The release commit is ``06422da``, built from a clean
+checkout with ``make signoff SIGNOFF_FLAGS=--release`` in run r07, with
+nothing in ``signoff/pending``. The sign-off ended with ``SIGNOFF PASS
+melrose_pxe: 31 passed; not applicable: frozen, antenna, levels``, its
+record check equal to run r06, and every own check passed.
 
 2. Contents
 ===========

@@ -27,4 +27,5 @@ r04   29c0e15  sign-off        +27.3   0       +7.2     0         0         7,22
 r05   d9c474e  sign-off PASS   +63.6   0       +8.7     7 edges   0         7,245 cells   49,129
 r06a  a6260bf  sign-off FAIL   +64.0   0       +6.0     0         0         7,242 cells   48,424
 r06   742f491  sign-off PASS   +64.0   0       +6.0     0         0         7,242 cells   48,424
+r07   06422da  release PASS    +64.0   0       +6.0     0         0         7,242 cells   48,424
 ====  =======  ==============  ======  ======  =======  ========  ========  ============  ======

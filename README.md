@@ -26,8 +26,11 @@ risk-path report passed (run r06 in `runs/`). The SRAM and report buffer
 views are typical-only models, so timing, power and IR figures that touch
 them are estimates.
 
-Release 1.0 is described in `doc/release.rst`, with its contents, its
-sign-off record and its known limitations.
+**Release 1.0** is commit `06422da`. Its release run, `make signoff
+SIGNOFF_FLAGS=--release` from a clean checkout with nothing pending,
+ended in **SIGNOFF PASS** (31 checks passed, the record equal to run
+r06), and every own check passed (run r07). The release notes in `doc/`
+list its contents, its sign-off record and its known limitations.
 
 ## Targets and results
 
