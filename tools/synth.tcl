@@ -6,7 +6,7 @@ set top        $::env(DESIGN)
 set out_dir    $::env(SYNTH_DIR)
 set lib_dir    $::env(LIB_DIR)
 set rtl_files  $::env(RTL_FILES)
-set func_sdc   $::env(FUNC_SDC)
+set synth_sdc  $::env(SYNTH_SDC)
 
 set_thread_count $::env(THREADS)
 
@@ -56,7 +56,7 @@ set_keep_registers
 # give each unit its region. Optimization still crosses the borders.
 set_keep_hierarchy -all -across
 
-read_sdc -read_dir $::env(SDC_HELPER_DIR) $func_sdc
+read_sdc -read_dir $::env(SDC_HELPER_DIR) $synth_sdc
 
 # --------------------------------------------------------------------
 # Build
