@@ -7,9 +7,21 @@ SHELL       := /bin/bash
 
 include flow/settings.mk
 
+# A speed grade is the same design under settings of its own, built in
+# a folder of its own, for example make signoff GRADE=1200mhz
+GRADE       ?=
+CONFIG       = $(DESIGN)$(if $(GRADE),_$(GRADE))
+ifneq ($(GRADE),)
+include flow/grade_$(GRADE).mk
+endif
+
 FLOW_HOME   ?= /opt/orfs/flow
-BUILD_DIR    = $(CURDIR)/build/flow
-SYNTH_DIR    = $(CURDIR)/build/$(DESIGN)/synth
+WORK_DIR     = $(CURDIR)/build$(if $(GRADE),/$(CONFIG))
+BUILD_DIR    = $(WORK_DIR)/flow
+SYNTH_DIR    = $(CURDIR)/build/$(CONFIG)/synth
+LAYOUT_DIR   = $(WORK_DIR)/backend
+FINAL_DIR    = $(CURDIR)/build/$(CONFIG)/final
+HANDOFF_DIR  = $(CURDIR)/build/$(CONFIG)/handoff
 RESULTS_DIR  = $(BUILD_DIR)/results
 REPORTS_DIR  = $(BUILD_DIR)/reports
 LOG_DIR      = $(BUILD_DIR)/logs
@@ -47,7 +59,7 @@ flow:      place
 
 $(STAMP_DIR)/synth: FORCE
 	@$(STAMP) $@ --values "$(TOOL_VERSION) $(LANES) $(DONT_USE_CELLS) $(RTL_FILES)" \
-	    $(RTL_FILES) $(FUNC_SDC) tools/synth.tcl $(SDC_HELPER_DIR)/sdc.tcl
+	    $(RTL_FILES) $(SYNTH_SDC) tools/synth.tcl $(SDC_HELPER_DIR)/sdc.tcl
 
 $(SYNTH_DIR)/$(DESIGN).v: $(STAMP_DIR)/synth
 	@mkdir -p $(SYNTH_DIR) $(LOG_DIR) $(REPORTS_DIR)
@@ -62,12 +74,12 @@ $(STAMP_DIR)/floorplan: FORCE | $(SYNTH_DIR)/$(DESIGN).v
 	@$(STAMP) $@ --values "$(TOOL_VERSION) $(TAP_CELL) $(TAP_DISTANCE) $(PDN_M5_PITCH) $(PDN_M6_PITCH) \
 	    $(PDN_M7_PITCH) $(PDN_MACRO_M5_PITCH) $(DONT_USE_CELLS)" \
 	    $(SYNTH_DIR)/$(DESIGN).v $(FUNC_SDC) $(LIBRARIES) flow/floorplan.py flow/netlist_area.py \
-	    flow/floorplan.toml flow/floorplan.tcl flow/pdn.tcl
+	    flow/floorplan.toml flow/floorplan.tcl flow/pdn.tcl $(OUTLINE_LEF)
 
 $(RESULTS_DIR)/2_floorplan.odb: $(STAMP_DIR)/floorplan
 	@mkdir -p $(RESULTS_DIR) $(REPORTS_DIR) $(LOG_DIR)
 	python3 flow/floorplan.py $(SYNTH_DIR)/$(DESIGN).v --lib-dir $(LIB_DIR) --lef-dir $(LEF_DIR) \
-	    -o $(PLAN) | tee $(REPORTS_DIR)/floorplan_regions.txt
+	    $(if $(OUTLINE_LEF),--outline-lef $(OUTLINE_LEF)) -o $(PLAN) | tee $(REPORTS_DIR)/floorplan_regions.txt
 	NETLIST=$(SYNTH_DIR)/$(DESIGN).v $(PNR) flow/floorplan.tcl > $(LOG_DIR)/2_floorplan.log 2>&1 \
 	    || (tail -n 20 $(LOG_DIR)/2_floorplan.log; exit 1)
 
@@ -102,7 +114,7 @@ $(RESULTS_DIR)/4_place.odb: $(STAMP_DIR)/place
 
 checks: $(RESULTS_DIR)/4_place.odb
 	python3 flow/check_layout.py --def $(RESULTS_DIR)/4_place.def --floorplan-def $(RESULTS_DIR)/2_floorplan.def \
-	    --lef-dir $(LEF_DIR) --chains $(RESULTS_DIR)/scan_chains.txt
+	    --lef-dir $(LEF_DIR) --chains $(RESULTS_DIR)/scan_chains.txt --limits signoff/$(CONFIG).limits.toml
 
 # --------------------------------------------------------------------
 # Pictures
@@ -122,7 +134,7 @@ $(REPORTS_DIR)/%.png:
 # Continuous integration
 # --------------------------------------------------------------------
 
-SIGNOFF_CONFIG = signoff/$(DESIGN).toml
+SIGNOFF_CONFIG = signoff/$(CONFIG).toml
 SIGNOFF_OUT    = build/signoff
 SIGNOFF_FLAGS ?=
 
@@ -135,11 +147,11 @@ ci-model:
 	python3 -m pytest -q -p no:cacheprovider tests/test_model.py
 
 ci-function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/ci-function
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/ci-function-$(CONFIG)
 
 ci-layout: flow
 	$(MAKE) equivalence checks
-	signoff run $(SIGNOFF_CONFIG) --early $(RESULTS_DIR)/4_place.def --out $(SIGNOFF_OUT)/ci-early
+	signoff run $(SIGNOFF_CONFIG) --early $(RESULTS_DIR)/4_place.def --out $(SIGNOFF_OUT)/ci-early-$(CONFIG)
 
 # --------------------------------------------------------------------
 # Sign-off
@@ -153,7 +165,7 @@ ci-layout: flow
 signoff: layout
 	$(MAKE) -j3 handoff
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)/$(DESIGN) $(SIGNOFF_FLAGS) || status=1; \
+	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)/$(CONFIG) $(SIGNOFF_FLAGS) || status=1; \
 	for check in checks check_clock scan_shift reset_check check_handoff risk_paths; do $(MAKE) $$check || status=1; done; \
 	exit $$status
 

@@ -32,6 +32,44 @@ def macro_size(lef_dir, name):
     return float(found.group(1)), float(found.group(2))
 
 
+def read_outline_lef(path):
+    """Die size and signal pin centres of a block's LEF abstract."""
+    text = Path(path).read_text()
+    found = re.search(r"SIZE\s+([0-9.]+)\s+BY\s+([0-9.]+)", text)
+    size = float(found.group(1)), float(found.group(2))
+    pins = {}
+    for name, body in re.findall(r"^\s*PIN\s+(\S+)\s*\n(.*?)^\s*END\s+\1\s*$", text, re.S | re.M):
+        if re.search(r"USE\s+(POWER|GROUND)", body):
+            continue
+        layer = re.search(r"LAYER\s+(\w+)", body).group(1)
+        x0, y0, x1, y1 = (float(value) for value in re.search(
+            r"RECT\s+([-0-9.]+)\s+([-0-9.]+)\s+([-0-9.]+)\s+([-0-9.]+)", body).groups())
+        pins[name] = (layer, (x0 + x1) / 2.0, (y0 + y1) / 2.0, x0, y0, x1, y1)
+    return size, pins
+
+
+def pins_of_lef(lef_pins, ports, die):
+    """Each port at its pin in the LEF, on the die edge that the pin touches."""
+    missing = [port for port in ports if port not in lef_pins]
+    extra = [name for name in lef_pins if name not in ports]
+    if missing or extra:
+        sys.exit(f"floorplan: the outline LEF's pins differ from the ports, missing {' '.join(missing)} "
+                 f"extra {' '.join(extra)}")
+    placed = []
+    for port in ports:
+        layer, x, y, x0, y0, x1, y1 = lef_pins[port]
+        if y0 <= 0.0:
+            y = 0.0
+        elif x0 <= 0.0:
+            x = 0.0
+        elif x1 >= die.x1:
+            x = die.x1
+        else:
+            sys.exit(f"floorplan: the outline LEF's pin {port} is on no die edge")
+        placed.append((port, layer, x, y))
+    return placed
+
+
 def read_ports(netlist):
     ports = []
     with open(netlist) as handle:
@@ -98,7 +136,15 @@ def plan(args):
         sys.exit(f"floorplan: expected {2 * len(mac['pair'])} SRAMs and one report buffer, "
                  f"found {sram_count} and {report_count}")
     macro_area = sram_count * sram_w * sram_h + report_w * report_h
-    die, core = outline(cell_area, macro_area, settings)
+    lef_pins = None
+    if args.outline_lef:
+        # A drop-in for another build's slot keeps its die and pins
+        (die_w, die_h), lef_pins = read_outline_lef(args.outline_lef)
+        margin = out["core_margin"]
+        die = Box(0.0, 0.0, die_w, die_h)
+        core = Box(margin, margin, die_w - margin, die_h - margin)
+    else:
+        die, core = outline(cell_area, macro_area, settings)
 
     # SRAM band along the north edge. A macro's y sits on a multiple of
     # 2.16 um, where its M4 pins meet the M4 tracks and rows start.
@@ -234,7 +280,10 @@ def plan(args):
     if failed:
         sys.exit(f"floorplan: a region is over {reg['max_density'] * 100:.0f}% density")
 
-    pins = place_pins(read_ports(args.netlist), die, core, regions, settings)
+    if lef_pins is None:
+        pins = place_pins(read_ports(args.netlist), die, core, regions, settings)
+    else:
+        pins = pins_of_lef(lef_pins, read_ports(args.netlist), die)
     write_plan(args.output, die, core, slots, report_x, report_y, regions, hold, pins, absorbed, settings)
 
 
@@ -338,6 +387,7 @@ def main():
     parser.add_argument("netlist")
     parser.add_argument("--lib-dir", required=True)
     parser.add_argument("--lef-dir", required=True)
+    parser.add_argument("--outline-lef", help="take the die and the pins from this LEF abstract")
     parser.add_argument("-o", "--output", required=True)
     plan(parser.parse_args())
 

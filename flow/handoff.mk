@@ -10,7 +10,7 @@ HANDOFF_DIR      ?= $(CURDIR)/build/$(DESIGN)/handoff
 HANDOFF_WORK     ?= $(HANDOFF_DIR)/work
 HANDOFF_CORNERS  ?= SS TT FF
 HANDOFF_MODES    ?= func shift capture
-HANDOFF_SIGNOFF  ?= $(CURDIR)/build/signoff/$(DESIGN)/timing
+HANDOFF_SIGNOFF  ?= $(CURDIR)/build/signoff/$(CONFIG)/timing
 CAPTURE_SDC      ?= constraints/$(DESIGN).capture.sdc
 
 # OpenROAD, for the parasitics and the timing the views are held to: its

@@ -2,7 +2,7 @@
 # risk.mk    Known-risk timing paths from the sign-off's reports
 # ====================================================================
 
-SIGNOFF_REPORT_DIR ?= build/signoff/$(DESIGN)
+SIGNOFF_REPORT_DIR ?= build/signoff/$(CONFIG)
 RISK_REPORT        ?= $(LAYOUT_REPORTS)/risk_paths.txt
 RISK_WORK          ?= $(LAYOUT_DIR)/risk_paths
 # The place-and-route tool lacks OpenSTA's inner commands that the

@@ -28,6 +28,7 @@ export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFL* DHL* DLL* *
 
 export RTL_FILES      = $(addprefix $(CURDIR)/,$(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))"))
 export FUNC_SDC       = $(CURDIR)/constraints/melrose_pxe.func.sdc
+export SYNTH_SDC      = $(FUNC_SDC)
 export SHIFT_SDC      = $(CURDIR)/constraints/melrose_pxe.shift.sdc
 export SDC_HELPER_DIR = /opt/signoff
 
