@@ -138,16 +138,22 @@ SIGNOFF_CONFIG = signoff/$(CONFIG).toml
 SIGNOFF_OUT    = build/signoff
 SIGNOFF_FLAGS ?=
 
-.PHONY: ci ci-model ci-function ci-layout
+.PHONY: ci ci-model ci-function ci-layout $(addprefix ci-grade-,$(CI_GRADES))
+
+CI_FUNCTION   ?= lock,design,bench,coverage,mutants
+CI_GRADES      = 1200mhz
 
 ci: ci-model
-	$(MAKE) -j2 ci-function ci-layout
+	$(MAKE) -j4 ci-function ci-layout $(addprefix ci-grade-,$(CI_GRADES))
 
 ci-model:
 	python3 -m pytest -q -p no:cacheprovider tests/test_model.py
 
 ci-function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/ci-function-$(CONFIG)
+	signoff run $(SIGNOFF_CONFIG) --only $(CI_FUNCTION) --out $(SIGNOFF_OUT)/ci-function-$(CONFIG)
+
+ci-grade-%:
+	$(MAKE) GRADE=$* ci-function ci-layout
 
 ci-layout: flow
 	$(MAKE) equivalence checks
@@ -166,7 +172,9 @@ signoff: layout
 	$(MAKE) -j3 handoff
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)/$(CONFIG) $(SIGNOFF_FLAGS) || status=1; \
-	for check in checks check_clock scan_shift reset_check check_handoff risk_paths; do $(MAKE) $$check || status=1; done; \
+	for check in checks check_clock scan_shift reset_check check_handoff risk_paths $(if $(GRADE),check_dropin); do \
+	    $(MAKE) $$check || status=1; \
+	done; \
 	exit $$status
 
 # The README's picture, the routed layout reduced to 640 pixels and 32

@@ -37,7 +37,7 @@ handoff_env       = DESIGN=$(DESIGN) PLATFORM_DIR=$(PLATFORM_DIR) HANDOFF_LEFS="
                     HANDOFF_DEF=$(FINAL_DIR)/$(DESIGN).def HANDOFF_SPEF=$(HANDOFF_WORK)/$(DESIGN).spef \
                     $(foreach corner,$(HANDOFF_CORNERS),HANDOFF_LIBS_$(corner)="$(strip $(call handoff_libs,$(corner)))")
 
-.PHONY: handoff check_handoff
+.PHONY: handoff check_handoff check_dropin
 
 handoff: $(HANDOFF_VIEWS)
 
@@ -128,3 +128,7 @@ check_handoff: $(HANDOFF_VIEWS)
 	    $(foreach corner,$(HANDOFF_CORNERS),--libs $(corner) "$(strip $(call handoff_libs,$(corner)))") \
 	    --timer "$(firstword $(TIMER))" --jobs $(LAYOUT_THREADS) --work $(HANDOFF_WORK)/check_views || status=1; \
 	exit $$status
+
+# A grade's abstract keeps the slot of the abstract its outline came from
+check_dropin: $(HANDOFF_DIR)/$(DESIGN).lef
+	python3 flow/check_dropin.py $< --reference $(OUTLINE_LEF)
