@@ -411,6 +411,82 @@ lassign [spread_figures [register_arrivals $register_pins]] mean spread
 puts [format "clock gates: %d steps, registers spread over %.1f ps around a mean of %.1f ps" $steps $spread $mean]
 
 # --------------------------------------------------------------------
+# Clock arrival by slack
+# --------------------------------------------------------------------
+
+# Balancing leaves some branches that launch tight paths later than the
+# branches that capture them. Such a branch, whose launched paths have
+# less setup slack than those it captures, is clocked one level earlier,
+# and a branch that captures the tighter paths gets a buffer in front.
+# A step stands only if the branch's worse side gains and the registers
+# stay within CTS_ARRIVAL_SPREAD. CTS_ARRIVAL_STEPS of 0 skips this.
+proc branch_slack {pins side} {
+    set cells [get_cells -of_objects [get_pins $pins]]
+    set option [expr {$side eq "launch" ? "-from" : "-to"}]
+    set path [lindex [find_timing_paths $option $cells -path_delay max -corner slow -sort_by_slack \
+        -group_path_count 1] 0]
+    expr {$path eq "" ? 1e6 : [sta::time_sta_ui [$path slack]]}
+}
+
+proc branch_sides {pins} {
+    list [branch_slack $pins launch] [branch_slack $pins capture]
+}
+
+set arrival_steps 0
+if {$::env(CTS_ARRIVAL_STEPS) > 0} {
+    estimate_parasitics -placement
+    set sides {}
+    dict for {gate entry} $gates {
+        dict set sides $gate [branch_sides [lindex $entry 1]]
+    }
+    set tried {}
+    for {set trial 0} {$trial < 4 * $::env(CTS_ARRIVAL_STEPS) && $arrival_steps < $::env(CTS_ARRIVAL_STEPS)} {incr trial} {
+        set name ""
+        set gap $::env(CTS_ARRIVAL_GAP)
+        dict for {gate pair} $sides {
+            if {[dict exists $tried $gate]} continue
+            lassign $pair launch capture
+            if {min($launch, $capture) > $::env(CTS_ARRIVAL_SLACK)} continue
+            if {abs($capture - $launch) > $gap} {
+                lassign [list $gate [expr {abs($capture - $launch)}]] name gap
+            }
+        }
+        if {$name eq ""} break
+        dict set tried $name 1
+        lassign [dict get $gates $name] head pins
+        lassign [dict get $sides $name] launch capture
+        set net [get_full_name [get_nets -of_objects $head]]
+        if {$launch < $capture} {
+            set driver [net_driver [get_nets -of_objects $head]]
+            if {[move_up $head] eq ""} continue
+            set new_head [buffer_in_front $head [get_property $driver ref_name] $driver clock_arrival_tap]
+            set action "clocked one level earlier"
+        } else {
+            set new_head [buffer_in_front $head [lindex $::env(CTS_BUFFERS) 0] [get_cells $name] clock_arrival_delay]
+            set action "given a buffer in front"
+        }
+        set trial_arrivals [register_arrivals $register_pins]
+        lassign [spread_figures $trial_arrivals] trial_mean trial_spread
+        lassign [branch_sides $pins] new_launch new_capture
+        if {min($new_launch, $new_capture) > min($launch, $capture) + 1.0 \
+                && $trial_spread <= $::env(CTS_ARRIVAL_SPREAD)} {
+            puts [format "clock arrival %s: launch %.1f ps, capture %.1f ps, %s, now %.1f and %.1f ps, spread %.1f ps" \
+                $name $launch $capture $action $new_launch $new_capture $trial_spread]
+            dict set gates $name [list $new_head $pins]
+            dict set sides $name [list $new_launch $new_capture]
+            lassign [list $trial_arrivals $trial_mean $trial_spread] arrivals mean spread
+            incr arrival_steps
+        } else {
+            take_back $head [$new_head instance] $net
+            estimate_parasitics -placement
+        }
+    }
+    legalize
+    puts [format "clock arrival: %d steps, registers spread over %.1f ps" $arrival_steps \
+        [lindex [spread_figures [register_arrivals $register_pins]] 1]]
+}
+
+# --------------------------------------------------------------------
 # Macro leaf buffers
 # --------------------------------------------------------------------
 
