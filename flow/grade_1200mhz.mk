@@ -29,16 +29,6 @@ export PDN_M5_PITCH       = 3.24
 export PDN_MACRO_M5_PITCH = 2.16
 
 # --------------------------------------------------------------------
-# Clock tree
-# --------------------------------------------------------------------
-
-# Balancing clocked the solver's operand registers and the input
-# multiplier's port registers 30 to 50 ps after the registers they feed,
-# which at 833 ps left those paths the block's worst (run r11). Gate
-# branches are moved by the slack of the paths they launch and capture.
-export CTS_ARRIVAL_STEPS  = 12
-
-# --------------------------------------------------------------------
 # Continuous integration
 # --------------------------------------------------------------------
 
