@@ -72,7 +72,7 @@ $(SYNTH_DIR)/$(DESIGN).v: $(STAMP_DIR)/synth
 
 $(STAMP_DIR)/floorplan: FORCE | $(SYNTH_DIR)/$(DESIGN).v
 	@$(STAMP) $@ --values "$(TOOL_VERSION) $(TAP_CELL) $(TAP_DISTANCE) $(PDN_M5_PITCH) $(PDN_M6_PITCH) \
-	    $(PDN_M7_PITCH) $(PDN_MACRO_M5_PITCH) $(DONT_USE_CELLS)" \
+	    $(PDN_M7_PITCH) $(PDN_MACRO_M5_PITCH) $(PDN_REPORT_M5_PITCH) $(PDN_REPORT_M6_PITCH) $(DONT_USE_CELLS)" \
 	    $(SYNTH_DIR)/$(DESIGN).v $(FUNC_SDC) $(LIBRARIES) flow/floorplan.py flow/netlist_area.py \
 	    flow/floorplan.toml flow/floorplan.tcl flow/pdn.tcl $(OUTLINE_LEF)
 

@@ -102,6 +102,7 @@ CLOCK_MAX_SKEW       ?= 80
 ROUTE_ADJUSTMENT     ?= M2-M3 0.25 M4-M7 0.15
 ROUTE_SETUP_MARGIN   ?= 10
 ROUTE_HOLD_MARGIN    ?= 10
+ROUTE_HOLD_TREE      ?= 0
 ROUTE_ITERATIONS     ?= 64
 DIODE_CELL           ?=
 ANTENNA_MARGIN       ?= 10
@@ -139,7 +140,8 @@ layout_env = DESIGN=$(DESIGN) PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(LAYOUT_THRE
     CTS_SETUP_MARGIN=$(CTS_SETUP_MARGIN) CTS_HOLD_MARGIN=$(CTS_HOLD_MARGIN) \
     CLOCK_MAX_LATENCY=$(CLOCK_MAX_LATENCY) CLOCK_MAX_SKEW=$(CLOCK_MAX_SKEW) \
     ROUTE_ADJUSTMENT="$(ROUTE_ADJUSTMENT)" ROUTE_SETUP_MARGIN=$(ROUTE_SETUP_MARGIN) \
-    ROUTE_HOLD_MARGIN=$(ROUTE_HOLD_MARGIN) ROUTE_ITERATIONS=$(ROUTE_ITERATIONS) \
+    ROUTE_HOLD_MARGIN=$(ROUTE_HOLD_MARGIN) ROUTE_HOLD_TREE=$(ROUTE_HOLD_TREE) \
+    ROUTE_ITERATIONS=$(ROUTE_ITERATIONS) \
     ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
     TAP_CELL="$(TAP_CELL)" FILL_CELLS="$(FILL_CELLS)" DIODE_CELL="$(DIODE_CELL)" \
     ANTENNA_MARGIN=$(ANTENNA_MARGIN)
@@ -172,14 +174,15 @@ $(LAYOUT_STAMPS)/cts: FORCE | $(PLACED_DB)
 	@$(STAMP) $@ --values "$(layout_settings)" $(PLACED_DB:.odb=.def) flow/cts.tcl $(layout_stage_files)
 
 $(LAYOUT_STAMPS)/groute: FORCE | $(LAYOUT_DIR)/cts.odb
-	@$(STAMP) $@ --values "$(layout_settings)" $(LAYOUT_STAMPS)/cts flow/groute.tcl $(layout_stage_files)
+	@$(STAMP) $@ --values "$(layout_settings)" $(LAYOUT_STAMPS)/cts flow/groute.tcl flow/clock_tree.tcl \
+	    $(layout_stage_files)
 
 $(LAYOUT_STAMPS)/route: FORCE | $(LAYOUT_DIR)/groute.odb
 	@$(STAMP) $@ --values "$(layout_settings)" $(LAYOUT_STAMPS)/groute flow/route.tcl $(layout_stage_files)
 
 $(LAYOUT_STAMPS)/eco: FORCE | $(LAYOUT_DIR)/route.odb
-	@$(STAMP) $@ --values "$(layout_settings)" $(LAYOUT_STAMPS)/route flow/eco.tcl $(SHIFT_SDC) $(CAPTURE_SDC) \
-	    $(layout_stage_files)
+	@$(STAMP) $@ --values "$(layout_settings)" $(LAYOUT_STAMPS)/route flow/eco.tcl flow/clock_tree.tcl \
+	    $(SHIFT_SDC) $(CAPTURE_SDC) $(layout_stage_files)
 
 $(LAYOUT_STAMPS)/finish: FORCE | $(LAYOUT_DIR)/eco.odb
 	@$(STAMP) $@ --values "$(layout_settings)" $(LAYOUT_STAMPS)/eco flow/finish.tcl $(layout_stage_files)

@@ -143,49 +143,10 @@ foreach net [signal_nets] {
     dict set connections [$net getName] [net_pins $net]
 }
 
-# The tree was balanced by script after it was built, so its cells and
-# nets, traced from the clock ports through buffers and clock gates, are
-# held out of the repair
-proc is_buffer {master} {
-    set inputs 0
-    set outputs 0
-    foreach mterm [$master getMTerms] {
-        if {[$mterm getSigType] ni {SIGNAL CLOCK}} continue
-        if {[$mterm getIoType] eq "INPUT"} { incr inputs }
-        if {[$mterm getIoType] eq "OUTPUT"} { incr outputs }
-    }
-    expr {$inputs == 1 && $outputs == 1}
-}
-
-proc hold_still {object} {
-    if {![$object isDoNotTouch]} {
-        $object setDoNotTouch 1
-        lappend ::clock_tree $object
-    }
-}
-
-set clock_tree {}
-set seen {}
-set nets [lmap port [concat $::env(CLOCK_PORT) $::env(OTHER_CLOCK_PORTS)] { [$block findBTerm $port] getNet }]
-while {[llength $nets]} {
-    set nets [lassign $nets net]
-    if {[dict exists $seen [$net getName]]} continue
-    dict set seen [$net getName] 1
-    hold_still $net
-    foreach iterm [$net getITerms] {
-        set inst [$iterm getInst]
-        set master [$inst getMaster]
-        if {[string match $::env(CLOCK_GATE_CELLS) [$master getName]]} {
-            if {[[$iterm getMTerm] getName] ne $::env(CLOCK_GATE_CLOCK_PIN)} continue
-        } elseif {![is_buffer $master]} {
-            continue
-        }
-        hold_still $inst
-        foreach output [$inst getITerms] {
-            if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend nets [$output getNet] }
-        }
-    }
-}
+# The tree was balanced by script after it was built, so it is held out
+# of the repair
+source [file join [file dirname [info script]] clock_tree.tcl]
+set clock_tree [hold_clock_tree]
 
 remove_fillers
 global_route -start_incremental
@@ -198,9 +159,7 @@ repair_design
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN)
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
 
-foreach object $clock_tree {
-    $object setDoNotTouch 0
-}
+release_clock_tree $clock_tree
 
 # --------------------------------------------------------------------
 # Placement of new and changed cells

@@ -20,13 +20,25 @@ export FUNC_SDC       = $(CURDIR)/constraints/melrose_pxe_1200mhz.func.sdc
 # release 1.0's committed abstract instead of from its own cell area
 export OUTLINE_LEF    = $(CURDIR)/handoff/melrose_pxe.lef
 
-# The current rises by 941/833 and the M7 straps are fixed by the slot,
-# so the drop is held to release 1.0's share by closer M5 straps
-# (specification, power grid section). M6 keeps its pitch: M6 straps at
-# 4.32 um took 4% of its horizontal capacity and global routing then
-# overflowed on M2 and M4 at the lanes' southeast corner (run r10).
-export PDN_M5_PITCH       = 3.24
-export PDN_MACRO_M5_PITCH = 2.16
+# The current rises by 941/833 and the M7 straps are fixed by the slot.
+# Release 1.0's worst drop is at the report buffer, which feeds on the
+# one VSS and one VDD M7 strap that cross it. On the grade's power its
+# grid dropped 1.23% there and at most 0.71% elsewhere, so the core keeps
+# release 1.0's pitches, and the report buffer gets M5 straps 1.08 um and
+# M6 straps 2.7 um apart, which took its drop to 0.64% (specification,
+# power grid section; run r11).
+export PDN_REPORT_M5_PITCH = 1.08
+export PDN_REPORT_M6_PITCH = 2.7
+
+# --------------------------------------------------------------------
+# Routing
+# --------------------------------------------------------------------
+
+# At 833 ps the repairs on the global routes moved two buffers of a
+# clock gate's tree 40 um out of the gap between the SRAM band and the
+# regions below it, which put 93 ps of skew on the routed tree (run r11).
+# The balanced tree is held out of those repairs, as in the ECO stage.
+export ROUTE_HOLD_TREE = 1
 
 # --------------------------------------------------------------------
 # Continuous integration

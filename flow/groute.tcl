@@ -25,10 +25,19 @@ global_route \
 # Shift paths get their hold repair here too, as after the tree
 unset_case_analysis [get_ports $::env(SCAN_ENABLE_PORT)]
 
+# With ROUTE_HOLD_TREE the balanced tree is held out of the repairs,
+# whose cell moves can carry a clock buffer out of the region gaps
+source [file join [file dirname [info script]] clock_tree.tcl]
+set clock_tree {}
+if {$::env(ROUTE_HOLD_TREE)} {
+    set clock_tree [hold_clock_tree]
+}
+
 estimate_parasitics -global_routing
 repair_design
 repair_timing -setup -setup_margin $::env(ROUTE_SETUP_MARGIN)
 repair_timing -hold -hold_margin $::env(ROUTE_HOLD_MARGIN)
+release_clock_tree $clock_tree
 legalize
 check_placement
 
