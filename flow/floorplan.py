@@ -122,6 +122,8 @@ def outline(cell_area, macro_area, settings):
 
 def plan(args):
     settings = load_settings()
+    if args.channel is not None:
+        settings["regions"]["channel"] = args.channel
     out, mac, reg = settings["outline"], settings["macros"], settings["regions"]
     site, row = out["site_width"], out["row_height"]
     table, macros, _, absorbed = summarize(args.netlist, args.lib_dir, settings)
@@ -388,6 +390,7 @@ def main():
     parser.add_argument("--lib-dir", required=True)
     parser.add_argument("--lef-dir", required=True)
     parser.add_argument("--outline-lef", help="take the die and the pins from this LEF abstract")
+    parser.add_argument("--channel", type=float, help="um between columns, in place of the settings' value")
     parser.add_argument("-o", "--output", required=True)
     plan(parser.parse_args())
 
