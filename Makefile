@@ -72,7 +72,7 @@ $(SYNTH_DIR)/$(DESIGN).v: $(STAMP_DIR)/synth
 
 $(STAMP_DIR)/floorplan: FORCE | $(SYNTH_DIR)/$(DESIGN).v
 	@$(STAMP) $@ --values "$(TOOL_VERSION) $(TAP_CELL) $(TAP_DISTANCE) $(PDN_M5_PITCH) $(PDN_M6_PITCH) \
-	    $(PDN_M7_PITCH) $(PDN_MACRO_M5_PITCH) $(PDN_REPORT_M5_PITCH) $(PDN_REPORT_M6_PITCH) $(REGION_CHANNEL) \
+	    $(PDN_M7_PITCH) $(PDN_MACRO_M5_PITCH) $(PDN_REPORT_M5_PITCH) $(PDN_REPORT_M6_PITCH) $(FLOORPLAN_SETTINGS) \
 	    $(DONT_USE_CELLS)" \
 	    $(SYNTH_DIR)/$(DESIGN).v $(FUNC_SDC) $(LIBRARIES) flow/floorplan.py flow/netlist_area.py \
 	    flow/floorplan.toml flow/floorplan.tcl flow/pdn.tcl $(OUTLINE_LEF)
@@ -80,7 +80,7 @@ $(STAMP_DIR)/floorplan: FORCE | $(SYNTH_DIR)/$(DESIGN).v
 $(RESULTS_DIR)/2_floorplan.odb: $(STAMP_DIR)/floorplan
 	@mkdir -p $(RESULTS_DIR) $(REPORTS_DIR) $(LOG_DIR)
 	python3 flow/floorplan.py $(SYNTH_DIR)/$(DESIGN).v --lib-dir $(LIB_DIR) --lef-dir $(LEF_DIR) \
-	    $(if $(OUTLINE_LEF),--outline-lef $(OUTLINE_LEF)) $(if $(REGION_CHANNEL),--channel $(REGION_CHANNEL)) \
+	    $(if $(OUTLINE_LEF),--outline-lef $(OUTLINE_LEF)) $(addprefix --set ,$(FLOORPLAN_SETTINGS)) \
 	    -o $(PLAN) | tee $(REPORTS_DIR)/floorplan_regions.txt
 	NETLIST=$(SYNTH_DIR)/$(DESIGN).v $(PNR) flow/floorplan.tcl > $(LOG_DIR)/2_floorplan.log 2>&1 \
 	    || (tail -n 20 $(LOG_DIR)/2_floorplan.log; exit 1)

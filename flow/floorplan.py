@@ -122,8 +122,13 @@ def outline(cell_area, macro_area, settings):
 
 def plan(args):
     settings = load_settings()
-    if args.channel is not None:
-        settings["regions"]["channel"] = args.channel
+    for item in args.set:
+        key, _, value = item.partition("=")
+        section, _, name = key.partition(".")
+        if section not in settings or name not in settings[section] or not value:
+            sys.exit(f"floorplan: --set {item} names no setting of floorplan.toml")
+        settings[section][name] = type(settings[section][name])(value)
+        print(f"setting    {key} = {settings[section][name]}")
     out, mac, reg = settings["outline"], settings["macros"], settings["regions"]
     site, row = out["site_width"], out["row_height"]
     table, macros, _, absorbed = summarize(args.netlist, args.lib_dir, settings)
@@ -390,7 +395,8 @@ def main():
     parser.add_argument("--lib-dir", required=True)
     parser.add_argument("--lef-dir", required=True)
     parser.add_argument("--outline-lef", help="take the die and the pins from this LEF abstract")
-    parser.add_argument("--channel", type=float, help="um between columns, in place of the settings' value")
+    parser.add_argument("--set", action="append", default=[], metavar="SECTION.NAME=VALUE",
+                        help="a value of floorplan.toml for this build")
     parser.add_argument("-o", "--output", required=True)
     plan(parser.parse_args())
 
