@@ -103,7 +103,7 @@ $(RESULTS_DIR)/3_scan.odb: $(STAMP_DIR)/scan
 
 $(STAMP_DIR)/place: FORCE | $(RESULTS_DIR)/3_scan.odb
 	@$(STAMP) $@ --values "$(TOOL_VERSION) $(PLACE_DENSITY) $(PLACE_SEED) $(PLACE_PAD) $(MIN_LAYER) $(MAX_LAYER) \
-	    $(SETUP_MARGIN) $(REPORT_SLACK)" \
+	    $(SETUP_MARGIN) $(REPORT_SLACK) $(PLACE_ROUTABILITY)" \
 	    $(RESULTS_DIR)/3_scan.odb $(PLAN) $(FUNC_SDC) $(LIBRARIES) flow/place.tcl flow/regions.tcl flow/report_timing.tcl $(PNR_HOOKS)
 
 $(RESULTS_DIR)/4_place.odb: $(STAMP_DIR)/place

@@ -25,7 +25,10 @@ source $::env(FLOW_DIR)/regions.tcl
 
 buffer_ports -inputs -outputs
 
-global_placement -timing_driven -density $::env(PLACE_DENSITY) -random_seed $::env(PLACE_SEED) \
+# With PLACE_ROUTABILITY the placer also reads its own global routes and
+# swells cells where they crowd
+set routability [expr {$::env(PLACE_ROUTABILITY) ? "-routability_driven" : ""}]
+global_placement -timing_driven {*}$routability -density $::env(PLACE_DENSITY) -random_seed $::env(PLACE_SEED) \
     -pad_left $::env(PLACE_PAD) -pad_right $::env(PLACE_PAD)
 
 # --------------------------------------------------------------------

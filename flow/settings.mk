@@ -60,6 +60,7 @@ export SCAN_KEEP_OUT    = *_sync.stage_* u_rst_clk.* u_rst_pclk.*
 export PLACE_DENSITY  = 0.62
 export PLACE_SEED     = 1
 export PLACE_PAD      = 0
+export PLACE_ROUTABILITY = 0
 export MIN_LAYER      = M2
 export MAX_LAYER      = M7
 export SETUP_MARGIN   = 0
