@@ -31,6 +31,19 @@ export PDN_REPORT_M5_PITCH = 1.08
 export PDN_REPORT_M6_PITCH = 2.7
 
 # --------------------------------------------------------------------
+# Placement
+# --------------------------------------------------------------------
+
+# The grade's repairs add cells at the lanes' southeast corner, just
+# above the sequencer's band, where release 1.0's global route was
+# already 107% to 109% full. The grade's global route overflowed there
+# by a track on one to five gcell edges in seven of eight runs, and
+# wider channels or a taller south band only moved the spot (runs r13
+# and r14). Placement therefore reads its own global routes too and
+# makes room where they crowd.
+export PLACE_ROUTABILITY = 1
+
+# --------------------------------------------------------------------
 # Routing
 # --------------------------------------------------------------------
 
