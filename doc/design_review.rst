@@ -134,3 +134,48 @@ carries its fix. Bench runs are named as in the verification plan.
      - Every report starts with path number 1 or 0, so the receiver discards
        an open report; the interface specification states it.
      - bench run rst_clk
+
+2. Review of the 1.2 GHz grade
+==============================
+
+The speed grade was checked against the budgets with release 1.0's
+measured figures, in one search. The port budgets, the path file reads,
+insertion delay, skew, the SLVT share and the handshake hold-off were
+computed again at 833 ps on release 1.0's layout and found met. The three
+faults below were shown with a failing case, and the grade's limits and
+settings carry their fixes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 30 19
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - Release 1.0 drops 7.65 mV (1.09%) and leaves the SoC grid 0.91%. On
+       the same grid the grade's current drops 1.23%, so the block and the
+       SoC together reach 2.14%, while a 2% limit on the block alone
+       passes.
+     - high
+     - The grade's limit is 1.09%, and its grid is derived again from its
+       current under the fixed M7 straps (specification, section 11.2).
+     - sign-off drop check of the grade against 1.09%; runs r11 and r15
+   * - G2
+     - Synthesis at 833 ps with faster adders everywhere grows the cells
+       beyond the 3.5% that the 54% starting utilization allows in the
+       fixed outline.
+     - medium
+     - The outline stays; timing is closed first by threshold swaps and
+       placement repair, then by synthesis at 833 ps, and larger
+       structures only where endpoints still fail.
+     - placement check of the grade's build; synthesized area in runs r09
+       and r10
+   * - G3
+     - The assumed macro power kept the 941 ps figures, 3.4 mW less than
+       the same accesses per cycle draw at 833 ps.
+     - low
+     - The grade's limits take 4.52 mW and 2.26 mW, still assumed values.
+     - sign-off power and drop figures of the grade, run r15

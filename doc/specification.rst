@@ -899,6 +899,9 @@ pin groups and the clock trunk, next to the routed layout.
 11. Power grid
 ==============
 
+11.1 Release 1.0
+----------------
+
 The rails are on M1 and M2. Straps run on M5 (vertical, 0.12 um wide at a
 5.4 um pitch), M6 (horizontal, 0.288 um at 5.4 um) and M7 (vertical,
 0.544 um at 8.64 um), and the M7 straps are the block's supply pins. Over
@@ -931,6 +934,45 @@ less than 0.5 mV through the straps above it. The whole sign-off of run
 r06 measured 7.65 mV (1.09%) on the workload, with 4 mW for each 256x64
 SRAM and 2 mW for the report buffer. The two levels' drops add, so the SoC
 grid may use the remaining 0.91%.
+
+11.2 The 1.2 GHz grade
+----------------------
+
+The grade keeps release 1.0's outline and M7 straps, and its drop must
+stay within the same 1.09%, because the SoC grid keeps the other 0.91%.
+Its current rises with the clock by 941/833, or 1.13 times. Release 1.0's
+measured drop is not set by the solver's region, as the derivation of
+section 11.1 assumed, but by the report buffer: run r06 dropped 7.65 mV
+there and at most 4.82 mV anywhere else. The buffer is 8.36 um wide,
+narrower than the 8.64 um pitch of each net's M7 straps, so exactly one
+M7 strap of each net crosses it, and its whole current (12.6 mA for the
+8.85 mW that the grade's sign-off gave it on the workload) reaches that
+strap through the V5 and V6 arrays at the six core M6 straps over it. Scaled by 1.13, the core stays under 5.4 mV
+(0.78%), and the report buffer reaches 8.6 mV (1.23%).
+
+The grid was therefore derived again at the report buffer alone. On the
+grade's first routed layout (run r11), with its workload power of
+73.3 mW, the sign-off's drop analysis gave the figures below for three
+grids. The third is the grade's.
+
+=======================================  ==========  ==========  ==================
+Grid                                     VDD         VSS         Worst place
+=======================================  ==========  ==========  ==================
+Release 1.0's                            7.83 mV     8.63 mV     report buffer
+Core M5 at 3.24 um, macro M5 at 2.16 um  7.15 mV     8.03 mV     report buffer
+Release 1.0's core, report buffer M5 at  4.55 mV     4.49 mV     clock buffers at
+1.08 um and M6 at 2.7 um                                         the south band
+=======================================  ==========  ==========  ==================
+
+Closer core M5 straps lowered the drop away from the buffer but hardly at
+it, and their via stacks took 2.5% of the M3 and M4 tracks. Over the
+report buffer a grid of its own replaces the core's M5 and M6 straps, with
+M5 straps at 1.08 um and M6 straps at 2.7 um, half the core's M6 pitch.
+Each M6 strap joins the M7 strap above through a V6 array of the same
+0.34 um by 0.08 um cut pitch. The current then reaches M7 through 13 M6
+straps of each net instead of 6, and the report buffer drops 4.15 mV on
+VSS and 3.57 mV on VDD. The core keeps release 1.0's M5 and M6 pitches of
+5.4 um, and the SRAMs their 2.7 um M5 straps.
 
 12. Clock and port budgets
 ==========================
@@ -1033,3 +1075,92 @@ simulation from random starts, equivalence with the RTL, coverage (98.8% of
 lines and 98.6% of branches) and the mutant check (27 of 30 and 19 of 20)
 pass. A later change to the RTL needs a reason from a report, a review or a
 failing test, written in its commit.
+
+15. Speed grade at 1.2 GHz
+==========================
+
+15.1 Configuration
+------------------
+
+The grade ``melrose_pxe_1200mhz`` is the same top module with ``LANES`` =
+4, built from release 1.0's RTL and closed at 833 ps (1.2 GHz) at SS. Its
+function, registers, cycle counts and testbench are release 1.0's. It is
+built with ``make GRADE=1200mhz`` into ``build/melrose_pxe_1200mhz``, from
+the settings of ``flow/grade_1200mhz.mk``, and signed off with
+``signoff/melrose_pxe_1200mhz.toml``. Release 1.0 stays the default build
+and keeps its layout.
+
+Every target other than the period is release 1.0's: uncertainty, 5% OCV,
+the port budgets in absolute time, ``pclk`` at 8 ns, shift and capture at
+10 ns, insertion delay and skew, the SLVT share, the routing layers and
+the throughput goal in cycles. The grade's differences from release 1.0
+are listed below, each set by the flow step that the reason names.
+
+================================  ======================  ============================  ====================
+Item                              Release 1.0             Grade                         Reason
+================================  ======================  ============================  ====================
+``clk`` period in mode func       941 ps                  833 ps                        the grade's limits
+Period that synthesis aims at     941 ps                  833 ps                        section 15.3
+Die, pins and M7 straps           from the cell area      release 1.0's abstract        section 15.2
+Grid over the report buffer       macro M5 at 2.7 um,     M5 at 1.08 um, M6 at 2.7 um   section 11.2
+                                  core M6 at 5.4 um
+Static drop limit                 2%                      1.09%                         section 11.2
+Assumed macro power               4 mW and 2 mW           4.52 mW and 2.26 mW           scaled by 941/833
+Global placement                  timing-driven           timing- and routability-      section 15.3
+                                                          driven
+Tree during global-route repairs  free                    held                          section 15.3
+================================  ======================  ============================  ====================
+
+15.2 Drop-in
+------------
+
+The grade takes the SoC slot of release 1.0. Its floorplan reads the die
+size and every signal pin's layer and place from release 1.0's committed
+abstract (``handoff/melrose_pxe.lef``), and its grid keeps the M7 straps
+of release 1.0 and the core's M5 and M6 pitches. The regions are sized from
+the grade's own synthesized cells as in section 10. An own check
+(``make GRADE=1200mhz check_dropin``) compares the grade's built abstract
+with release 1.0's: the same macro name and size, every signal pin with the
+same direction, layer and rectangles, and every M7 strap of ``VDD`` and
+``VSS``. It fails on a pin moved by two tracks, which the grade's
+configuration plants as a fault. The grade's built abstract is byte for
+byte release 1.0's.
+
+In the fixed outline the 54% starting utilization, within the one-point
+tolerance of the placement check, leaves the cells about 3.5% (210 um2) of
+growth over release 1.0's 6,075 um2. Synthesized at 833 ps the cells take
+6,104 um2, 29 um2 more, and the starting utilization is 54.1%.
+
+15.3 Timing closure
+-------------------
+
+Release 1.0's layout timed at 833 ps (run r08) failed 318 setup endpoints
+in the flow's timer, worst -51.8 ps on the solver's sum after the
+conjugate multiply. The failing endpoints lay in the solver (84, and 10
+from the input multiplier), the lanes (103, and 61 from the sequencer),
+the input multiplier (35) and the peak unit (22). The plan's fixes were
+tried in its order and judged at placement, or after the tree where the
+fix concerns the tree:
+
+1. Threshold swaps and sizing on release 1.0's netlist met 833 ps at
+   placement with +32.4 ps, at 17.1% SLVT (run r09).
+2. Synthesis at 833 ps met it with +36.5 ps, at 13.6% SLVT and 596 fewer
+   cells (run r10), so the grade synthesizes at its own period.
+3. Moving clock gate branches by the slack of the paths they launch and
+   capture (run r12) widened the register spread from 58 to 70 ps and cost
+   the solver's sums 14 ps after the tree, so the balanced tree stays.
+4. No endpoint failed after the first three steps, so no faster adder
+   structure was added.
+
+Two layout faults of the faster grade were fixed at their cause. The
+repairs on the global routes moved two buffers of an SRAM channel's
+clock tree 40 um out of the gap between the SRAM band and the regions,
+which gave 93 ps of skew (run r11), so global routing holds the tree out
+of its repairs, as the ECO stage does. The grade's repair cells crowded the
+lanes' southeast corner above the sequencer's band, where global routing
+overflowed by a track in seven of eight runs, and wider channels or a
+taller band only moved the spot (runs r13 and r14), so placement is
+routability-driven as well.
+
+The grade's SDC has no timing exception that release 1.0's lacks, and
+none starts, passes or ends in the path file.

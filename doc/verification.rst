@@ -168,7 +168,11 @@ ends.
 
 Verilator builds the bench with ``--binary --timing`` from the files that
 ``design.json`` lists, and each run is one entry of its ``plusargs`` with
-``+period_ns=0.941`` appended. The same bench runs in the four-state
+``+period_ns=0.941`` appended. The 1.2 GHz grade runs the same bench and
+cases from ``designs/melrose_pxe_1200mhz.json`` with ``+period_ns=0.833``,
+on the grade's own netlists in its gate-level runs. All twelve runs pass
+there too, and the workload prints the same 236,314 cycles, since the RTL
+and its cycle counts are release 1.0's. The same bench runs in the four-state
 simulator and on the netlist, as described in ``tools/README.rst``. Every run
 reads its case from ``tests/cases`` relative to the working directory, which
 ``+cases=DIR`` can change.
@@ -241,6 +245,12 @@ R4                        no configuration request after ``rst_n``          benc
 S1                        an estimate takes the live unit step, not its     bench run rst_pclk
                           pair's copy
 ========================  ================================================  ==========================
+
+The grade's configuration plants the four own-check faults in the grade's
+build, and a fifth, ``dropin_pin_moved``, which moves ``rpt_valid`` by two
+M4 tracks in the grade's built abstract and is caught by the drop-in check
+against release 1.0's abstract. The four RTL patches are not repeated
+there, since the grade has release 1.0's RTL and bench.
 
 The following weaknesses were found while the faults were written.
 

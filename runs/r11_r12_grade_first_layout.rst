@@ -112,12 +112,12 @@ put every unit within 248 ps to 301 ps except the 64 registers behind
 the clock gate of SRAM channel 0, at up to 335.6 ps. The positions of
 that gate's tree buffers by stage show the cause:
 
-=================================  ====================  ====================
-Buffer                             After the tree        After global route
-=================================  ====================  ====================
-``clkbuf_0_u_membank__0819_``      (71.1, 90.5) um       (76.0, 50.8) um
-``clkbuf_leaf_1_u_membank__0819_`` (70.1, 90.2) um       (74.7, 50.5) um
-=================================  ====================  ====================
+====================================  ====================  ====================
+Buffer                                After the tree        After global route
+====================================  ====================  ====================
+``clkbuf_0_u_membank__0819_``         (71.1, 90.5) um       (76.0, 50.8) um
+``clkbuf_leaf_1_u_membank__0819_``    (70.1, 90.2) um       (74.7, 50.5) um
+====================================  ====================  ====================
 
 The tree had put both in the gap between the membank strip and the SRAM
 band, which lies in no region. The setup and hold repairs on the global

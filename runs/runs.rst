@@ -7,8 +7,11 @@ Melrose-PXE run table
 =====================
 
 Each run that decided something has a record in this folder, and
-``signoff.csv`` holds the main figures of the signed-off run, written by
-the sign-off command's ``--record``. Slack is at
+``signoff.csv`` holds the main figures of the signed-off run of each
+configuration, written by the sign-off command's ``--record``. Runs r01
+to r07 built release 1.0 (``melrose_pxe``, 941 ps), and runs r08 on
+the 1.2 GHz grade (``melrose_pxe_1200mhz``, 833 ps), whose slack is
+read at 833 ps. Run r08 timed release 1.0's layout at 833 ps. Slack is at
 the SS corner for ``clk`` in mode ``func``, with the SDC's derates and
 uncertainty, and hold is the worst of every mode at FF. Overflow counts
 the gcell edges over capacity at the end of global routing. A dash means
@@ -28,4 +31,11 @@ r05   d9c474e  sign-off PASS   +63.6   0       +8.7     7 edges   0         7,24
 r06a  a6260bf  sign-off FAIL   +64.0   0       +6.0     0         0         7,242 cells   48,424
 r06   742f491  sign-off PASS   +64.0   0       +6.0     0         0         7,242 cells   48,424
 r07   06422da  release PASS    +64.0   0       +6.0     0         0         7,242 cells   48,424
+r08   06422da  r06 at 833 ps   -51.8   -5,475  +4.0     -         -         -             -
+r09   4243244  placement       +32.4   0       -        -         -         7,010 placed  45,082
+r10   4243244  global route    +13.9   0       +8.9     2 edges   -         6,944 placed  44,486
+r11   b6d81ea  sign-off FAIL   +22.7   0       +6.7     0         0         7,369 cells   50,159
+r12   794f66c  global route    +17.0   0       +7.1     1 edge    -         -             -
+r13   7415484  global route    +28.6   0       +8.6     2 edges   -         -             44,526
+r14   e9c413c  routed          +18.6   0       +4.1     0         0         -             49,270
 ====  =======  ==============  ======  ======  =======  ========  ========  ============  ======
