@@ -179,9 +179,11 @@ signoff: layout
 	done; \
 	exit $$status
 
-# The README's picture, the routed layout reduced to 640 pixels and 32
-# colours
-doc/layout.png: $(FINAL_DIR)/$(DESIGN).png
+# The routed layout reduced to 640 pixels and 32 colours: release 1.0's
+# for the README, a grade's for the specification
+LAYOUT_PICTURE = doc/layout$(if $(GRADE),_$(GRADE)).png
+
+$(LAYOUT_PICTURE): $(FINAL_DIR)/$(DESIGN).png
 	convert $< -resize 640x -colors 32 PNG8:$@
 
 clean:
