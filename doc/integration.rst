@@ -338,3 +338,33 @@ that:
 * The SoC has 16 scan chains from the two copies, and connects them as its
   test plan needs.
 * The drop budget and the macro power of section 7 apply to each copy.
+
+11. The 1.2 GHz grade
+=====================
+
+The grade ``melrose_pxe_1200mhz`` is release 1.0's block closed at 833 ps
+(1.2 GHz) at SS, for the same slot in the SoC. Its views are in
+``handoff/melrose_pxe_1200mhz/``, and ``make GRADE=1200mhz handoff``
+builds them with the GDS, netlist and SPEF into
+``build/melrose_pxe_1200mhz/handoff``. The cell name in every view is
+``melrose_pxe``, so the SoC takes one grade or the other for both copies.
+
+The items below are equal to release 1.0's, so the grade drops into the
+slot without a change to the SoC's floorplan, grid or software.
+
+================================  ======================================================
+Item                              Equal to release 1.0
+================================  ======================================================
+Outline                           149.094 um by 135.540 um
+Signal pins                       every pin on the same edge, layer and rectangle
+Supply straps                     the 17 M7 straps of ``VDD`` and of ``VSS``
+Function and registers            the same RTL with ``LANES`` = 4, the same reports
+                                  bit for bit and the same cycle counts
+Port budgets                      SRS 375 ps, reports 470 ps, APB 3.6 ns outside, in
+                                  absolute time
+Clocks other than ``clk``         ``pclk`` at 8 ns, shift and capture at 10 ns
+Scan                              eight chains, seven on ``clk`` and one on ``pclk``
+================================  ======================================================
+
+The grade's own abstract is byte for byte release 1.0's. The items below
+differ.

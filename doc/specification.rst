@@ -1131,9 +1131,8 @@ tolerance of the placement check, leaves the cells about 3.5% (210 um2) of
 growth over release 1.0's 6,075 um2. Synthesized at 833 ps the cells take
 6,104 um2, 29 um2 more, and the starting utilization is 54.1%.
 
-The routed layout of the grade is shown below. Its regions and macros
-stand as in release 1.0's, and the report buffer's own grid shows as the
-denser straps over it at the east edge.
+The routed layout of the grade is shown below. Its macros and pins stand
+as in release 1.0's.
 
 .. figure:: layout_1200mhz.png
 
