@@ -41,7 +41,8 @@ Throughput                 236,314 cycles an estimate for 816              measu
 =========================  ==============================================  ==================
 
 The block passed the whole sign-off in run r06, in the modes func, shift
-and capture.
+and capture. The 1.2 GHz grade of the same block, for the same slot, is
+described in section 11, and passed its own whole sign-off in run r15.
 
 2. Hand-off views
 =================
@@ -368,3 +369,31 @@ Scan                              eight chains, seven on ``clk`` and one on ``pc
 
 The grade's own abstract is byte for byte release 1.0's. The items below
 differ.
+
+=====================  ==============================  ==============================  ==============
+Item                   Release 1.0 (run r06)           Grade (run r15)                 Status
+=====================  ==============================  ==============================  ==============
+``clk`` in mode func   941 ps                          833 ps                          constraint
+``clk`` insertion      310.8 ps at SS                  302.7 ps at SS                  measured
+``clk`` skew           58.4 ps at SS                   62.8 ps at SS                   measured
+Power on the workload  64.8 mW at TT                   73.2 mW at TT                   estimate
+Leakage at TT          1.04 mW                         1.05 mW                         measured
+SLVT share             8.6% of the routed cells        11.1% of the routed cells       measured
+Static drop            1.09% (7.65 mV), limit 2%       0.75% (5.26 mV), limit 1.09%    measured
+Macro power assumed    4 mW and 2 mW                   4.52 mW and 2.26 mW             assumed
+=====================  ==============================  ==============================  ==============
+
+The grade's current is 13% higher, as its clock, so each copy draws
+73.2 mW on the workload, 29.4 mW of it assumed for the macros. Its
+own drop of 0.75% stays within the 1.09% that section 7 gives the block,
+so the SoC grid keeps its 0.91% for either grade. The leakage is 1% above
+release 1.0's, since the SLVT cells rose from 8.6% to 11.1% of the cells.
+
+The grade's timing models are written from its layout and its 833 ps SDC
+in the same way as release 1.0's (section 2), and the view check holds
+them to flat timing with the same tolerances. The largest pessimism is
+11.8 ps at the ``rpt_ready`` hold arc at SS. The stand-alone SDCs of the
+grade differ from release 1.0's in the ``clk`` period of mode func and
+in the reference registers that the port budgets are written against.
+Port budgets in absolute time are the same, so the SoC's budgets need no
+change, but the SoC must close its side of the ``clk`` paths at 833 ps.

@@ -974,6 +974,13 @@ straps of each net instead of 6, and the report buffer drops 4.15 mV on
 VSS and 3.57 mV on VDD. The core keeps release 1.0's M5 and M6 pitches of
 5.4 um, and the SRAMs their 2.7 um M5 straps.
 
+The whole sign-off of the grade (run r15, 73.2 mW on the workload, with
+4.52 mW for each 256x64 SRAM and 2.26 mW for the report buffer) measured
+5.26 mV (0.75%) on VDD, at a clock buffer of the lanes' southeast corner,
+and 4.64 mV (0.66%) on VSS, against the grade's limit of 1.09%. The
+report buffer drops 3.57 mV and 4.15 mV there. The SoC grid keeps its
+0.91%.
+
 12. Clock and port budgets
 ==========================
 
@@ -1169,5 +1176,45 @@ overflowed by a track in seven of eight runs, and wider channels or a
 taller band only moved the spot (runs r13 and r14), so placement is
 routability-driven as well.
 
-The grade's SDC has no timing exception that release 1.0's lacks, and
-none starts, passes or ends in the path file.
+The whole sign-off of the grade (run r15) met setup with +27.1 ps at SS
+and hold with +6.4 ps at FF in every mode. The known-risk paths of section
+12 are listed below at 833 ps, setup at SS and hold at FF in mode func
+(``make GRADE=1200mhz risk_paths``).
+
+===========================================  ==========  ==========
+Path                                         Setup ps    Hold ps
+===========================================  ==========  ==========
+Path file read to a lane operand register    +173.6      +28.8
+Path file read to a solver operand register  +194.8      +33.5
+SRAM to the channel register                 +392.5      +179.7
+Channel register to the read data register   +512.0      +15.6
+Read data register to the sequencer          +467.1      +38.8
+Sequencer sample to a lane                   +456.7      +53.4
+===========================================  ==========  ==========
+
+The path file reads keep more than 170 ps at 833 ps. The grade's SDC has
+no timing exception that release 1.0's lacks, and the risk-path report
+found none that starts, passes or ends in the path file.
+
+15.4 Power and leakage
+----------------------
+
+The grade's power on the workload run of the testbench, at the typical
+corner as the sign-off gives it, is compared below with release 1.0's
+(runs r15 and r06). The macros' share rests on assumed figures, so the
+totals are estimates.
+
+=====================================  ==============  ==============
+Figure                                 Release 1.0     Grade
+=====================================  ==============  ==============
+Power on the workload                  64.8 mW         73.2 mW
+Of it in the macros                    49.8 mW         56.2 mW
+Leakage                                1.04 mW         1.05 mW
+SLVT share of the routed cells         8.6%            11.1%
+Routed cells                           48,424          49,270
+=====================================  ==============  ==============
+
+The power rises by 13%, as the clock does. The leakage rises by 1%,
+because the grade's SLVT share is only 2.5 points above release 1.0's,
+far inside the 35% that the SoC's leakage budget allows.
+

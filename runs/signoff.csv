@@ -13,3 +13,17 @@ melrose_pxe,setup_slack_ns,0.06398
 melrose_pxe,synth_cells,42294
 melrose_pxe,timed_endpoints,47836
 melrose_pxe,wire_length_um,346190
+melrose_pxe_1200mhz,bench_estimate_cycles,236314
+melrose_pxe_1200mhz,cell_area_um2,7311.58
+melrose_pxe_1200mhz,core_area_um2,19598.1
+melrose_pxe_1200mhz,die_area_um2,20208.2
+melrose_pxe_1200mhz,excepted_endpoints,1432
+melrose_pxe_1200mhz,exceptions,24
+melrose_pxe_1200mhz,hold_slack_ns,0.0064
+melrose_pxe_1200mhz,max_delays_ns,18.833
+melrose_pxe_1200mhz,period_ns,0.833
+melrose_pxe_1200mhz,power_mw,73.1837
+melrose_pxe_1200mhz,setup_slack_ns,0.027077
+melrose_pxe_1200mhz,synth_cells,42586
+melrose_pxe_1200mhz,timed_endpoints,47836
+melrose_pxe_1200mhz,wire_length_um,386359

@@ -1,84 +1,100 @@
 # Melrose-PXE
 
 Melrose-PXE is the SRS multipath arrival estimator of a 5G base-station
-baseband SoC, hardened as one flat ASAP7 block, `melrose_pxe`, at
-1.0625 GHz. It multiplies one antenna port's SRS comb subcarriers by their
-reference, searches the channel response for up to eight paths by
-correlation over 128 delay bins at 4x oversampling, refines each delay by
-three-point interpolation, solves the path gains by Gauss-Seidel sweeps, and
-reports the path list with the earliest path flagged. The block holds four
+baseband SoC, hardened as one flat ASAP7 block, `melrose_pxe`. It
+multiplies one antenna port's SRS comb subcarriers by their reference,
+searches the channel response for up to eight paths by correlation over
+128 delay bins at 4x oversampling, refines each delay by three-point
+interpolation, solves the path gains by Gauss-Seidel sweeps, and reports
+the path list with the earliest path flagged. The block holds four
 correlation lanes, a path file of 1,904 flops, six 256x64 SRAMs and a
 128x64 report buffer.
 
+The block comes in two configurations of the same RTL: release 1.0,
+`melrose_pxe` at 1.0625 GHz (941 ps), the default build, and the 1.2 GHz
+grade, `melrose_pxe_1200mhz` at 833 ps, built with `GRADE=1200mhz`. The
+grade drops into release 1.0's slot: its die, signal pins and M7 supply
+straps equal release 1.0's, and its abstract is the same file byte for
+byte.
+
 ![Routed melrose_pxe](doc/layout.png)
 
-The picture is the routed layout of run r06, drawn by `flow/image.tcl`
-and reduced by `make doc/layout.png`. The placement picture with each
-unit's region is in the specification's floorplan section
-(`make doc/placement.png`).
+The picture is release 1.0's routed layout (run r06), drawn by
+`flow/image.tcl` and reduced by `make doc/layout.png`. The placement
+picture with each unit's region and the grade's routed layout are in the
+specification's floorplan and speed grade sections.
 
-`make signoff` from a clean checkout of commit `742f491` gave
-**SIGNOFF PASS** (30 checks passed; frozen, antenna, levels and record not
-applicable) in the modes func, shift and capture, with the die-area goal
-met, the eight project faults caught and the committed hand-off views
-equal to the rebuilt ones. Every own check, both hand-off checks and the
-risk-path report passed (run r06 in `runs/`). The SRAM and report buffer
-views are typical-only models, so timing, power and IR figures that touch
-them are estimates.
-
-**Release 1.0** is commit `06422da`. Its release run, `make signoff
-SIGNOFF_FLAGS=--release` from a clean checkout with nothing pending,
-ended in **SIGNOFF PASS** (31 checks passed, the record equal to run
-r06), and every own check passed (run r07). The release notes in `doc/`
-list its contents, its sign-off record and its known limitations.
+Both configurations are signed off. `make signoff GRADE=1200mhz` from a
+clean checkout of commit `24f7a90` gave **SIGNOFF PASS** for the grade
+(30 checks passed; frozen, antenna, levels and record not applicable),
+and every own check, both hand-off checks, the risk-path report and the
+drop-in check passed (run r15). Release 1.0's figures come from run r06
+on commit `742f491`, whose layout every later commit rebuilds byte for
+byte. The SRAM and report buffer views are typical-only models and their
+power is assumed, so timing, power and IR figures that touch them are
+estimates.
 
 ## Targets and results
 
-Every figure below comes from run r06, on commit `742f491`.
+Each figure below names the run and commit that made it: run r06 on
+commit `742f491` for release 1.0, and run r15 on commit `24f7a90` for the
+grade. Slack is the sign-off's, and figures marked own check come from the
+project's scripts in the same run.
 
-| Target | Specification | Result |
-|---|---|---|
-| Compute clock at SS, 0.63 V, 100 C | 941 ps | setup slack +64.0 ps (SS), +217.3 ps (TT), +259.0 ps (FF) |
-| Hold, every corner and mode | no violation | +6.0 ps worst (FF) |
-| Scan shift at 100 MHz | no violation | setup +606.1 ps at SS |
-| Scan capture at 100 MHz | no violation | setup +568.8 ps at SS, hold +6.0 ps at FF |
-| Throughput, 816 subcarriers, 128 bins, 8 paths | 330,000 cycles | 236,314 cycles (`bench_estimate_cycles`) |
-| Fourteen ports in 5 ms | 379,464 cycles apart | 236,307 at most between estimate ends |
-| Insertion delay at SS (own check) | at most 350 ps | 310.8 ps |
-| Skew at SS, registers and macro pins (own check) | at most 80 ps | 58.4 ps |
-| Placed cells | about 51,000 | 48,424 after the tree and hold repair |
-| Starting utilization | 54% | 53.9% (60.3% when routed) |
-| Outline | 1.1:1 | 149.094 x 135.540 um, 1.100 |
-| Die area (goal) | at most 20,300 um2 | 20,208 um2 |
-| SLVT share | at most 35% | 8.6% of the routed cells |
-| Path file in one region between lanes and solver | yes | 1,904 of 1,904 flops inside |
-| Global route | no overflow | 0 gcell edges over capacity |
-| Static IR drop per rail | 2% | 1.09% (7.65 mV) |
-| Routing layers | M1 to M7 | nothing above M7 |
-| DRC, LVS | no class beyond a stock block's | clean, clean |
-| Power on the workload | | 64.8 mW |
+| Target | Specification | Release 1.0 (r06) | 1.2 GHz grade (r15) |
+|---|---|---|---|
+| Compute clock at SS, 0.63 V, 100 C | 941 ps, 833 ps for the grade | setup +64.0 ps (SS), +217.3 ps (TT), +259.0 ps (FF) | setup +27.1 ps (SS), +127.7 ps (TT), +166.7 ps (FF) |
+| Hold, every corner and mode | no violation | +6.0 ps worst (FF) | +6.4 ps worst (FF) |
+| Scan shift at 100 MHz | no violation | setup +606.1 ps at SS | setup +486.0 ps at SS |
+| Scan capture at 100 MHz | no violation | setup +568.8 ps at SS, hold +6.0 ps at FF | setup +486.0 ps at SS, hold +6.4 ps at FF |
+| Throughput, 816 subcarriers, 128 bins, 8 paths | 330,000 cycles | 236,314 cycles (`bench_estimate_cycles`) | 236,314 cycles |
+| Fourteen ports in 5 ms | 379,464 cycles apart | 236,307 at most between estimate ends | 236,307 at most |
+| Insertion delay at SS (own check) | at most 350 ps | 310.8 ps | 302.7 ps |
+| Skew at SS, registers and macro pins (own check) | at most 80 ps | 58.4 ps | 62.8 ps |
+| Placed cells | about 51,000 | 48,424 after the tree and hold repair | 49,270 |
+| Starting utilization | 54%, within one point | 53.9% (60.3% when routed) | 54.1% (60.7% when routed) |
+| Outline | 1.1:1; the grade in release 1.0's slot | 149.094 x 135.540 um, 1.100 | the same, equal by own check |
+| Die area (goal) | at most 20,300 um2 | 20,208 um2 | 20,208 um2 |
+| SLVT share | at most 35% | 8.6% of the routed cells | 11.1% of the routed cells |
+| Path file in one region between lanes and solver | yes | 1,904 of 1,904 flops inside | 1,904 of 1,904 flops inside |
+| Global route | no overflow | 0 gcell edges over capacity | 0 gcell edges over capacity |
+| Static IR drop per rail | 2%; 1.09% for the grade | 1.09% (7.65 mV) | 0.75% (5.26 mV) |
+| Routing layers | M1 to M7 | nothing above M7 | nothing above M7 |
+| DRC | no class beyond a stock block's | clean | clean |
+| LVS | no class beyond a stock block's | clean: metal and vias traced to the cells' pins; the kit has no device-level deck | clean, traced the same way |
+| Power on the workload, TT | | 64.8 mW, 1.04 mW of it leakage | 73.2 mW, 1.05 mW of it leakage |
 
 ## Closed and open
 
-Closed: the specification, interface, integration notes, verification
-plan and review table (`doc/`), the bit-exact model and its cases, the RTL
-at full size with `LANES` = 4, frozen at commit `9e52bfe`, the twelve-run
-testbench (coverage 98.8% of lines and 98.6% of branches, mutants 27 of 30
-and 19 of 20), the constraints of func, shift and capture, the flow from
-synthesis to GDS with the clock trunk, macro clock balancing, a global
-route gated on overflow and the post-route ECO stage, the hand-off views
-(committed in `handoff/` and held to the layout by own checks), eight
-project faults, and the known-risk path report.
+Closed for both configurations: the specification, interface, integration
+notes, verification plan and review table (`doc/`), the bit-exact model
+and its cases, the RTL at full size with `LANES` = 4, frozen at commit
+`9e52bfe`, the twelve-run testbench, now locked (coverage 98.8% of lines
+and 98.6% of branches, mutants 27 of 30 and 19 of 20), the constraints of
+func, shift and capture, the flow from synthesis to GDS with the clock
+trunk, macro clock balancing, a global route gated on overflow and the
+post-route ECO stage, the hand-off views (committed in `handoff/` and
+`handoff/melrose_pxe_1200mhz/`, held to the layout by own checks), the
+project faults (eight for release 1.0, five for the grade) and the
+known-risk path report.
 
-Open and unchecked: the SRAM and report buffer models are typical-only, so
-their figures are estimates, and the macros' power is assumed. The DRC
-deck ran on 42 of the die's 210 windows, as the sign-off command samples
-them. The crossing from the reset synchronizers' outputs into synchronous
-resets is listed with its reason and not verified by the tool. The RTL
-equivalence check rests 194 of 23,775 compare points on random cycles.
-The kit has no LVS deck, so LVS traced metal to pins only. Four mutants
-change nothing at the ports, and design review item S2 has no fault that
-a bench run catches. The run record lists these in full.
+Closed for the grade: synthesis at 833 ps within the fixed outline, a
+grid of its own over the report buffer for the 1.09% drop limit, the
+drop-in check against release 1.0's abstract, and the grade in CI.
+
+Open and unchecked, for both: the SRAM and report buffer models are
+typical-only, so their figures are estimates, and the macros' power is
+assumed (4 mW and 2 mW a macro for release 1.0, 4.52 mW and 2.26 mW for
+the grade). The DRC deck ran on 42 of the die's 210 windows, as the
+sign-off command samples them. The crossing from the reset synchronizers'
+outputs into synchronous resets is listed with its reason and not
+verified by the tool. The RTL equivalence check rests 194 (release 1.0)
+and 196 (grade) of 23,775 compare points on random cycles. The kit has no LVS deck, so LVS traced
+metal and vias to the cells' pins only. Four mutants change nothing at
+the ports, and design review item S2 has no fault that a bench run
+catches. The grade's timing models are up to 11.8 ps pessimistic at the
+`rpt_ready` hold arc, against 12.6 ps for release 1.0's. The run records
+list these in full.
 
 ## Use
 
@@ -88,32 +104,37 @@ simulation and equivalence), OpenROAD and KLayout for pictures, the GDS
 merge, the hand-off parasitics and the hand-off checks, ImageMagick's
 `convert` for the pictures, Python 3 with numpy and pytest, and make.
 
+Every target builds release 1.0 by default and the grade with
+`GRADE=1200mhz`, each in a folder of its own under `build/`.
+
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: model tests, function checks, flow to placement, equivalence, floorplan checks and the early sign-off run |
+| `make ci` | the test command: model tests, and for both configurations the function checks, flow to placement, equivalence, floorplan checks and the early sign-off run |
 | `make flow` | synthesis, floorplan, scan and placement |
 | `make layout` | clock tree, global and detailed routing, ECO, finishing, GDS, pictures and timing reports |
-| `make handoff` | GDS, LEF abstract, timing models of SS, TT and FF, netlist, SPEF and the SDC of each mode into `build/melrose_pxe/handoff/` |
-| `make signoff` | everything to GDS and the hand-off views, then the whole sign-off, the own checks, the hand-off checks and the risk-path report |
+| `make handoff` | GDS, LEF abstract, timing models of SS, TT and FF, netlist, SPEF and the SDC of each mode into `build/CONFIGURATION/handoff/` |
+| `make signoff` | everything to GDS and the hand-off views, then the whole sign-off, the own checks, the hand-off checks and the risk-path report, and for the grade the drop-in check |
 | `make checks check_clock scan_shift reset_check` | the own checks alone |
 | `make check_handoff risk_paths` | the hand-off checks and the risk-path report, after a sign-off run |
-| `make doc/placement.png doc/layout.png` | the pictures of the documents |
+| `make GRADE=1200mhz check_dropin` | the grade's abstract against release 1.0's |
+| `make doc/placement.png doc/layout.png` | the pictures of the documents; `make GRADE=1200mhz doc/layout_1200mhz.png` for the grade |
 
 `build/` holds every generated file and is never committed. A whole
-`make signoff` takes about an hour on 15 cores.
+`make signoff` takes about an hour on 15 cores for each configuration.
 
 ## Contents
 
 | Folder | Content |
 |---|---|
-| `doc/` | specification, interface, integration notes, verification plan, design review |
+| `doc/` | specification, interface, integration notes, verification plan, design review, release notes |
 | `rtl/` | SystemVerilog RTL, one module per file; `rtl/sim/` macro and clock gate models |
-| `tb/` | the self-checking testbench |
+| `tb/` | the self-checking testbench and the list of open items, both locked |
 | `model/` | the bit-exact reference model and the case generator |
 | `tests/` | model tests, netlist testbenches, the generated cases and the project faults |
-| `constraints/` | SDC of the modes `func`, `shift` and `capture` |
-| `flow/` | the flow's stages, settings and checks |
-| `handoff/` | the committed LEF abstract, timing models and stand-alone SDCs, generated by `make handoff` |
+| `constraints/` | SDC of the modes `func`, `shift` and `capture`, and the grade's `func` |
+| `designs/` | the grade's design description; release 1.0's is `design.json` |
+| `flow/` | the flow's stages, settings and checks; `grade_1200mhz.mk` holds the grade's settings |
+| `handoff/` | the committed LEF abstract, timing models and stand-alone SDCs, generated by `make handoff`; the grade's in `handoff/melrose_pxe_1200mhz/` |
 | `tools/` | tool command lines, the synthesis script and tool notes |
-| `signoff/` | sign-off configuration, locked limits and open items |
-| `runs/` | the run table, run records and the sign-off record |
+| `signoff/` | sign-off configuration of each configuration, their shared settings and locked limits |
+| `runs/` | the run table, run records and the sign-off record of both configurations |
