@@ -96,3 +96,76 @@ The limitations below hold for this release.
   by only 4 to 5 cycles (verification plan, sections 6 and 7).
 * The 16 cycles of overhead a pass in the cycle budget are a plan figure.
   The RTL runs search passes back to back.
+
+5. Release 1.1
+==============
+
+Release 1.1 adds the 1.2 GHz grade ``melrose_pxe_1200mhz``, the same block
+with ``LANES`` = 4 and the RTL frozen at commit ``9e52bfe``, closed at
+833 ps at SS for release 1.0's slot in the SoC. Release 1.0 is unchanged:
+its RTL, constraints, layout and hand-off views are those of section 1,
+and its build from this release gives its layout byte for byte. The
+release commit is the one that adds this section, and the release runs
+of both configurations are recorded in the run table.
+
+5.1 Contents
+------------
+
+The release adds the files below to those of section 2.
+
+=============================================  ======================================================
+File                                           Content
+=============================================  ======================================================
+``constraints/melrose_pxe_1200mhz.func.sdc``   SDC of mode func at 833 ps; shift and capture are
+                                               release 1.0's
+``flow/grade_1200mhz.mk``                      the grade's settings by stage, each with its reason
+``signoff/melrose_pxe_1200mhz.toml``           the grade's sign-off configuration, with its locked
+                                               limits and the settings common to both grades
+``designs/melrose_pxe_1200mhz.json``           the grade's design description, at 833 ps
+``handoff/melrose_pxe_1200mhz/``               LEF abstract, timing models at SS, TT and FF, and
+                                               stand-alone SDCs of func, shift and capture
+GDS, netlist, SPEF                             built by ``make GRADE=1200mhz handoff`` in
+                                               ``build/melrose_pxe_1200mhz/handoff/``
+``runs/signoff.csv``                           sign-off record of runs r06 and r15
+=============================================  ======================================================
+
+The grade's abstract is byte for byte release 1.0's, and its timing
+models and SDCs are its own. The integration notes, section 11, list what
+differs and what is equal.
+
+5.2 Sign-off record
+-------------------
+
+Run r15 built commit ``24f7a90`` from a clean checkout with ``make
+signoff GRADE=1200mhz``, and the sign-off ended with ``SIGNOFF PASS
+melrose_pxe_1200mhz: 30 passed; not applicable: frozen, antenna, levels,
+record``. Its main figures are listed below.
+
+=======================================  =========================
+Figure                                   Run r15
+=======================================  =========================
+Setup slack, func, SS                    +27.1 ps at 833 ps
+Hold slack, every mode, FF               +6.4 ps
+Capture setup, SS                        +486.0 ps at 10 ns
+Estimate of 816 subcarriers, 8 paths     236,314 cycles
+Outline                                  149.094 um by 135.540 um
+Placed cells                             49,270
+Static IR drop                           0.75% (5.26 mV), limit 1.09%
+Power on the workload                    73.2 mW, 1.05 mW leakage
+=======================================  =========================
+
+5.3 Known limitations
+---------------------
+
+Every limitation of section 4 holds for the grade too, with the figures
+below in place of release 1.0's.
+
+* The assumed macro power is 4.52 mW for each ``fakeram_256x64`` and
+  2.26 mW for the ``fakeregfile_128x64``, release 1.0's figures scaled by
+  the clock, and still not characterized.
+* The RTL equivalence check rested 196 of 23,775 compare points on
+  20,000 random cycles instead of a proof.
+* The grade's timing models are up to 11.8 ps pessimistic against flat
+  timing, at the ``rpt_ready`` hold arc at SS.
+* The grade keeps +27.1 ps of setup at SS, against +64.0 ps for release
+  1.0, so the SoC's ``clk`` must meet the same 28 ps of uncertainty.

@@ -38,4 +38,5 @@ r11   b6d81ea  sign-off FAIL   +22.7   0       +6.7     0         0         7,36
 r12   794f66c  global route    +17.0   0       +7.1     1 edge    -         -             -
 r13   7415484  global route    +28.6   0       +8.6     2 edges   -         -             44,526
 r14   e9c413c  routed          +18.6   0       +4.1     0         0         -             49,270
+r15   24f7a90  sign-off PASS   +27.1   0       +6.4     0         0         7,312 cells   49,270
 ====  =======  ==============  ======  ======  =======  ========  ========  ============  ======

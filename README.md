@@ -34,6 +34,11 @@ byte. The SRAM and report buffer views are typical-only models and their
 power is assumed, so timing, power and IR figures that touch them are
 estimates.
 
+**Release 1.1** adds the grade to release 1.0, whose files it keeps
+unchanged. The release notes in `doc/` list its contents, its sign-off
+record and its known limitations, and the run table records its release
+runs.
+
 ## Targets and results
 
 Each figure below names the run and commit that made it: run r06 on
