@@ -14,6 +14,8 @@ from its SRS comb subcarriers. It is hardened as one flat ASAP7 block,
 ``melrose_pxe``, closed at 1.0625 GHz (941 ps) at the SS corner (0.63 V,
 100 C), with six single-port ``fakeram_256x64`` macros and one two-clock
 ``fakeregfile_128x64`` macro. The SoC instantiates two copies of the block.
+A faster grade of the same block, ``melrose_pxe_1200mhz``, is closed at
+833 ps (1.2 GHz) for the same slot (section 15).
 
 The input multiplier conjugate-multiplies each received subcarrier by its
 reference and writes the channel response H into the loading memory pair.
