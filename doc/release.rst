@@ -105,8 +105,14 @@ with ``LANES`` = 4 and the RTL frozen at commit ``9e52bfe``, closed at
 833 ps at SS for release 1.0's slot in the SoC. Release 1.0 is unchanged:
 its RTL, constraints, layout and hand-off views are those of section 1,
 and its build from this release gives its layout byte for byte. The
-release commit is the one that adds this section, and the release runs
-of both configurations are recorded in the run table.
+release commit is ``019b6d9``. Both configurations were built from a
+clean checkout of it with ``make signoff SIGNOFF_FLAGS=--release``, with
+``GRADE=1200mhz`` for the grade, and nothing in ``tb/pending``. Run r16
+ended with ``SIGNOFF PASS melrose_pxe_1200mhz: 31 passed; not applicable:
+frozen, antenna, levels`` and run r17 with ``SIGNOFF PASS melrose_pxe: 31
+passed; not applicable: frozen, antenna, levels``. Each record check was
+equal to its configuration's record, every own check passed, and run
+r17's layout was byte for byte release 1.0's.
 
 5.1 Contents
 ------------

@@ -11,7 +11,8 @@ Each run that decided something has a record in this folder, and
 configuration, written by the sign-off command's ``--record``. Runs r01
 to r07 built release 1.0 (``melrose_pxe``, 941 ps), and runs r08 on
 the 1.2 GHz grade (``melrose_pxe_1200mhz``, 833 ps), whose slack is
-read at 833 ps. Run r08 timed release 1.0's layout at 833 ps. Slack is at
+read at 833 ps. Run r08 timed release 1.0's layout at 833 ps, and run r17
+is release 1.0's release run of release 1.1. Slack is at
 the SS corner for ``clk`` in mode ``func``, with the SDC's derates and
 uncertainty, and hold is the worst of every mode at FF. Overflow counts
 the gcell edges over capacity at the end of global routing. A dash means
@@ -39,4 +40,6 @@ r12   794f66c  global route    +17.0   0       +7.1     1 edge    -         -   
 r13   7415484  global route    +28.6   0       +8.6     2 edges   -         -             44,526
 r14   e9c413c  routed          +18.6   0       +4.1     0         0         -             49,270
 r15   24f7a90  sign-off PASS   +27.1   0       +6.4     0         0         7,312 cells   49,270
+r16   019b6d9  release PASS    +27.1   0       +6.4     0         0         7,312 cells   49,270
+r17   019b6d9  release PASS    +64.0   0       +6.0     0         0         7,242 cells   48,424
 ====  =======  ==============  ======  ======  =======  ========  ========  ============  ======

@@ -29,15 +29,18 @@ clean checkout of commit `24f7a90` gave **SIGNOFF PASS** for the grade
 (30 checks passed; frozen, antenna, levels and record not applicable),
 and every own check, both hand-off checks, the risk-path report and the
 drop-in check passed (run r15). Release 1.0's figures come from run r06
-on commit `742f491`, whose layout every later commit rebuilds byte for
+on commit `742f491`, whose layout the release run r17 rebuilt byte for
 byte. The SRAM and report buffer views are typical-only models and their
 power is assumed, so timing, power and IR figures that touch them are
 estimates.
 
-**Release 1.1** adds the grade to release 1.0, whose files it keeps
-unchanged. The release notes in `doc/` list its contents, its sign-off
-record and its known limitations, and the run table records its release
-runs.
+**Release 1.1** is commit `019b6d9`. It adds the grade to release 1.0,
+whose files and layout it keeps unchanged. Its release runs, `make
+signoff SIGNOFF_FLAGS=--release` from a clean checkout with nothing
+pending, ended in **SIGNOFF PASS** for both configurations (31 checks
+passed each, every record check equal to runs r06 and r15), and every
+own check passed (runs r16 and r17). The release notes in `doc/` list
+its contents, its sign-off record and its known limitations.
 
 ## Targets and results
 
