@@ -35,7 +35,7 @@ power is assumed, so timing, power and IR figures that touch them are
 estimates.
 
 **Release 1.1** is commit `019b6d9`. It adds the grade to release 1.0,
-whose files and layout it keeps unchanged. Its release runs, `make
+whose RTL, constraints, layout and hand-off views it keeps unchanged. Its release runs, `make
 signoff SIGNOFF_FLAGS=--release` from a clean checkout with nothing
 pending, ended in **SIGNOFF PASS** for both configurations (31 checks
 passed each, every record check equal to runs r06 and r15), and every
