@@ -383,8 +383,8 @@ Static drop            1.09% (7.65 mV), limit 2%       0.75% (5.26 mV), limit 1.
 Macro power assumed    4 mW and 2 mW                   4.52 mW and 2.26 mW             assumed
 =====================  ==============================  ==============================  ==============
 
-The grade's current is 13% higher, as its clock, so each copy draws
-73.2 mW on the workload, 29.4 mW of it assumed for the macros. Its
+The grade draws 13% more current, as its clock runs 13% faster, so each
+copy takes 73.2 mW on the workload, 29.4 mW of it assumed for the macros. Its
 own drop of 0.75% stays within the 1.09% that section 7 gives the block,
 so the SoC grid keeps its 0.91% for either grade. The leakage is 1% above
 release 1.0's, since the SLVT cells rose from 8.6% to 11.1% of the cells.

@@ -1154,7 +1154,8 @@ Release 1.0's layout timed at 833 ps (run r08) failed 318 setup endpoints
 in the flow's timer, worst -51.8 ps on the solver's sum after the
 conjugate multiply. The failing endpoints lay in the solver (84, and 10
 from the input multiplier), the lanes (103, and 61 from the sequencer),
-the input multiplier (35) and the peak unit (22). The plan's fixes were
+the input multiplier (35), the peak unit (22) and the sequencer (3). The
+plan's fixes were
 tried in its order and judged at placement, or after the tree where the
 fix concerns the tree:
 
