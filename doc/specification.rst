@@ -949,8 +949,9 @@ there and at most 4.82 mV anywhere else. The buffer is 8.36 um wide,
 narrower than the 8.64 um pitch of each net's M7 straps, so exactly one
 M7 strap of each net crosses it, and its whole current (12.6 mA for the
 8.85 mW that the grade's sign-off gave it on the workload) reaches that
-strap through the V5 and V6 arrays at the six core M6 straps over it. Scaled by 1.13, the core stays under 5.4 mV
-(0.78%), and the report buffer reaches 8.6 mV (1.23%).
+strap through the V5 and V6 arrays at the six core M6 straps over it.
+Scaled by 1.13, the core reaches about 5.45 mV (0.78%), and the report
+buffer 8.6 mV (1.23%).
 
 The grid was therefore derived again at the report buffer alone. On the
 grade's first routed layout (run r11), with its workload power of
