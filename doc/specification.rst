@@ -1098,7 +1098,10 @@ function, registers, cycle counts and testbench are release 1.0's. It is
 built with ``make GRADE=1200mhz`` into ``build/melrose_pxe_1200mhz``, from
 the settings of ``flow/grade_1200mhz.mk``, and signed off with
 ``signoff/melrose_pxe_1200mhz.toml``. Release 1.0 stays the default build
-and keeps its layout.
+and keeps its layout. The grade's design description
+(``designs/melrose_pxe_1200mhz.json``) repeats the file and bench lists of
+``design.json`` with the 833 ps clock, so a file added to one must be
+added to the other.
 
 Every target other than the period is release 1.0's: uncertainty, 5% OCV,
 the port budgets in absolute time, ``pclk`` at 8 ns, shift and capture at
