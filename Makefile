@@ -8,15 +8,21 @@ SHELL       := /bin/bash
 include flow/settings.mk
 
 # A speed grade is the same design under settings of its own, built in
-# a folder of its own, for example make signoff GRADE=1200mhz
+# a folder of its own, for example make signoff GRADE=1200mhz. An ECO is
+# a patch on release 1.0's routed layout, built likewise with ECO=eco1.
 GRADE       ?=
-CONFIG       = $(DESIGN)$(if $(GRADE),_$(GRADE))
+ECO         ?=
+ECOS         = eco1
+CONFIG       = $(DESIGN)$(if $(GRADE),_$(GRADE))$(if $(ECO),_$(ECO))
 ifneq ($(GRADE),)
 include flow/grade_$(GRADE).mk
 endif
+ifneq ($(ECO),)
+include flow/eco_$(ECO).mk
+endif
 
 FLOW_HOME   ?= /opt/orfs/flow
-WORK_DIR     = $(CURDIR)/build$(if $(GRADE),/$(CONFIG))
+WORK_DIR     = $(CURDIR)/build$(if $(GRADE)$(ECO),/$(CONFIG))
 BUILD_DIR    = $(WORK_DIR)/flow
 SYNTH_DIR    = $(CURDIR)/build/$(CONFIG)/synth
 LAYOUT_DIR   = $(WORK_DIR)/backend
@@ -44,6 +50,10 @@ include flow/backend.mk
 include flow/picture.mk
 include flow/risk.mk
 include flow/handoff.mk
+ifneq ($(ECO),)
+include flow/eco.mk
+include tools/eco.mk
+endif
 
 .PHONY: synth floorplan scan place flow equivalence checks pictures clean FORCE
 
@@ -114,8 +124,12 @@ $(RESULTS_DIR)/4_place.odb: $(STAMP_DIR)/place
 # Own checks
 # --------------------------------------------------------------------
 
-checks: $(RESULTS_DIR)/4_place.odb
-	python3 flow/check_layout.py --def $(RESULTS_DIR)/4_place.def --floorplan-def $(RESULTS_DIR)/2_floorplan.def \
+CHECK_LAYOUT_DB     ?= $(RESULTS_DIR)/4_place.odb
+CHECK_LAYOUT_DEF    ?= $(RESULTS_DIR)/4_place.def
+CHECK_FLOORPLAN_DEF ?= $(RESULTS_DIR)/2_floorplan.def
+
+checks: $(CHECK_LAYOUT_DB)
+	python3 flow/check_layout.py --def $(CHECK_LAYOUT_DEF) --floorplan-def $(CHECK_FLOORPLAN_DEF) \
 	    --lef-dir $(LEF_DIR) --chains $(RESULTS_DIR)/scan_chains.txt --limits signoff/$(CONFIG).limits.toml
 
 # --------------------------------------------------------------------
@@ -140,13 +154,14 @@ SIGNOFF_CONFIG = signoff/$(CONFIG).toml
 SIGNOFF_OUT    = build/signoff
 SIGNOFF_FLAGS ?=
 
-.PHONY: ci ci-model ci-function ci-layout $(addprefix ci-grade-,$(CI_GRADES))
+.PHONY: ci ci-model ci-function ci-layout $(addprefix ci-grade-,$(CI_GRADES)) $(addprefix ci-eco-,$(ECOS))
 
 CI_FUNCTION   ?= lock,design,bench,coverage,mutants
 CI_GRADES      = 1200mhz
 
+
 ci: ci-model
-	$(MAKE) -j4 ci-function ci-layout $(addprefix ci-grade-,$(CI_GRADES))
+	$(MAKE) -j4 ci-function ci-layout $(addprefix ci-grade-,$(CI_GRADES)) $(addprefix ci-eco-,$(ECOS))
 
 ci-model:
 	python3 -m pytest -q -p no:cacheprovider tests/test_model.py
@@ -156,6 +171,9 @@ ci-function:
 
 ci-grade-%:
 	$(MAKE) GRADE=$* ci-function ci-layout
+
+ci-eco-%:
+	$(MAKE) ECO=$* ci-function ci-eco
 
 ci-layout: flow
 	$(MAKE) equivalence checks
@@ -167,16 +185,17 @@ ci-layout: flow
 
 # The whole sign-off run, then the project's own checks, the hand-off
 # checks and the risk-path report; every one runs, and the target fails
-# if any of them failed
+# if any of them failed. Release 1.0's run goes on to each of its ECOs.
 .PHONY: signoff
 
 signoff: layout
 	$(MAKE) -j3 handoff
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)/$(CONFIG) $(SIGNOFF_FLAGS) || status=1; \
-	for check in checks check_clock scan_shift reset_check check_handoff risk_paths $(if $(GRADE),check_dropin); do \
+	for check in checks check_clock scan_shift reset_check check_handoff risk_paths $(if $(GRADE)$(ECO),check_dropin); do \
 	    $(MAKE) $$check || status=1; \
 	done; \
+	$(if $(GRADE)$(ECO),,for eco in $(ECOS); do $(MAKE) signoff ECO=$$eco SIGNOFF_FLAGS="$(SIGNOFF_FLAGS)" || status=1; done;) \
 	exit $$status
 
 # The routed layout reduced to 640 pixels and 32 colours: release 1.0's

@@ -163,7 +163,8 @@ gds:    $(FINAL_DIR)/$(DESIGN).gds
 image:  $(FINAL_DIR)/$(DESIGN).png
 congestion: $(LAYOUT_REPORTS)/congestion.png
 timing: $(LAYOUT_REPORTS)/timing_func.txt $(LAYOUT_REPORTS)/timing_shift.txt $(LAYOUT_REPORTS)/timing_capture.txt
-layout: gds image congestion timing
+LAYOUT_GOALS ?= gds image congestion timing
+layout: $(LAYOUT_GOALS)
 
 # Each stage reruns only when the content of its inputs or its settings
 # changed: the stamp is rewritten only then
@@ -180,8 +181,13 @@ $(LAYOUT_STAMPS)/groute: FORCE | $(LAYOUT_DIR)/cts.odb
 $(LAYOUT_STAMPS)/route: FORCE | $(LAYOUT_DIR)/groute.odb
 	@$(STAMP) $@ --values "$(layout_settings)" $(LAYOUT_STAMPS)/groute flow/route.tcl $(layout_stage_files)
 
-$(LAYOUT_STAMPS)/eco: FORCE | $(LAYOUT_DIR)/route.odb
-	@$(STAMP) $@ --values "$(layout_settings)" $(LAYOUT_STAMPS)/route flow/eco.tcl flow/clock_tree.tcl \
+# An ECO build hands the repair its patched layout in place of the
+# routed one
+ROUTED_DB    ?= $(LAYOUT_DIR)/route.odb
+ROUTED_STAMP ?= $(LAYOUT_STAMPS)/route
+
+$(LAYOUT_STAMPS)/eco: FORCE | $(ROUTED_DB)
+	@$(STAMP) $@ --values "$(layout_settings)" $(ROUTED_STAMP) flow/eco.tcl flow/clock_tree.tcl \
 	    $(SHIFT_SDC) $(CAPTURE_SDC) $(layout_stage_files)
 
 $(LAYOUT_STAMPS)/finish: FORCE | $(LAYOUT_DIR)/eco.odb
@@ -208,7 +214,7 @@ $(LAYOUT_DIR)/route.odb: $(LAYOUT_STAMPS)/route
 	    || { tail -20 $(LAYOUT_LOGS)/route.log; exit 1; }
 
 $(LAYOUT_DIR)/eco.odb: $(LAYOUT_STAMPS)/eco
-	@echo "$@"; $(layout_env) STAGE_IN=$(LAYOUT_DIR)/route.odb STAGE_OUT=$@ $(PNR) flow/eco.tcl > $(LAYOUT_LOGS)/eco.log 2>&1 \
+	@echo "$@"; $(layout_env) STAGE_IN=$(ROUTED_DB) STAGE_OUT=$@ $(PNR) flow/eco.tcl > $(LAYOUT_LOGS)/eco.log 2>&1 \
 	    || { tail -20 $(LAYOUT_LOGS)/eco.log; exit 1; }
 	@grep '^eco:' $(LAYOUT_LOGS)/eco.log; cat $(LAYOUT_REPORTS)/eco_slack.txt
 

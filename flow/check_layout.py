@@ -151,14 +151,16 @@ def main():
                 f"tolerance {UTILIZATION_TOLERANCE:.0%})")
 
     # Placed cells
-    cells = {name: c for name, c in placed.components.items() if sizes[c["master"]][2] not in {"CORE WELLTAP", "BLOCK"}}
+    # Fill and decap cells of a routed layout are no logic
+    cells = {name: c for name, c in placed.components.items()
+             if sizes[c["master"]][2] not in {"CORE WELLTAP", "CORE SPACER", "BLOCK"}}
     unplaced = [name for name, c in placed.components.items() if c["status"] == "UNPLACED"]
     low, high = PLANNED_CELLS * (1 - CELLS_TOLERANCE), PLANNED_CELLS * (1 + CELLS_TOLERANCE)
     report.item("placed cells", not unplaced and low <= len(cells) <= high,
                 f"{len(cells)} cells, {len(unplaced)} unplaced (plan {PLANNED_CELLS}, "
                 f"tolerance {CELLS_TOLERANCE:.0%})")
     placed_area = sum(sizes[c["master"]][0] * sizes[c["master"]][1] for c in placed.components.values()
-                      if sizes[c["master"]][2] != "CORE WELLTAP")
+                      if sizes[c["master"]][2] not in {"CORE WELLTAP", "CORE SPACER"})
     print(f"      {'':<22} placed cells and macros {placed_area / core_area:.1%} of the core")
 
     slvt = sum(1 for c in cells.values() if c["master"].endswith("_SL"))

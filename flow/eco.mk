@@ -1,0 +1,80 @@
+# ====================================================================
+# eco.mk    Functional ECO stages on a released routed layout
+# ====================================================================
+
+.PHONY: eco_src eco_start eco_points eco_plan eco_patch ci-eco
+
+ECO_PLAN     = $(LAYOUT_DIR)/patch_plan.tcl
+ECO_POINTS   = $(LAYOUT_DIR)/points.txt
+ECO_CHAINS   = $(RESULTS_DIR)/scan_chains.txt
+ECO_SOURCES := $(sort $(wildcard rtl/*.sv rtl/sim/*.sv tb/* model/*.py tests/*.py tests/*.sv tests/cases/*))
+
+eco_src:    $(ECO_SRC)/applied
+eco_points: $(ECO_POINTS)
+eco_plan:   $(ECO_PLAN)
+eco_patch:  $(LAYOUT_DIR)/patch.odb
+
+# --------------------------------------------------------------------
+# Patched sources
+# --------------------------------------------------------------------
+
+# The frozen RTL, bench, model and cases are copied and patched, so that
+# release 1.0 still builds from the tree as it stands
+$(LAYOUT_STAMPS)/src: FORCE
+	@$(STAMP) $@ --values "$(ECO_PATCHES)" $(ECO_PATCHES) $(ECO_SOURCES)
+
+$(ECO_SRC)/applied: $(LAYOUT_STAMPS)/src
+	rm -rf $(ECO_SRC)
+	mkdir -p $(ECO_SRC)
+	cp -r rtl tb model tests $(ECO_SRC)/
+	for patch in $(ECO_PATCHES); do patch -p1 -s -d $(ECO_SRC) < $$patch || exit 1; done
+	touch $@
+
+$(STAMP_DIR)/synth: | $(ECO_SRC)/applied
+
+# --------------------------------------------------------------------
+# Start layout
+# --------------------------------------------------------------------
+
+# Release 1.0 is built in its own configuration first
+eco_start:
+	$(MAKE) ECO= gds
+
+$(ECO_START_SYNTH) $(ECO_START_DB) $(ECO_START_NETLIST) $(ECO_START_CHAINS) $(ECO_START_FLOORPLAN): | eco_start ;
+
+# --------------------------------------------------------------------
+# Patch
+# --------------------------------------------------------------------
+
+# Cells of the changed cones, their nets, and the pins they rewire
+$(ECO_PLAN): $(ECO_POINTS) $(SYNTH_DIR)/$(DESIGN).v $(ECO_START_NETLIST) flow/eco_patch.py flow/gatelevel.py \
+        flow/floorplan.toml
+	@mkdir -p $(LAYOUT_REPORTS)
+	python3 flow/eco_patch.py --new $(SYNTH_DIR)/$(DESIGN).v --old $(ECO_START_NETLIST) --points $(ECO_POINTS) \
+	    $(addprefix --lef ,$(LAYOUT_LEFS)) --floorplan flow/floorplan.toml --tag $(ECO_TAG) -o $@ \
+	    | tee $(LAYOUT_REPORTS)/eco_plan.txt
+
+$(LAYOUT_STAMPS)/patch: FORCE | $(ECO_PLAN) $(ECO_START_DB) $(ECO_START_CHAINS)
+	@$(STAMP) $@ --values "$(layout_settings) $(ECO_TAG)" $(ECO_PLAN) $(ECO_START_DB) $(ECO_START_CHAINS) \
+	    flow/eco_patch.tcl flow/clock_tree.tcl $(layout_stage_files)
+
+$(LAYOUT_DIR)/patch.odb: $(LAYOUT_STAMPS)/patch
+	@mkdir -p $(LAYOUT_LOGS) $(LAYOUT_REPORTS) $(RESULTS_DIR)
+	@echo "$@"; $(layout_env) STAGE_IN=$(ECO_START_DB) STAGE_OUT=$@ ECO_PLAN=$(ECO_PLAN) ECO_TAG=$(ECO_TAG) \
+	    ECO_CHAINS_IN=$(ECO_START_CHAINS) ECO_CHAINS_OUT=$(ECO_CHAINS) $(PNR) flow/eco_patch.tcl \
+	    > $(LAYOUT_LOGS)/patch.log 2>&1 || { tail -20 $(LAYOUT_LOGS)/patch.log; exit 1; }
+	@grep '^eco_patch:' $(LAYOUT_LOGS)/patch.log
+
+$(ECO_CHAINS): $(LAYOUT_DIR)/patch.odb
+
+# --------------------------------------------------------------------
+# Checks and continuous integration
+# --------------------------------------------------------------------
+
+# Synthesis of the patched RTL with its proof, and the early sign-off
+# run on that netlist
+ci-eco: $(SYNTH_DIR)/$(DESIGN).v
+	$(MAKE) ECO=$(ECO) equivalence
+	signoff run $(SIGNOFF_CONFIG) --early $(SYNTH_DIR)/$(DESIGN).v --out $(SIGNOFF_OUT)/ci-early-$(CONFIG)
+
+ci-function: | $(ECO_SRC)/applied

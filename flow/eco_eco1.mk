@@ -1,0 +1,60 @@
+# ====================================================================
+# eco_eco1.mk    Settings of ECO 1, the earliest-path guard
+# ====================================================================
+
+# Everything not set here is release 1.0's setting in settings.mk and
+# the stage makefiles. The ECO starts from release 1.0's routed layout
+# and keeps its constraints and clock.
+
+# --------------------------------------------------------------------
+# Change
+# --------------------------------------------------------------------
+
+ECO_TAG        = eco1
+ECO_PATCHES    = eco/rtl.patch eco/model.patch eco/cases.patch eco/tb.patch
+ECO_SRC        = $(CURDIR)/build/$(CONFIG)/src
+ECO_DESIGN     = designs/$(CONFIG).json
+
+# The patched RTL, as the ECO's design description lists it
+export RTL_FILES = $(addprefix $(CURDIR)/,$(shell python3 -c "import json; print(' '.join(json.load(open('$(ECO_DESIGN)'))['files']))"))
+
+# --------------------------------------------------------------------
+# Start
+# --------------------------------------------------------------------
+
+# Release 1.0's synthesized netlist is the reference for the changed
+# compare points; its routed database, final netlist and scan chains
+# are what the patch edits
+ECO_START_SYNTH   = $(CURDIR)/build/melrose_pxe/synth/melrose_pxe.v
+ECO_START_DB      = $(CURDIR)/build/melrose_pxe/final/melrose_pxe.odb
+ECO_START_NETLIST = $(CURDIR)/build/melrose_pxe/final/melrose_pxe.v
+ECO_START_CHAINS  = $(CURDIR)/build/flow/results/scan_chains.txt
+ECO_START_FLOORPLAN = $(CURDIR)/build/flow/results/2_floorplan.def
+
+# --------------------------------------------------------------------
+# Layout
+# --------------------------------------------------------------------
+
+# The timing repair stage takes the patched layout in place of a routed
+# one, and the layout ends with its GDS, pictures and timing reports
+ROUTED_DB      = $(LAYOUT_DIR)/patch.odb
+ROUTED_STAMP   = $(LAYOUT_STAMPS)/patch
+LAYOUT_GOALS   = gds image timing
+
+# The placement checks read the final layout against release 1.0's
+# floorplan, whose outline and regions the ECO keeps
+CHECK_LAYOUT_DB     = $(FINAL_DIR)/$(DESIGN).def
+CHECK_LAYOUT_DEF    = $(FINAL_DIR)/$(DESIGN).def
+CHECK_FLOORPLAN_DEF = $(ECO_START_FLOORPLAN)
+
+# Continuous integration runs the function checks and the synthesis with
+# its equivalence proof; coverage and mutants belong to the whole run
+CI_FUNCTION    = lock,design,bench
+
+# --------------------------------------------------------------------
+# Hand-off
+# --------------------------------------------------------------------
+
+# The ECO keeps release 1.0's slot, which the drop-in check holds its
+# abstract to
+OUTLINE_LEF    = $(CURDIR)/handoff/melrose_pxe.lef
