@@ -55,12 +55,13 @@ $(ECO_PLAN): $(ECO_POINTS) $(SYNTH_DIR)/$(DESIGN).v $(ECO_START_NETLIST) flow/ec
 	    | tee $(LAYOUT_REPORTS)/eco_plan.txt
 
 $(LAYOUT_STAMPS)/patch: FORCE | $(ECO_PLAN) $(ECO_START_DB) $(ECO_START_CHAINS)
-	@$(STAMP) $@ --values "$(layout_settings) $(ECO_TAG)" $(ECO_PLAN) $(ECO_START_DB) $(ECO_START_CHAINS) \
+	@$(STAMP) $@ --values "$(layout_settings) $(ECO_TAG) $(ECO_ISOLATE_FF) $(ECO_ISOLATE_BUFFER)" $(ECO_PLAN) $(ECO_START_DB) $(ECO_START_CHAINS) \
 	    flow/eco_patch.tcl flow/clock_tree.tcl $(layout_stage_files)
 
 $(LAYOUT_DIR)/patch.odb: $(LAYOUT_STAMPS)/patch
 	@mkdir -p $(LAYOUT_LOGS) $(LAYOUT_REPORTS) $(RESULTS_DIR)
 	@echo "$@"; $(layout_env) STAGE_IN=$(ECO_START_DB) STAGE_OUT=$@ ECO_PLAN=$(ECO_PLAN) ECO_TAG=$(ECO_TAG) \
+	    ECO_ISOLATE_FF=$(ECO_ISOLATE_FF) ECO_ISOLATE_BUFFER=$(ECO_ISOLATE_BUFFER) \
 	    ECO_CHAINS_IN=$(ECO_START_CHAINS) ECO_CHAINS_OUT=$(ECO_CHAINS) $(PNR) flow/eco_patch.tcl \
 	    > $(LAYOUT_LOGS)/patch.log 2>&1 || { tail -20 $(LAYOUT_LOGS)/patch.log; exit 1; }
 	@grep '^eco_patch:' $(LAYOUT_LOGS)/patch.log
@@ -71,9 +72,10 @@ $(ECO_CHAINS): $(LAYOUT_DIR)/patch.odb
 # Checks and continuous integration
 # --------------------------------------------------------------------
 
-# Synthesis of the patched RTL with its proof, and the early sign-off
-# run on that netlist
+# The patched model's tests, synthesis of the patched RTL with its proof,
+# and the early sign-off run on that netlist
 ci-eco: $(SYNTH_DIR)/$(DESIGN).v
+	python3 -m pytest -q -p no:cacheprovider $(ECO_SRC)/tests/test_model.py
 	$(MAKE) ECO=$(ECO) equivalence
 	signoff run $(SIGNOFF_CONFIG) --early $(SYNTH_DIR)/$(DESIGN).v --out $(SIGNOFF_OUT)/ci-early-$(CONFIG)
 

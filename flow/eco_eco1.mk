@@ -35,6 +35,11 @@ ECO_START_FLOORPLAN = $(CURDIR)/build/flow/results/2_floorplan.def
 # Layout
 # --------------------------------------------------------------------
 
+# New loads of more than this input capacitance (fF) on a net of the
+# start layout get a buffer of their own
+ECO_ISOLATE_FF     = 1.5
+ECO_ISOLATE_BUFFER = BUFx2_ASAP7_75t_SL
+
 # The timing repair stage takes the patched layout in place of a routed
 # one, and the layout ends with its GDS, pictures and timing reports
 ROUTED_DB      = $(LAYOUT_DIR)/patch.odb

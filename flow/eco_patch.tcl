@@ -111,8 +111,39 @@ proc eco_net {name args} {
     join_pins $net $args
 }
 
+# New loads on a net of the layout sit behind one small buffer where
+# they would add more than a buffer's input, so that the start's paths
+# through that net keep their timing. Synthesis sized the new cells for
+# the new netlist's loads, and an INVx11 hung straight on a register's
+# output had made a path of release 1.0 the worst of the layout.
+set isolated 0
+
+proc input_capacitance {members} {
+    set total 0.0
+    foreach member $members {
+        lassign $member cell pin
+        set master [[[find_inst $cell] getMaster] getName]
+        set lib_pin [lindex [get_lib_pins $master/$pin] 0]
+        set total [expr {$total + [get_property $lib_pin capacitance]}]
+    }
+    return $total
+}
+
 proc eco_join {name args} {
-    join_pins [find_net $name] $args
+    set net [find_net $name]
+    if {[input_capacitance $args] <= $::env(ECO_ISOLATE_FF)} {
+        join_pins $net $args
+        return
+    }
+    set first [find_inst [lindex $args 0 0]]
+    set buffer [create_cell "[plain_name $name]_${::tag}_isolate" $::env(ECO_ISOLATE_BUFFER) \
+        [dict get $::eco_unit [$first getName]]]
+    lappend ::eco_cells $buffer
+    set isolated_net [odb::dbNet_create $::block "[$net getName]_$::tag"]
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $isolated_net
+    join_pins $isolated_net $args
+    incr ::isolated
 }
 
 # A register output that nothing read before gets a net of its own
@@ -136,6 +167,7 @@ proc eco_rewire {cell pin name} {
 
 source $::env(ECO_PLAN)
 note "[llength $eco_cells] cells and [llength $eco_flops] registers added, [llength $loosened] pins rewired"
+note "$isolated nets of the layout feed their new loads through a buffer"
 
 # --------------------------------------------------------------------
 # Cells left without a reader
@@ -499,6 +531,14 @@ detailed_route \
 # --------------------------------------------------------------------
 # Summary and database
 # --------------------------------------------------------------------
+
+# The start cells are dont-touch from here on, so that the repair stage
+# after this one buffers around them but resizes and moves none. Without
+# it the repair resized one cell of the sequencer and moved two others by
+# a site.
+foreach inst [$block getInsts] {
+    if {[dict exists $start_cells [$inst getName]]} { $inst setDoNotTouch 1 }
+}
 
 set added 0
 foreach inst [$block getInsts] {
