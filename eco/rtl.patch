@@ -323,7 +323,7 @@ diff -ruN a/rtl/pxe_peak.sv b/rtl/pxe_peak.sv
    // --------------------------------------------------------------------
 diff -ruN a/rtl/pxe_seq.sv b/rtl/pxe_seq.sv
 --- a/rtl/pxe_seq.sv	2026-12-21 07:48:12.051526456 +0000
-+++ b/rtl/pxe_seq.sv	2026-12-21 07:48:55.820525202 +0000
++++ b/rtl/pxe_seq.sv	2026-12-21 08:11:45.467581679 +0000
 @@ -17,6 +17,7 @@
    input  logic [23:0]            est_step,
    input  logic [7:0]             est_bins,
@@ -340,31 +340,44 @@ diff -ruN a/rtl/pxe_seq.sv b/rtl/pxe_seq.sv
  
    // Solver
    output logic                   solver_reciprocal_start,
-@@ -299,9 +301,41 @@
+@@ -299,9 +301,53 @@
      slot_count = (int'(paths) + LANES - 1) / LANES;
    endfunction
  
 -  // Earliest path: smallest delay, lowest index among equal delays
 +  // Guard against weak early paths
 +  logic        path_found;
-+  logic [35:0] first_power;
 +  logic [35:0] guard_floor;
++  logic        guard_off;
++  logic        high_above;
++  logic        high_equal;
++  logic        low_at_least;
 +  logic        qualifies;
 +  logic        update_pending;
 +
-+  assign path_found  = state == SEARCH_RUN && peak_done && peak_found;
-+  assign guard_floor = first_power >> est_guard;
++  assign path_found = state == SEARCH_RUN && peak_done && peak_found;
 +
-+  always_ff @(posedge clk) begin
++  // Path 0's power is kept already shifted by the guard, which holds for
++  // the whole estimate, so the shift and the compare fall in different
++  // cycles
+   always_ff @(posedge clk) begin
+-    if (state == SEARCH_RUN && peak_done && peak_found) begin
 +    if (path_found && found == 4'd0) begin
-+      first_power <= peak_power;
++      guard_floor <= peak_power >> est_guard;
 +    end
 +  end
 +
-+  // A guard of zero turns the test off instead of asking for path 0's power
++  // The 36-bit compare is registered in two halves, whose results join in
++  // front of the earliest update. A guard of zero turns the test off
++  // instead of asking for path 0's power.
 +  always_ff @(posedge clk) begin
-+    qualifies <= found == 4'd0 || est_guard == 4'd0 || peak_power >= guard_floor;
++    guard_off    <= found == 4'd0 || est_guard == 4'd0;
++    high_above   <= peak_power[35:18] > guard_floor[35:18];
++    high_equal   <= peak_power[35:18] == guard_floor[35:18];
++    low_at_least <= peak_power[17:0] >= guard_floor[17:0];
 +  end
++
++  assign qualifies = guard_off || high_above || (high_equal && low_at_least);
 +
 +  always_ff @(posedge clk) begin
 +    if (rst) begin
@@ -378,8 +391,7 @@ diff -ruN a/rtl/pxe_seq.sv b/rtl/pxe_seq.sv
 +  // update is made a cycle after peak_done from the registered compare,
 +  // which is safe because the peak unit holds its delay until the next
 +  // search and the path count moves only at the end of the solve.
-   always_ff @(posedge clk) begin
--    if (state == SEARCH_RUN && peak_done && peak_found) begin
++  always_ff @(posedge clk) begin
 +    if (update_pending && qualifies) begin
        if (found == 4'd0 || peak_delay < earliest_delay) begin
          earliest_delay <= peak_delay;
