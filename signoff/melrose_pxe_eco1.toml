@@ -31,14 +31,46 @@ sdc  = ["constraints/melrose_pxe.capture.sdc"]
 # --------------------------------------------------------------------
 
 # Release 1.0's routed layout. The patch adds cells on free sites and
-# moves none; fill is renewed where new cells took its sites, the cells
-# that read nothing after the rewiring are removed, and each new
-# register is a new sink of its clock's tree.
+# moves none; fill is renewed where new cells took its sites and keeps
+# its names elsewhere.
 [frozen]
 start  = "build/melrose_pxe/final/melrose_pxe.def"
 keep   = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = ["FILLER_*"]
-reason = "fill renewed around the new cells; removed cells read nothing after the patch; new registers are new clock sinks"
+except = [
+    # Cells that read nothing once their readers took the new cones, as
+    # the patch stage lists them (placement)
+    "_1106_", "_1109_", "_1111_", "_1112_",
+    "_1113_", "_1114_", "_1115_", "_1116_",
+    "_1117_", "_1119_", "_1121_", "_1122_",
+    "_1123_", "_1124_", "_1125_", "_1126_",
+    "_1127_", "_1128_", "_1129_", "_1130_",
+    "_1131_", "_1132_", "_1133_", "_1303_",
+    "rebuffer1798", "u_apb._0722_", "u_apb._0723_", "u_apb.u_config_send._006_",
+    "u_apb.u_config_send._007_", "u_apb.u_config_send._008_", "u_engine.u_seq._4072_", "u_engine.u_seq._4073_",
+    "u_engine.u_seq._4074_", "u_engine.u_seq._4075_", "u_engine.u_seq._4076_", "u_engine.u_seq._4077_",
+    "u_engine.u_seq._4078_", "u_engine.u_seq._4079_", "u_engine.u_seq._4080_", "u_engine.u_seq._4081_",
+    "u_engine.u_seq._4082_", "u_engine.u_seq._4083_", "u_engine.u_seq._4084_", "u_engine.u_seq._4085_",
+    "u_engine.u_seq._4086_", "u_engine.u_seq._4087_", "u_engine.u_seq._4088_", "u_engine.u_seq._4089_",
+    "u_engine.u_seq._4090_", "u_engine.u_seq._4091_", "u_engine.u_seq._4092_", "u_engine.u_seq._4093_",
+    "u_engine.u_seq._4094_", "u_engine.u_seq._4095_", "u_engine.u_seq._4096_", "u_engine.u_seq._4097_",
+    "u_engine.u_seq._4098_", "u_engine.u_seq._4099_", "u_engine.u_seq._4100_", "u_engine.u_seq._4101_",
+    "u_engine.u_seq._4102_", "u_engine.u_seq._4103_", "u_engine.u_seq._4104_", "u_engine.u_seq._4105_",
+    "u_engine.u_seq._4106_", "u_engine.u_seq._4107_", "u_engine.u_seq._4108_", "u_engine.u_seq._4109_",
+    "u_engine.u_seq._4110_", "u_engine.u_seq._4111_", "u_engine.u_seq._4112_", "u_engine.u_seq._4113_",
+    "u_engine.u_seq._4114_", "u_engine.u_seq._4115_", "u_engine.u_seq._4116_", "u_engine.u_seq._4117_",
+    "u_engine.u_seq._4118_", "u_engine.u_seq._4119_", "u_engine.u_seq._4120_", "u_engine.u_seq._4121_",
+    "u_engine.u_seq._4122_", "u_engine.u_seq._4123_",
+    # The new registers, each a new sink of its clock's tree (clock_tree)
+    "u_apb.early_guard[*", "u_apb.u_config_send.data[84]*", "u_apb.u_config_send.data[85]*",
+    "u_apb.u_config_send.data[86]*", "u_apb.u_config_send.data[87]*", "u_apb.u_config_receive.data[84]*",
+    "u_apb.u_config_receive.data[85]*", "u_apb.u_config_receive.data[86]*", "u_apb.u_config_receive.data[87]*",
+    "u_input.g_copy[0].copy_value[88]*", "u_input.g_copy[0].copy_value[89]*", "u_input.g_copy[0].copy_value[90]*",
+    "u_input.g_copy[0].copy_value[91]*", "u_input.g_copy[1].copy_value[88]*", "u_input.g_copy[1].copy_value[89]*",
+    "u_input.g_copy[1].copy_value[90]*", "u_input.g_copy[1].copy_value[91]*", "u_engine.u_seq.guard_floor[*",
+    "u_engine.u_seq.guard_off*", "u_engine.u_seq.high_above*", "u_engine.u_seq.high_equal*",
+    "u_engine.u_seq.low_at_least*", "u_engine.u_seq.update_pending*",
+]
+reason = "the cells listed first read nothing after the rewiring and were removed; the registers listed last are the change's new flops, each added as a sink of the leaf net of the nearest register on its clock"
 
 # --------------------------------------------------------------------
 # Size of the ECO
