@@ -268,3 +268,16 @@ reset_check: $(FINAL_DIR)/$(DESIGN).def tests/reset_check_tb.sv
 	NETLIST_SIM="$(NETLIST_SIM)" python3 flow/reset_check.py --netlist $(FINAL_DIR)/$(DESIGN).v \
 	    --models $(SIM_MODELS) --macro-models $(MACRO_MODELS) --bench tests/reset_check_tb.sv \
 	    --work $(LAYOUT_DIR)/reset_check
+
+# Worst routed slack by unit, for the run records
+UNIT_PREFIXES = $(shell python3 -c "import tomllib; u = tomllib.load(open('flow/floorplan.toml', 'rb'))['units']; \
+    print(' '.join(name + ' ' + ','.join(prefixes) for name, prefixes in u.items()))")
+
+.PHONY: unit_slack
+
+unit_slack: $(FINAL_DIR)/$(DESIGN).def
+	@mkdir -p $(LAYOUT_LOGS) $(LAYOUT_REPORTS)
+	$(layout_env) STAGE_IN=$(FINAL_DIR)/$(DESIGN).odb STAGE_SPEF=$(FINAL_DIR)/$(DESIGN).spef \
+	    UNIT_PREFIXES="$(UNIT_PREFIXES)" UNIT_SLACK_REPORT=$(LAYOUT_REPORTS)/unit_slack.txt \
+	    $(PNR) flow/unit_slack.tcl > $(LAYOUT_LOGS)/unit_slack.log 2>&1 || { tail -20 $(LAYOUT_LOGS)/unit_slack.log; exit 1; }
+	cat $(LAYOUT_REPORTS)/unit_slack.txt

@@ -117,6 +117,7 @@ proc eco_net {name args} {
 # the new netlist's loads, and an INVx11 hung straight on a register's
 # output had made a path of release 1.0 the worst of the layout.
 set isolated 0
+set anchors {}
 
 proc input_capacitance {members} {
     set total 0.0
@@ -135,10 +136,17 @@ proc eco_join {name args} {
         join_pins $net $args
         return
     }
-    set first [find_inst [lindex $args 0 0]]
-    set buffer [create_cell "[plain_name $name]_${::tag}_isolate" $::env(ECO_ISOLATE_BUFFER) \
-        [dict get $::eco_unit [$first getName]]]
+    # The buffer sits beside the net's driver, in its region, so that the
+    # start net gains no wire
+    set unit [dict get $::eco_unit [[find_inst [lindex $args 0 0]] getName]]
+    set driver [$net getFirstOutput]
+    if {$driver ne "NULL"} {
+        set group [[$driver getInst] getGroup]
+        if {$group ne "NULL"} { set unit [$group getName] }
+    }
+    set buffer [create_cell "[plain_name $name]_${::tag}_isolate" $::env(ECO_ISOLATE_BUFFER) $unit]
     lappend ::eco_cells $buffer
+    if {$driver ne "NULL"} { dict set ::anchors [$buffer getName] [$driver getInst] }
     set isolated_net [odb::dbNet_create $::block "[$net getName]_$::tag"]
     [$buffer findITerm A] connect $net
     [$buffer findITerm Y] connect $isolated_net
@@ -274,7 +282,9 @@ for {set pass 0} {$pass < 8} {incr pass} {
     foreach inst $new_cells {
         set xs {}
         set ys {}
-        foreach other [neighbours $inst] {
+        set others [neighbours $inst]
+        if {[dict exists $anchors [$inst getName]]} { set others [list [dict get $anchors [$inst getName]]] }
+        foreach other $others {
             if {[$other getPlacementStatus] eq "NONE" && ![dict exists $placed [$other getName]]} continue
             lassign [centre $other] x y
             lappend xs $x
