@@ -40,7 +40,8 @@ $(STAMP_DIR)/synth: | $(ECO_SRC)/applied
 eco_start:
 	$(MAKE) ECO= gds
 
-$(ECO_START_SYNTH) $(ECO_START_DB) $(ECO_START_NETLIST) $(ECO_START_CHAINS) $(ECO_START_FLOORPLAN): | eco_start ;
+$(ECO_START_SYNTH) $(ECO_START_DB) $(ECO_START_NETLIST) $(ECO_START_CHAINS) $(ECO_START_FLOORPLAN) \
+        $(ECO_START_DEF): | eco_start ;
 
 # --------------------------------------------------------------------
 # Patch
@@ -80,3 +81,18 @@ ci-eco: $(SYNTH_DIR)/$(DESIGN).v
 	signoff run $(SIGNOFF_CONFIG) --early $(SYNTH_DIR)/$(DESIGN).v --out $(SIGNOFF_OUT)/ci-early-$(CONFIG)
 
 ci-function: | $(ECO_SRC)/applied
+
+# --------------------------------------------------------------------
+# Picture
+# --------------------------------------------------------------------
+
+# The ECO's placement by unit, with the cells it added in black
+ECO_PICTURE = $(LAYOUT_REPORTS)/eco_placement.png
+
+$(ECO_PICTURE): $(FINAL_DIR)/$(DESIGN).def flow/placement_picture.py flow/floorplan.toml | eco_start
+	$(PYTHON_EXE) flow/placement_picture.py --placed-def $(FINAL_DIR)/$(DESIGN).def \
+	    --final-def $(FINAL_DIR)/$(DESIGN).def --start-def $(ECO_START_DEF) --floorplan flow/floorplan.toml \
+	    $(addprefix --lef ,$(LAYOUT_LEFS)) --design $(CONFIG) -o $@
+
+doc/placement_$(ECO).png: $(ECO_PICTURE)
+	convert $< -resize 640x +dither -remap $< PNG8:$@

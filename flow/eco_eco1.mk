@@ -30,6 +30,7 @@ ECO_START_DB      = $(CURDIR)/build/melrose_pxe/final/melrose_pxe.odb
 ECO_START_NETLIST = $(CURDIR)/build/melrose_pxe/final/melrose_pxe.v
 ECO_START_CHAINS  = $(CURDIR)/build/flow/results/scan_chains.txt
 ECO_START_FLOORPLAN = $(CURDIR)/build/flow/results/2_floorplan.def
+ECO_START_DEF     = $(CURDIR)/build/melrose_pxe/final/melrose_pxe.def
 
 # --------------------------------------------------------------------
 # Layout

@@ -408,6 +408,13 @@ def draw(args):
         fail(f"{args.placed_def}: regions {' '.join(strangers)} are no unit of {args.floorplan}")
     cells = components(placed, sizes)
     members = group_members(placed)
+
+    # Cells that an ECO added, against the layout it started from
+    added = set()
+    if args.start_def:
+        start = {name for name, _, _ in components(read_def(args.start_def, ["COMPONENTS"]), sizes)}
+        added = {name for name, master, _ in cells
+                 if name not in start and not PHYSICAL_CLASSES & set(classes.get(master, []))}
     ports = pins(placed)
     buffers, trunk = read_trunk(args.final_def, args.trunk_prefix, sizes)
 
@@ -431,6 +438,7 @@ def draw(args):
     buffer_layer = picture.layer(INK, PAPER, 1)
     pin_layers = {unit: picture.layer(colours[unit]) for unit in units}
     pin_ink_layer = picture.layer(INK)
+    added_layer = picture.layer(INK)
     text_layer = picture.layer(INK)
 
     picture.box(die_layer, die)
@@ -454,6 +462,12 @@ def draw(args):
         else:
             picture.box(cell_layers[unit], box)
             counts[unit] += 1
+
+    # The ECO's cells over the others, a little larger so that one cell
+    # still shows at the picture's scale
+    for name, master, box in cells:
+        if name in added:
+            picture.box(added_layer, box.enlarged(1.5 * pixel, 1.5 * pixel))
 
     # Macros with short names
     pairs = settings.get("macros", {}).get("pair", [])
@@ -580,6 +594,10 @@ def draw(args):
     y -= step
     swatch(buffer_layer, 17 - buffer_half / pixel, 10 - buffer_half / pixel)
     picture.text(text_layer, f"trunk buffer {len(buffers)}", text_x, y, SMALL_PX)
+    if args.start_def:
+        y -= step
+        swatch(added_layer, 12, 6)
+        picture.text(text_layer, f"ECO cell {len(added)}", text_x, y, SMALL_PX)
 
     picture.save(args.output, frame, args.width, height)
     print(f"placement_picture: {args.output}, {args.width} x {height} px, "
@@ -597,6 +615,7 @@ def main():
     parser.add_argument("--trunk-prefix", default="clock_trunk")
     parser.add_argument("--design", default="melrose_pxe")
     parser.add_argument("--width", type=int, default=1200)
+    parser.add_argument("--start-def", help="an ECO's start layout, whose added cells are drawn in black")
     parser.add_argument("-o", "--output", required=True)
     draw(parser.parse_args())
 
