@@ -108,20 +108,28 @@ write to a read-only register, or of a write of an out-of-range value (all
 access that ends in error changes no register, and a read that ends in error
 returns zero. Unused bits read as zero.
 
-==========  ==============  ======  ===========  =====================================================
-Address     Name            Access  Reset        Content
-==========  ==============  ======  ===========  =====================================================
-0x000       ``ID``          RO      0x50580001   block identifier
-0x004       ``WINDOW``      RW      0x0000       [15:0] window start W, 1/64 sample
-0x008       ``STEP``        RW      0x000080     [23:0] unit step u
-0x00C       ``THRESHOLD``   RW      0x00001000   [31:0] stop threshold, compared with floor(P / 16)
-0x010       ``BINS``        RW      128          [7:0] delay bins B, 1 to 128, else error
-0x014       ``PATHS``       RW      8            [3:0] path limit, 1 to 8, else error
-0x020       ``STATUS``      RO      0            [0] ``clk`` side holds a configuration, [1] estimate
-                                                 running, [2] loaded symbol waiting
-0x024       ``ESTIMATES``   RO      0            [15:0] estimates completed since ``rst_n``, wrapping
-0x028       ``DROPPED``     RO      0            [15:0] symbols dropped since ``rst_n``, wrapping
-==========  ==============  ======  ===========  =====================================================
+==========  ================  ======  ===========  =====================================================
+Address     Name              Access  Reset        Content
+==========  ================  ======  ===========  =====================================================
+0x000       ``ID``            RO      by release   block identifier, 0x50580001 in releases 1.0 and 1.1
+                                                   and the 1.2 GHz grade, 0x50580002 in release 1.2
+0x004       ``WINDOW``        RW      0x0000       [15:0] window start W, 1/64 sample
+0x008       ``STEP``          RW      0x000080     [23:0] unit step u
+0x00C       ``THRESHOLD``     RW      0x00001000   [31:0] stop threshold, compared with floor(P / 16)
+0x010       ``BINS``          RW      128          [7:0] delay bins B, 1 to 128, else error
+0x014       ``PATHS``         RW      8            [3:0] path limit, 1 to 8, else error
+0x018       ``EARLY_GUARD``   RW      0            [3:0] earliest-path guard G, 0 to 15, else error,
+                                                   release 1.2 (ECO 1) only
+0x020       ``STATUS``        RO      0            [0] ``clk`` side holds a configuration, [1] estimate
+                                                   running, [2] loaded symbol waiting
+0x024       ``ESTIMATES``     RO      0            [15:0] estimates completed since ``rst_n``, wrapping
+0x028       ``DROPPED``       RO      0            [15:0] symbols dropped since ``rst_n``, wrapping
+==========  ================  ======  ===========  =====================================================
+
+``EARLY_GUARD`` exists only in release 1.2, the configuration
+``melrose_pxe_eco1``. In release 1.0, release 1.1 and the 1.2 GHz grade,
+0x018 is an unmapped address, and an access there ends in error. G acts only
+on the earliest flag of the report word (section 5).
 
 A write to a configuration register takes effect on the ``pclk`` side at
 once, and reads return it from the next access. The whole configuration is
@@ -156,29 +164,57 @@ Bits       Width  Field
 The word of an empty report has the last flag set, the tag, the sequence
 number, and zero in every other field.
 
+The earliest flag is set in one word of each report with paths. In release
+1.0, release 1.1 and the 1.2 GHz grade it marks the path of smallest delay,
+and the lowest path number among equal delays. In release 1.2 it marks the
+path of smallest delay among the paths that qualify under the guard G, with
+the same rule for equal delays. G is the value of ``EARLY_GUARD`` that the
+symbol took at its first transfer (section 4). Path 1 always qualifies. A
+later path qualifies when G is 0, or when its power C is at least
+floor(C_1 / 2**G), where C_1 is the power of path 1. C is the power of the
+strongest bin in the search that found the path, a 36-bit value inside the
+block (specification, section 16.1). With G = 0 the flag is that of release
+1.0, and with any G it never marks a delay larger than that of path 1.
+
 6. Requests that meet
 =====================
 
 The cases in which two requests can meet on one address or resource are
 listed with their outcome.
 
-=====================================================  ==========================================================
-Case                                                   Outcome
-=====================================================  ==========================================================
-Configuration write during an estimate                 the estimate keeps the copy taken at its symbol's first
-                                                       transfer; later symbols use the new values
-Configuration write while a symbol loads               that symbol keeps its copy; the next symbol uses the new
-                                                       values if they arrived before its first transfer
-Configuration write while a transfer is open           the register holds the new value; it is sent once the
-                                                       open transfer completes
-Two writes close together                              the last value written is sent; an intermediate one may
-                                                       never reach the ``clk`` side
-APB write while the ``clk`` side is in reset           completes without error; sent when the ``clk`` side asks
-STATUS read while a snapshot arrives                   returns the value held in the access phase, old or new
-Report buffer full                                     the sequencer waits; no word is lost
-Symbol ends while an estimate runs and a pair waits    ``srs_ready`` falls in the next cycle, section 2
-``rst_n`` during a report                              the report is cut off; section 3
-Two path file writes to one word in one cycle          never occurs; the RTL asserts it
-Residual read and write                                never in the same pass; the residual is written only in
-                                                       reconstruction, which reads H
-=====================================================  ==========================================================
+===============================================================  ==========================================================
+Case                                                             Outcome
+===============================================================  ==========================================================
+Configuration write during an estimate                           the estimate keeps the copy taken at its symbol's first
+                                                                 transfer; later symbols use the new values
+Configuration write while a symbol loads                         that symbol keeps its copy; the next symbol uses the new
+                                                                 values if they arrived before its first transfer
+Configuration write while a transfer is open                     the register holds the new value; it is sent once the
+                                                                 open transfer completes
+Two writes close together                                        the last value written is sent; an intermediate one may
+                                                                 never reach the ``clk`` side
+``EARLY_GUARD`` written during an estimate                       the estimate keeps the G of its copy, and later symbols
+                                                                 use the new G
+``EARLY_GUARD`` written while a symbol loads                     that symbol keeps the G of its copy, and the next symbol
+                                                                 uses the new G if it arrived before its first transfer
+``EARLY_GUARD`` write of 16 or more                              ends in error, and G keeps its value (all 32 written bits
+                                                                 count)
+APB write while the ``clk`` side is in reset                     completes without error; sent when the ``clk`` side asks
+Access in the first ``pclk`` cycle after ``presetn`` alone ends  completes with up to two wait states (section 4), and a
+                                                                 read returns the reset values, so ``EARLY_GUARD`` reads 0.
+                                                                 The running estimate and a loaded symbol keep the G of
+                                                                 their copies, and the reset configuration is sent once
+Access in the first ``pclk`` cycle after ``rst_n`` alone ends    completes without a wait state, because the ``pclk`` side
+                                                                 was not reset, and ``EARLY_GUARD`` reads the value last
+                                                                 written. A write completes without error and is sent when
+                                                                 the ``clk`` side asks for the configuration after its
+                                                                 reset. The first symbol estimated after the reset uses the
+                                                                 G that the ``clk`` side then receives
+STATUS read while a snapshot arrives                             returns the value held in the access phase, old or new
+Report buffer full                                               the sequencer waits; no word is lost
+Symbol ends while an estimate runs and a pair waits              ``srs_ready`` falls in the next cycle, section 2
+``rst_n`` during a report                                        the report is cut off; section 3
+Two path file writes to one word in one cycle                    never occurs; the RTL asserts it
+Residual read and write                                          never in the same pass; the residual is written only in
+                                                                 reconstruction, which reads H
+===============================================================  ==========================================================

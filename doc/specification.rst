@@ -303,9 +303,10 @@ register listed at edge k holds its new value from that edge on.
 ``pxe_input`` holds the SRS port register, the framing state, the roles of
 the two H pairs and the write register of the loading pair. Beside each pair
 it keeps a copy of the configuration with the symbol's tag (88 bits) and the
-symbol's subcarrier count (11 bits). The reference is split as
-``r = 64 r_high + r_low``, so the first stage adds pairs of 16x6 products and
-the second makes one wide addition.
+symbol's subcarrier count (11 bits). ECO 1 widens the copy from 88 to 92
+bits, with the guard G in bits [91:88] (section 16.2). The reference is
+split as ``r = 64 r_high + r_low``, so the first stage adds pairs of 16x6
+products and the second makes one wide addition.
 
 The pipeline below starts at the cycle of an accepted transfer.
 
@@ -662,7 +663,9 @@ wait state, because ``apb_prdata`` and ``apb_pslverr`` are decoded from the
 access phase's inputs and a write loads its register at the end of the
 access phase. On the ``clk`` side the block holds the configuration receiver,
 whose data register is the configuration that the input copies, the 16-bit
-ESTIMATES and DROPPED counters and the status sender.
+ESTIMATES and DROPPED counters and the status sender. ECO 1 adds
+``EARLY_GUARD`` as a sixth configuration register, which widens the
+configuration and its transfer from 84 to 88 bits (section 16.2).
 
 The two transfers are listed below.
 
@@ -1225,3 +1228,206 @@ The power rises by 13%, as the clock does. The leakage rises by 1%,
 because the grade's SLVT share is only 2.5 points above release 1.0's,
 far inside the 35% that the SoC's leakage budget allows.
 
+
+16. Functional ECO 1: earliest-path guard
+=========================================
+
+16.1 Function
+-------------
+
+Release 1.2 adds an earliest-path guard to release 1.0, as a functional ECO
+on release 1.0's routed layout. Its configuration is ``melrose_pxe_eco1``,
+the same top module with ``LANES`` = 4 at 941 ps. Positioning takes the
+delay of the flagged earliest path as the arrival time, so a weak path found
+ahead of the strong one (the residue of an earlier path, or noise just above
+the threshold) can move the arrival by up to the width of the window. The
+guard lets a path take the earliest flag only when its power lies within a
+programmed ratio of the strongest path's power.
+
+The guard G is held in bits [3:0] of the register ``EARLY_GUARD`` at 0x018,
+which resets to 0 and accepts the values 0 to 15 (interface specification,
+section 4). G goes to the ``clk`` side with the rest of the configuration,
+and a symbol takes it into its copy at its first transfer like the other
+fields (section 9.4), and an estimate uses that G throughout.
+
+The earliest path is chosen among the paths that qualify. C_n denotes the C
+of path n, which is the power of the strongest bin in the search that found
+that path (section 4.5). Path 0 always qualifies. A path n of 1 or more
+qualifies when G is 0, or when G is 1 to 15 and
+
+``C_n >= floor(C_0 / 2**G)``
+
+where both sides are compared as 36-bit unsigned values. The earliest path
+is the qualifying path with the smallest delay, and the lowest index among
+equal delays. Path 0 is found by the first search, on H, so it is the
+strongest peak of H, and G counts steps of about 3 dB below it. Because path
+0 always qualifies, a report with paths still flags one word. With G = 0
+every path qualifies and the rule is that of section 4.9. A block left at
+the reset value of G therefore reports as release 1.0 does, bit for bit.
+
+The changes seen at the ports are listed below.
+
+=================  ========================  ==================================
+Item               Releases 1.0 and 1.1      Release 1.2
+=================  ========================  ==================================
+``ID`` at 0x000    0x50580001                0x50580002
+Address 0x018      unmapped, ends in error   ``EARLY_GUARD``, RW, reset 0
+Earliest flag      smallest delay            smallest delay among the paths
+                                             that qualify under G
+=================  ========================  ==================================
+
+The 1.2 GHz grade keeps release 1.1's function in release 1.2. It is built
+and signed off as section 15 describes, without the guard, and its ``ID``
+reads 0x50580001.
+
+16.2 RTL change
+---------------
+
+The change is made in the APB block, the input multiplier, the peak unit
+and the sequencer. ``melrose_pxe`` and ``pxe_engine`` only connect G and C
+between them.
+
+``pxe_apb`` decodes 0x018 and holds G in a 4-bit register on ``pclk``,
+reset by ``presetn``. A write loads G when the whole 32-bit written value is
+at most 15. A larger value ends in error and leaves G unchanged, as for BINS
+and PATHS. A read returns G in bits [3:0], and the ``ID`` constant is
+0x50580002. The configuration sent to the ``clk`` side grows from 84 to 88
+bits, with G in bits [87:84] above the path limit, so the data registers of
+the configuration sender and receiver gain four bits each. The handshake is
+otherwise that of section 6.10.
+
+In ``pxe_input`` the copy beside each pair grows from 88 to 92 bits, with G
+in bits [91:88] above the tag. The engine takes G from the copy of
+``est_pair`` for the whole estimate, with the other fields.
+
+``pxe_peak`` brings out its centre power register as the 36-bit output
+``centre_power`` (``peak_power`` in the engine). In the cycle in which the
+unit signals a found path, that register holds C of the strongest bin, and
+it keeps it until the next search starts. The peak unit gains no register.
+
+``pxe_seq`` stores the guard floor ``floor(C_0 / 2**G)`` in a 36-bit
+register at path 0, in the cycle in which the peak unit signals a found path
+while the path count is zero. The floor is C_0 shifted right by G. G holds
+for the whole estimate, so the shift is made once, and no shifter lies in
+front of the compare of a later path. In the cycle of each found path, the
+compare of C with the floor is registered in two 18-bit halves, as three
+flags (upper half greater, upper half equal, lower half greater or equal),
+together with a guard-off flag that is set for path 0 or for G = 0. The path
+from the peak unit's register to these flags therefore holds an 18-bit
+compare, not a 36-bit one. In the next cycle the flags are joined, and the
+path qualifies when the guard-off flag is set, when the upper half is
+greater, or when the upper half is equal and the lower half is greater or
+equal. A pending flag marks that cycle, and when the path qualifies, the
+earliest delay and path are updated in it by release 1.0's test (path 0, or
+a delay smaller than the earliest so far).
+
+The earliest update therefore comes one cycle later than in release 1.0,
+where it was made in the cycle of ``peak_done``. Nothing at the ports can
+see that cycle. The update takes the delay that the peak unit holds until
+the next search, and the path index, which moves only after the correlation
+and the solve of the new path (section 6.4). The earliest delay and path are
+read only by the report assembly after the last solve, and by the update of
+the next path a whole search later. The state machine is unchanged, and the
+cycle counts of section 13 stand. No path of the change needs a timing
+exception, and none starts, passes or ends in the path file.
+
+16.3 New registers
+------------------
+
+The registers that the patch adds are listed below by unit, 61 flops in
+all, 53 on ``clk`` and 8 on ``pclk``.
+
+==================  ==============================================  =====  ========
+Unit                Register                                        Bits   Clock
+==================  ==============================================  =====  ========
+APB block           ``EARLY_GUARD``                                 4      ``pclk``
+APB block           configuration sender's data, bits [87:84]       4      ``pclk``
+APB block           configuration receiver's data, bits [87:84]     4      ``clk``
+Input multiplier    copy beside each pair, bits [91:88]             8      ``clk``
+Peak unit           none                                            0
+Sequencer           guard floor                                     36     ``clk``
+Sequencer           compare flags of the two halves                 3      ``clk``
+Sequencer           guard-off flag                                  1      ``clk``
+Sequencer           pending earliest update                         1      ``clk``
+Total                                                               61
+==================  ==============================================  =====  ========
+
+Only the pending flag has a reset. The other new registers are loaded before
+they are used, like the datapath registers of section 9.2. In the layout
+each new register is a scan flop.
+
+16.4 ECO method
+---------------
+
+Release 1.0 is the frozen design. Its RTL, testbench, constraints and flow
+scripts are not changed, so that ``make`` still rebuilds release 1.0's
+layout byte for byte. The ECO is built with ``make ECO=eco1`` into
+``build/melrose_pxe_eco1``, from the settings of ``flow/eco_eco1.mk``, after
+release 1.0 has been built in its own configuration. The steps are listed
+below.
+
+1. The patches in ``eco/`` (RTL, model, cases and testbench) are applied to
+   a copy of ``rtl/``, ``tb/``, ``model/`` and ``tests/`` under
+   ``build/melrose_pxe_eco1/src``. The ECO's design description,
+   ``designs/melrose_pxe_eco1.json``, lists the patched copies.
+2. The patched RTL is synthesized with release 1.0's settings and
+   constraints.
+3. Release 1.0's synthesized netlist and the new one are compared in one
+   sweep of the equivalence checker, with the registers paired by name.
+   Release 1.0's netlist first gets a stand-in for each register that only
+   the new netlist has, so that all registers pair and each point that
+   reads a new register is compared in full. The sweep lists the compare
+   points that differ, whether a register, an output port (``apb_prdata``
+   and ``apb_pslverr``, whose read mux holds ``ID``) or a clock gate enable.
+   A point that the checker leaves undecided stops the build.
+4. The fan-in cone of each changed point and of each new register, up to
+   registers, macros and ports, is copied from the new netlist into release
+   1.0's routed database, and each new cell and net takes the ECO's tag in
+   its name. A net that a cone reads from a register or port of the layout
+   joins that net. Where the new loads on such a net would add more than
+   1.5 fF of input capacitance, they are fed by one BUFx2 placed beside the
+   net's driver, in the driver's region, so that release 1.0's paths
+   through the net keep their timing. Each changed point is then rewired to its new cone, at
+   the register's data input, the clock gate's enable or the input of the
+   output port's buffer. A new register is the scan twin of the flop that
+   synthesis chose, and its clock must come from a clock port or a clock
+   gate of release 1.0.
+5. A cell whose outputs nothing reads after the rewiring is removed, and
+   then each cell that fed only removed cells. Registers, macros, clock
+   gates and the clock tree stay.
+6. Each new cell is placed at the mean position of the placed cells it
+   connects to, pulled into the region of the unit that owns it (section
+   10), and legalized onto free sites while all cells of release 1.0 are
+   locked. The unit comes from the cell's name, or from most of its
+   neighbours where the name gives none.
+7. Each new register is stitched into the nearest chain of its own clock,
+   after the nearest flop of that chain. ``pclk`` registers join only the
+   ``pclk`` chain, and no chain crosses a clock domain. The ``clk``
+   registers fill the shortest ``clk`` chains first, so that the seven
+   ``clk`` chains end within one flop of each other.
+8. Each new register joins the leaf net of the nearest register on the same
+   clock port or clock gate, and takes that register's clock arrival. The
+   rest of the tree is unchanged.
+9. The fill is removed, the nets whose pins changed lose their wires and are
+   routed again incrementally, and the fill is renewed around the new cells.
+10. Release 1.0's post-route repair and finishing stages run on the patched
+    layout, followed by the GDS, the pictures, the timing reports and the
+    hand-off views. Every cell of release 1.0 is marked dont-touch before
+    the repair, so that the repair buffers around them and resizes or moves
+    none of them.
+
+The ECO keeps release 1.0's constraints and clock. It is signed off with
+``signoff/melrose_pxe_eco1.toml``, which takes release 1.0's limits from a
+locked copy. Its frozen table starts from release 1.0's routed layout and
+keeps the ports, pins, pin order, outline, placement and clock tree. Its
+exceptions are the cells that step 5 removes, listed by name, and the new
+registers, each a new sink of the clock tree. The renewed fill keeps its
+names and places outside the new cells' sites, so it needs no exception.
+The ECO's goals allow at most
+700 added cells, set before the first layout run from the patch plan with
+room for hold and repair buffers, and no moved cell of release 1.0. The
+equivalence check compares the ECO's final netlist with the patched RTL's
+synthesized netlist, and the RTL check compares it with the patched RTL. The
+drop-in check of section 15.2 holds the ECO's abstract to release 1.0's. The
+cells added and removed, the chain lengths, the slack and the run numbers
+are given in the run record of the ECO.
