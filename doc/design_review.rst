@@ -179,3 +179,65 @@ settings carry their fixes.
      - low
      - The grade's limits take 4.52 mW and 2.26 mW, still assumed values.
      - sign-off power and drop figures of the grade, run r15
+
+3. Review of the earliest-path guard ECO
+========================================
+
+The functional ECO of release 1.2 was checked in one search for faults at
+limits, errors, resets and mode changes, and in the ECO method itself,
+against release 1.0's RTL, testbench, scan structure and floorplan. The
+width of the guard's compare, the number of new flops, the room in the
+regions of the peak unit, the sequencer and the APB block, the APB port
+budget and the timing of the later earliest update were computed again and
+found sound. The three faults below were shown with a failing case, and the
+specification, the ECO's flow and its testbench carry their fixes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 30 19
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - After the ECO, ``ID`` is read, then 5 is written to 0x018 and read
+       back. ``apb_prdata`` and ``apb_pslverr`` are decoded without a
+       register from the address and the read mux, which holds the ``ID``
+       constant. With only the changed registers' cones copied, the new
+       register takes the write, but the old decode still drives both
+       ports, so ``ID`` reads 0x50580001 and 0x018 reads 0 with an error.
+     - high
+     - Every compare point whose function changed is found by equivalence,
+       output ports and clock gate enables as well as registers, and its
+       cone is copied (specification, section 16.4).
+     - sign-off checks equiv and rtl of the ECO; bench run apb (``ID`` and
+       ``EARLY_GUARD`` read back) on the ECO netlist
+   * - E2
+     - The new ``pclk`` flops (``EARLY_GUARD`` and the four new data bits of
+       the configuration sender) are placed in the APB region, beside the
+       ``clk`` flops of the APB block's ``clk`` side, which lie on ``clk``
+       chains. Stitched into the nearest chain, a new flop can join a chain
+       of the other clock. That chain then mixes ``clk`` and ``pclk``, which
+       the scan plan forbids and the scan shift check rejects, and mode
+       shift has no hold check between the two clocks. The plan also took
+       all eight chains to be within one flop, while release 1.0 has seven
+       ``clk`` chains of 1,067 or 1,068 flops and one ``pclk`` chain of 208.
+     - high
+     - Each new flop joins the nearest chain of its own clock, ``pclk``
+       flops only the ``pclk`` chain, and the seven ``clk`` chains stay
+       within one flop of each other.
+     - scan shift simulation through every chain of the ECO netlist; chain
+       lengths in the ECO's run record
+   * - E3
+     - The apb run of release 1.0's bench lists 0x018 among the unmapped
+       addresses and expects an error there. With ``EARLY_GUARD`` at 0x018
+       the access ends without error, and the run fails on the patched RTL
+       although the RTL is right.
+     - high
+     - The bench patch also replaces 0x018 in that list by the free address
+       0x818. The regression is release 1.0's bench with its ``ID`` value
+       and that list changed, and with the guard tests added.
+     - bench run apb of the patched bench on the patched RTL and on the ECO
+       netlist

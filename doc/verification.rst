@@ -263,3 +263,117 @@ The following weaknesses were found while the faults were written.
   far inside the 379,464-cycle interval.
 * The apb run, which the design review names as the cover of S1, does not
   catch the S1 fault. The rst_pclk run does.
+
+8. Release 1.2 (ECO 1)
+======================
+
+8.1 Testbench
+-------------
+
+The regression of the earliest-path guard is release 1.0's testbench with
+the patch ``eco/tb.patch``, applied with the patched model and cases to a
+copy under ``build/melrose_pxe_eco1/src``. G resets to 0, and with G = 0
+every report of release 1.0's cases is unchanged, so the twelve runs keep
+their cases and checks. The patch changes the bench as listed below.
+
+* ``ID`` must read 0x50580002.
+* In the apb run's list of unmapped addresses, 0x018 is replaced by 0x818,
+  which differs from it in bit 11 alone.
+* ``EARLY_GUARD`` is a sixth configuration register. It is held in the
+  bench's copy of the registers with reset value 0, read back in each
+  configuration check, and written before a symbol whose record asks for
+  another G. A symbol's record in ``NAME.sym.hex`` carries G in bits [11:8]
+  of its path limit word, so the records of release 1.0's cases read G = 0
+  and their files stay as they are.
+* For G = 0 the report check of section 1.2 keeps the earliest flag on the
+  smallest delay. For G of 1 or more it asks for one flagged word whose
+  delay is not larger than that of path 1. The exact flag is checked by the
+  comparison of each word with the model's word.
+
+The guard tests are added to the apb, rst_clk and rst_pclk runs, so the ECO
+keeps twelve runs. The other nine runs are unchanged.
+
+8.2 Guard case
+--------------
+
+The tests use the case ``guard``, written by the patched case generator. Its
+seven symbols are listed below.
+
+======  ==============  =======================================================
+Tag     G               Content
+======  ==============  =======================================================
+1 to 4  0, 1, 3 and 15  one channel of 64 subcarriers with a strong late path
+                        and three weaker, earlier ones. The four values of G
+                        flag four different paths, with G = 1 on the first
+                        path found and G = 3 on the second
+5       one of 1 to 15  small powers, where the C of one path equals
+                        floor(C_0 / 2**G), so that the compare's equal case
+                        decides the flag
+6       2               1,024 subcarriers with C_0 above 2**32, where a
+                        32-bit compare would flag another path
+7       0               the reset configuration, with a weak early path whose
+                        flag a G of 3 would move
+======  ==============  =======================================================
+
+8.3 Guard tests
+---------------
+
+The tests added to the three runs are listed below. Each report is compared
+with the model's words, so an estimate that used another G than the one in
+its copy fails the run.
+
+==================  ==============================================================
+Run                 Added checks
+==================  ==============================================================
+``+test=apb``       ``EARLY_GUARD`` written with every value from 0 to 15 and read
+                    back, then G = 5 and PATHS = 3 written and the configuration
+                    read back. Writes of 16, 17, 0x1F, 0x100, 0x80000005 and
+                    0xFFFFFFFF end in error and leave G at 5. A read of 0x019 and
+                    writes to 0x01A and 0x01B end in error. Then the seven guard
+                    symbols, each with its G. G written while an estimate runs:
+                    the G = 1 symbol, then G = 3 written after its last transfer
+                    and before any word of its report is accepted, and the next
+                    symbol 10 ``pclk`` periods after the write. G written while a
+                    symbol loads: the G = 3 symbol with 8 idle cycles between
+                    transfers, and G = 1 written after its first transfer and at
+                    least 10 ``pclk`` periods before its last. The estimate and
+                    the loading symbol keep the G of their copies, and the symbol
+                    after each uses the new G
+``+test=rst_clk``   The G = 3 symbol is estimated, then sent again with no write,
+                    and ``rst_n`` is asserted right after its last transfer, while
+                    its estimate runs, for three ``pclk`` edges and 2.61 ns.
+                    ``EARLY_GUARD`` read in the first ``pclk`` cycle after the
+                    release still holds 3, and the configuration is read back.
+                    After one dropped transfer the same symbol runs with no write,
+                    so the ``clk`` side must have asked for the whole
+                    configuration, G included. Then the symbol is sent with 4 idle
+                    cycles between transfers, ``rst_n`` is asserted after its 16th
+                    transfer for four ``pclk`` edges and 5.13 ns, and G = 1 is
+                    written in the first ``pclk`` cycle after the release. The
+                    configuration is read back, and the G = 1 symbol runs with no
+                    further write. The status and counters are checked after each
+                    part
+``+test=rst_pclk``  The G = 3 symbol is estimated, then sent again with no write,
+                    and ``presetn`` is asserted right after its last transfer,
+                    while its estimate runs, for two ``pclk`` edges and 3.1 ns.
+                    ``EARLY_GUARD`` read in the first ``pclk`` cycle after the
+                    release gives 0, the configuration reads its reset values, and
+                    the running estimate keeps G = 3. The symbol of tag 7 then
+                    runs with no write on the reset configuration that ``presetn``
+                    sent, where a stale G of 3 would move its flag
+==================  ==============================================================
+
+8.4 Running and sign-off
+------------------------
+
+The ECO's design description, ``designs/melrose_pxe_eco1.json``, lists the
+patched RTL, bench and model. Its twelve runs are release 1.0's plusargs,
+with the same tests and seeds, and each adds
+``+cases=build/melrose_pxe_eco1/src/tests/cases``, because the patched cases
+lie in the build folder.
+
+Continuous integration runs the lock, design and bench checks of the ECO and
+the synthesis of the patched RTL with its equivalence proof and the early
+sign-off run. Coverage and mutants run on the patched RTL in the ECO's whole
+sign-off run, which also runs the bench on the ECO's synthesized and final
+netlists. Their figures are given in the run record of the ECO.
