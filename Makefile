@@ -172,7 +172,7 @@ ci-function:
 ci-grade-%:
 	$(MAKE) GRADE=$* ci-function ci-layout
 
-ci-eco-%:
+$(addprefix ci-eco-,$(ECOS)): ci-eco-%:
 	$(MAKE) ECO=$* ci-function ci-eco
 
 ci-layout: flow

@@ -542,12 +542,15 @@ detailed_route \
 # Summary and database
 # --------------------------------------------------------------------
 
-# The start cells are dont-touch from here on, so that the repair stage
-# after this one buffers around them but resizes and moves none. Without
-# it the repair resized one cell of the sequencer and moved two others by
-# a site.
+# The start cells are dont-touch and locked from here on, so that the
+# repair stage after this one buffers around them but resizes and moves
+# none. Without the first the repair resized one cell of the sequencer and
+# moved two others by a site; with it alone, the legalizing of a hold
+# buffer still moved one inverter of the sequencer by a site (run r19).
 foreach inst [$block getInsts] {
-    if {[dict exists $start_cells [$inst getName]]} { $inst setDoNotTouch 1 }
+    if {![dict exists $start_cells [$inst getName]]} continue
+    $inst setDoNotTouch 1
+    if {[$inst getPlacementStatus] eq "PLACED"} { $inst setPlacementStatus LOCKED }
 }
 
 set added 0

@@ -142,7 +142,7 @@ needs   = ["build/melrose_pxe_eco1/final/melrose_pxe.v"]
 # chain, its successor fed from its predecessor
 [[fault]]
 name    = "new_flop_unchained"
-build   = "python3 tests/faults/bypass_scan_flop.py build/melrose_pxe_eco1/final/melrose_pxe.v --instance u_apb.early_guard[0]$_DFFE_PP_"
+build   = "python3 tests/faults/bypass_scan_flop.py build/melrose_pxe_eco1/final/melrose_pxe.v --instance 'u_apb.early_guard[0]$_DFFE_PP_'"
 command = "NETLIST_SIM=tools/netlist_sim.sh python3 flow/scan_shift.py build/melrose_pxe_eco1/final/melrose_pxe.v --models $FLOW_HOME/platforms/asap7/verilog/stdcell --macro-models rtl/sim/fakeram_256x64.sv rtl/sim/fakeregfile_128x64.sv --bench tests/scan_shift_tb.sv --work build/melrose_pxe_eco1/backend/scan_shift"
 says    = "scan_shift: FAIL"
 needs   = ["build/melrose_pxe_eco1/final/melrose_pxe.v"]
