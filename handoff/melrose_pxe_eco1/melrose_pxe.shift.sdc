@@ -61,9 +61,9 @@ set clk_inputs  [get_ports {srs_valid srs_data[*] srs_tag[*] srs_last rpt_ready 
 set clk_outputs [get_ports {srs_ready rpt_valid rpt_data[*] scan_out[0] scan_out[1] scan_out[2] scan_out[3]
                             scan_out[4] scan_out[5] scan_out[6]}]
 # Budgets on clk count from this register, the nearest to the mean
-# arrival at every corner: 254.1, 195.3, 163.7 ps at SS, TT, FF,
+# arrival at every corner: 254.1, 194.9, 163.9 ps at SS, TT, FF,
 # against means of 254.3, 195.1, 163.8 ps
-set clk_reference [get_pins {u_engine.u_pathfile.g_entry[34].entry_word[29]$_DFF_P_/CLK}]
+set clk_reference [get_pins {u_engine.u_seq.mem_wr_data[50]$_DFFE_PP_/CLK}]
 
 set_input_delay  -clock clk -reference_pin $clk_reference   -max 4500 $clk_inputs
 set_input_delay  -clock clk -reference_pin $clk_reference   -min 0    $clk_inputs
@@ -77,7 +77,7 @@ set_output_delay -clock clk -reference_pin $clk_reference   -min 0    $clk_outpu
 set pclk_inputs  [get_ports {apb_psel apb_penable apb_pwrite apb_paddr[*] apb_pwdata[*] scan_in[7]}]
 set pclk_outputs [get_ports {apb_prdata[*] apb_pready apb_pslverr scan_out[7]}]
 # Budgets on pclk count from this register, the nearest to the mean
-# arrival at every corner: 104.9, 77.0, 62.4 ps at SS, TT, FF,
+# arrival at every corner: 104.9, 77.1, 62.4 ps at SS, TT, FF,
 # against means of 105.9, 78.7, 64.8 ps
 set pclk_reference [get_pins {u_apb.config_req_before$_DFF_P_/CLK}]
 
