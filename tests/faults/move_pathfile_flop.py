@@ -21,7 +21,7 @@ def main():
     text = path.read_text()
     dbu = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
     region = re.search(r"^\s*- pathfile \(\s*(\d+)\s+(\d+)\s*\)", text, re.M)
-    flop = re.search(r"^(\s*- u_engine\.u_pathfile\.\S+ (?:SDF|DFF)\S* \+ PLACED \(\s*)(\d+)(\s+\d+\s*\))", text, re.M)
+    flop = re.search(r"^(\s*- u_engine\.u_pathfile\.\S+ (?:SDF|DFF)\S* \+ (?:PLACED|FIXED) \(\s*)(\d+)(\s+\d+\s*\))", text, re.M)
     if not region or not flop:
         sys.exit(f"move_pathfile_flop: no path file region or flop in {path}")
 
