@@ -397,3 +397,70 @@ grade differ from release 1.0's in the ``clk`` period of mode func and
 in the reference registers that the port budgets are written against.
 Port budgets in absolute time are the same, so the SoC's budgets need no
 change, but the SoC must close its side of the ``clk`` paths at 833 ps.
+
+12. Release 1.2: the earliest-path guard
+========================================
+
+Release 1.2 is release 1.0's block with ECO 1, the earliest-path guard,
+made on release 1.0's routed layout (specification, section 16). Its
+configuration is ``melrose_pxe_eco1``, and its views are in
+``handoff/melrose_pxe_eco1/``. ``make ECO=eco1 handoff`` builds them with
+the GDS, netlist and SPEF into ``build/melrose_pxe_eco1/handoff``. The
+cell name in every view is ``melrose_pxe``. The 1.2 GHz grade keeps
+release 1.1's function and has no guard.
+
+Software sees two changes. ``ID`` reads 0x50580002, and the register
+``EARLY_GUARD`` at 0x018 holds the guard G in bits [3:0], with reset 0
+(interface specification, section 4). With G at 0 every report is
+release 1.0's bit for bit, so software that never writes 0x018 runs as
+before, apart from the ``ID`` value. To use the guard, write G with the
+other configuration registers in step 2 of section 9; a symbol takes it
+at its first transfer like the other fields.
+
+The items below are equal to release 1.0's, so release 1.2 takes the same
+slot in the SoC.
+
+================================  ======================================================
+Item                              Equal to release 1.0
+================================  ======================================================
+Outline and abstract              the same LEF, byte for byte
+Signal pins                       every pin on the same edge, layer and rectangle
+Supply straps                     the 17 M7 straps of ``VDD`` and of ``VSS``
+Port budgets                      SRS 375 ps, reports 470 ps, APB 3.6 ns outside
+Clocks                            ``clk`` at 941 ps, ``pclk`` at 8 ns, shift and capture at
+                                  10 ns, and the same clock tree
+Cycle counts                      236,314 cycles for the throughput case
+================================  ======================================================
+
+The items below differ. The figures of release 1.2 come from run r20,
+the ECO's whole sign-off on commit ``5c2a838``.
+
+=========================  ==============================  ==============================  ==============
+Item                       Release 1.0 (run r06)           Release 1.2 (run r20)           Status
+=========================  ==============================  ==============================  ==============
+``ID``                     0x50580001                      0x50580002                      register
+0x018                      unmapped, ends in error         ``EARLY_GUARD``                 register
+Cells                      48,424                          48,963, of which 621 added      measured
+                                                           and 82 removed by the ECO
+Scan chains                ``clk`` 1,067 or 1,068 flops,   ``clk`` 1,074 or 1,075 flops,   measured
+                           ``pclk`` 208                    ``pclk`` 216
+``clk`` insertion          310.8 ps at SS                  312.6 ps at SS                  measured
+``clk`` skew               58.4 ps at SS                   59.9 ps at SS                   measured
+Setup, func, SS            +64.0 ps                        +64.0 ps                        measured
+Hold, every mode, FF       +6.0 ps                         +3.2 ps                         measured
+Power on the workload      64.8 mW at TT                   64.8 mW at TT                   estimate
+Leakage at TT              1.04 mW                         1.04 mW                         measured
+Static drop                1.09% (7.65 mV), limit 2%       1.09% (7.65 mV), limit 2%       measured
+=========================  ==============================  ==============================  ==============
+
+The test program must take the new chain lengths; the chains keep their
+ports and clocks, and no chain crosses a clock domain. The block's own
+drop stays at release 1.0's 1.09%, so the SoC grid keeps its 0.91%
+share of the 2% limit. The timing models and the stand-alone SDCs are
+the ECO's own, written from its layout as release 1.0's are (section 2),
+and the view check holds the models to flat timing within the same
+tolerances, at most 12.6 ps pessimistic. The SDCs' APB budgets count from
+``u_apb.config_req_before``, whose clock arrives 2.4 ps before the mean
+of ``pclk`` at FF. At FF they give the APB inputs up to 5.1 ps more setup
+slack than the sign-off, against the 5 ps that the project's hand-off
+check allows (release 1.0: 4.3 ps), which is an open item of release 1.2.

@@ -12,7 +12,11 @@ configuration, written by the sign-off command's ``--record``. Runs r01
 to r07 built release 1.0 (``melrose_pxe``, 941 ps), and runs r08 on
 the 1.2 GHz grade (``melrose_pxe_1200mhz``, 833 ps), whose slack is
 read at 833 ps. Run r08 timed release 1.0's layout at 833 ps, and run r17
-is release 1.0's release run of release 1.1. Slack is at
+is release 1.0's release run of release 1.1. Runs r18 to r20 built and
+signed off ECO 1 (``melrose_pxe_eco1``, 941 ps) on release 1.0's routed
+layout; the WNS and hold of run r18 are the flow's own timer after the
+repair stage, and no ECO run has a global route of its own, so overflow
+does not apply. Slack is at
 the SS corner for ``clk`` in mode ``func``, with the SDC's derates and
 uncertainty, and hold is the worst of every mode at FF. Overflow counts
 the gcell edges over capacity at the end of global routing. A dash means
@@ -42,4 +46,12 @@ r14   e9c413c  routed          +18.6   0       +4.1     0         0         -   
 r15   24f7a90  sign-off PASS   +27.1   0       +6.4     0         0         7,312 cells   49,270
 r16   019b6d9  release PASS    +27.1   0       +6.4     0         0         7,312 cells   49,270
 r17   019b6d9  release PASS    +64.0   0       +6.0     0         0         7,242 cells   48,424
+r18a  tree     ECO repaired    -62.5   -       +4.0     -         -         -             -
+r18b  tree     ECO repaired    +3.4    0       +4.5     -         -         -             -
+r18c  tree     ECO repaired    -2.2    -       +4.2     -         -         -             -
+r18d  tree     ECO repaired    +10.2   0       +4.5     -         -         -             -
+r18e  98fa099  ECO repaired    +10.2   0       +4.5     -         -         -             -
+r18f  d171dd6  ECO finished    +56.2   0       +3.8     -         0         -             48,954
+r19   d171dd6  sign-off FAIL   +64.0   0       +3.3     -         0         7,307 cells   48,963
+r20   5c2a838  sign-off FAIL   +64.0   0       +3.2     -         0         7,308 cells   48,963
 ====  =======  ==============  ======  ======  =======  ========  ========  ============  ======
