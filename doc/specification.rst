@@ -1431,3 +1431,42 @@ synthesized netlist, and the RTL check compares it with the patched RTL. The
 drop-in check of section 15.2 holds the ECO's abstract to release 1.0's. The
 cells added and removed, the chain lengths, the slack and the run numbers
 are given in the run record of the ECO.
+
+16.5 Layout and figures
+-----------------------
+
+The picture below shows the ECO's layout by unit, with the cells that the
+ECO added in black. Most of them lie in the sequencer's band under the
+peak unit, where the guard's compare and the earliest update are, and in
+the APB block; a few lie in the input multiplier's region beside the
+pairs' copies and in the peak unit.
+
+.. figure:: placement_eco1.png
+
+   Placement of ECO 1, with the added cells in black (``make ECO=eco1
+   doc/placement_eco1.png``)
+
+The main figures of the ECO's sign-off (run r20, commit ``5c2a838``) are
+listed below beside release 1.0's (run r06).
+
+=================================  ==================  ==================
+Figure                             Release 1.0         ECO 1
+=================================  ==================  ==================
+Setup, func, SS                    +64.0 ps            +64.0 ps
+Hold, every mode, FF               +6.0 ps             +3.2 ps
+Cells                              48,424              48,963
+Cells added and removed            -                   621 and 82
+Start cells moved or resized       -                   0
+``clk`` chains                     1,067 or 1,068      1,074 or 1,075
+``pclk`` chain                     208                 216
+``clk`` insertion delay and skew   310.8 and 58.4 ps   312.6 and 59.9 ps
+Static drop                        1.09%               1.09%
+=================================  ==================  ==================
+
+The worst setup path is release 1.0's, in the solver. The worst hold path
+is the scan input of a new flop of the guard floor, which the stitching
+put after a data flop of the configuration receiver. The hand-off SDC of
+the ECO misses the project's own 5 ps tolerance against the sign-off's
+port slacks by 0.09 ps at FF, on the APB inputs, because its ``pclk``
+reference register arrives 2.4 ps before the mean at FF; this is an open
+item of release 1.2 (integration notes, section 12).
