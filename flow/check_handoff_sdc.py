@@ -13,7 +13,8 @@ from pathlib import Path
 # reference register serves all corners, where the sign-off takes the
 # nearest one at each. On the small pclk tree no register lies within a
 # few ps of the sign-off's pick at all three corners: the APB ports read
-# 4.3 ps apart at FF.
+# 4.3 ps apart at FF in release 1.0, and 5.1 ps in the ECO until its
+# hand-off took the register nearest the sign-off's picks (4.1 ps at TT).
 SLACK_TOLERANCE_PS = 5.0
 
 SESSION_TIMEOUT_S = 1800

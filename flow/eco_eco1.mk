@@ -64,3 +64,12 @@ CI_FUNCTION    = lock,design,bench
 # The ECO keeps release 1.0's slot, which the drop-in check holds its
 # abstract to
 OUTLINE_LEF    = $(CURDIR)/handoff/melrose_pxe.lef
+
+# The ECO's eight new pclk flops left the mean pclk arrival in the gap
+# between the tree's two groups of leaves at FF, where the register
+# nearest the mean at every corner sits 2.4 ps from it and the sign-off
+# takes a register of the other group. Its hand-off SDC therefore names
+# the register nearest to the sign-off's own pick at every corner.
+# Release 1.0 and the grade keep the rule that their hand-off was built
+# with.
+HANDOFF_REFERENCE = signoff

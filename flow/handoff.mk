@@ -12,6 +12,11 @@ HANDOFF_CORNERS  ?= SS TT FF
 HANDOFF_MODES    ?= func shift capture
 HANDOFF_SIGNOFF  ?= $(CURDIR)/build/signoff/$(CONFIG)/timing
 CAPTURE_SDC      ?= constraints/$(DESIGN).capture.sdc
+# How the hand-off SDC picks the one reference register of each clock:
+# mean, the register nearest the mean arrival at every corner; signoff,
+# the register nearest, at every corner, to the one that the sign-off
+# takes at that corner (see handoff_sdc.tcl)
+HANDOFF_REFERENCE ?= mean
 
 # OpenROAD, for the parasitics and the timing the views are held to: its
 # extraction equals the sign-off's line for line, and the router's own
@@ -47,7 +52,7 @@ handoff: $(HANDOFF_VIEWS)
 
 $(LAYOUT_STAMPS)/handoff: FORCE
 	@mkdir -p $(HANDOFF_WORK) $(LAYOUT_LOGS)
-	@$(STAMP) $@ --values "$(TOOL_VERSION) $(HANDOFF_CORNERS) $(HANDOFF_MODES) $(HANDOFF_LEFS)" \
+	@$(STAMP) $@ --values "$(TOOL_VERSION) $(HANDOFF_CORNERS) $(HANDOFF_MODES) $(HANDOFF_LEFS) $(HANDOFF_REFERENCE)" \
 	    $(FINAL_DIR)/$(DESIGN).def $(FINAL_DIR)/$(DESIGN).odb $(FINAL_DIR)/$(DESIGN).gds $(FINAL_DIR)/$(DESIGN).v \
 	    $(FUNC_SDC) $(SHIFT_SDC) $(CAPTURE_SDC) flow/handoff.tcl flow/handoff_sdc.tcl flow/handoff_sdc.py
 
@@ -77,13 +82,27 @@ $(HANDOFF_SPEFS): $(HANDOFF_WORK)/$(DESIGN).spef
 # --------------------------------------------------------------------
 
 # Each mode's reference registers come from a session with all three
-# corners, then the SDC is written out without the sign-off's helper
+# corners, then the SDC is written out without the sign-off's helper.
+# Under the rule signoff, sessions of one corner each first find the
+# register that the sign-off takes at that corner.
+handoff_chosen    = $(if $(filter signoff,$(HANDOFF_REFERENCE)),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_WORK)/$(1)_$(corner).chosen))
+
+$(HANDOFF_WORK)/%.chosen: $(HANDOFF_WORK)/$(DESIGN).spef $(handoff_run_libs)
+	@echo "$@"; $(handoff_env) HANDOFF_STEP=corner_references HANDOFF_CORNER=$(lastword $(subst _, ,$*)) \
+	    HANDOFF_MODE_SDC=$(call handoff_sdc_of,$(firstword $(subst _, ,$*))) HANDOFF_CHOSEN=$@ \
+	    $(TIMER) flow/handoff_sdc.tcl > $(LAYOUT_LOGS)/handoff_chosen_$*.log 2>&1 \
+	    || { tail -20 $(LAYOUT_LOGS)/handoff_chosen_$*.log; rm -f $@; exit 1; }
+
+$(foreach mode,$(HANDOFF_MODES),$(eval $(HANDOFF_WORK)/$(mode).picks: $(call handoff_chosen,$(mode))))
+
 $(HANDOFF_WORK)/%.picks: $(HANDOFF_WORK)/$(DESIGN).spef $(handoff_run_libs)
 	@echo "$@"; $(handoff_env) HANDOFF_STEP=references HANDOFF_MODE_SDC=$(call handoff_sdc_of,$*) HANDOFF_PICKS=$@ \
+	    HANDOFF_REFERENCE=$(HANDOFF_REFERENCE) \
+	    $(foreach corner,$(HANDOFF_CORNERS),HANDOFF_CHOSEN_$(corner)=$(HANDOFF_WORK)/$*_$(corner).chosen) \
 	    $(TIMER) flow/handoff_sdc.tcl > $(LAYOUT_LOGS)/handoff_sdc_$*.log 2>&1 \
 	    || { tail -20 $(LAYOUT_LOGS)/handoff_sdc_$*.log; rm -f $@; exit 1; }
 
-.SECONDARY: $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_WORK)/$(mode).picks)
+.SECONDARY: $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_WORK)/$(mode).picks $(call handoff_chosen,$(mode)))
 
 $(HANDOFF_DIR)/$(DESIGN).%.sdc: $(HANDOFF_WORK)/%.picks
 	python3 flow/handoff_sdc.py $(call handoff_sdc_of,$*) --picks $< --corners "$(HANDOFF_CORNERS)" -o $@ \

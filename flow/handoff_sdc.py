@@ -26,7 +26,14 @@ def read_picks(path):
         clock, pin, *rest = split_tcl_list(line)
         if clock in picks:
             fail(f"{path}: two reference registers for {clock}")
-        picks[clock] = (pin, dict(pairs(split_tcl_list(rest[0]))), dict(pairs(split_tcl_list(rest[1]))))
+        if len(rest) == 2:
+            rule = None
+        elif len(rest) == 5 and rest[2] == "signoff":
+            words = split_tcl_list(rest[4])
+            rule = (float(rest[3]), dict(zip(words[::2], words[1::2])))
+        else:
+            fail(f"{path}: unparsed line '{line}'")
+        picks[clock] = (pin, dict(pairs(split_tcl_list(rest[0]))), dict(pairs(split_tcl_list(rest[1]))), rule)
     return picks
 
 
@@ -79,12 +86,23 @@ def standalone(text, source_name, picks, corners):
 
     def anchor_lines(match):
         clock = match.group("clock")
-        pin, latency, mean = picks[clock]
+        pin, latency, mean, rule = picks[clock]
         figures = ", ".join(f"{latency[corner]:.1f}" for corner in corners)
         means = ", ".join(f"{mean[corner]:.1f}" for corner in corners)
-        return (f"# Budgets on {clock} count from this register, the nearest to the mean\n"
-                f"# arrival at every corner: {figures} ps at {', '.join(corners)},\n"
-                f"# against means of {means} ps\n"
+        if rule is None:
+            return (f"# Budgets on {clock} count from this register, the nearest to the mean\n"
+                    f"# arrival at every corner: {figures} ps at {', '.join(corners)},\n"
+                    f"# against means of {means} ps\n"
+                    f"set {clock}_reference [get_pins {{{pin}}}]")
+        off, signoff = rule
+        if set(signoff) != set(corners):
+            fail(f"{source_name}: sign-off picks of {clock} at {sorted(signoff)}, not at every corner")
+        named = "".join(f"\n#   {corner}: {signoff[corner]}" for corner in corners)
+        return (f"# Budgets on {clock} count from this register, the nearest, early and\n"
+                f"# late, to the register that the sign-off takes at each corner (at\n"
+                f"# most {off:.1f} ps apart):{named}\n"
+                f"# It arrives at {figures} ps at {', '.join(corners)}, against means of\n"
+                f"# {means} ps\n"
                 f"set {clock}_reference [get_pins {{{pin}}}]")
 
     text = ANCHOR.sub(anchor_lines, text)

@@ -55,10 +55,15 @@ set clk_inputs  [get_ports {rst_n srs_valid srs_data[*] srs_tag[*] srs_last rpt_
                             scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
 set clk_outputs [get_ports {srs_ready rpt_valid rpt_data[*] scan_out[0] scan_out[1] scan_out[2] scan_out[3]
                             scan_out[4] scan_out[5] scan_out[6]}]
-# Budgets on clk count from this register, the nearest to the mean
-# arrival at every corner: 254.1, 194.9, 163.9 ps at SS, TT, FF,
-# against means of 254.3, 195.1, 163.8 ps
-set clk_reference [get_pins {u_engine.u_seq.mem_wr_data[50]$_DFFE_PP_/CLK}]
+# Budgets on clk count from this register, the nearest, early and
+# late, to the register that the sign-off takes at each corner (at
+# most 0.8 ps apart):
+#   SS: u_membank.g_access[0].wdata_value[55]$_DFF_P_/CLK
+#   TT: u_engine.g_lane[3].u_lane.g_slot[0].gain_word[30]$_DFF_P_/CLK
+#   FF: u_engine.u_peak.square[17]$_DFF_P_/CLK
+# It arrives at 254.8, 195.2, 163.6 ps at SS, TT, FF, against means of
+# 254.3, 195.1, 163.8 ps
+set clk_reference [get_pins {u_engine.u_pathfile.g_path[0].gain_word[29]$_DFF_P_/CLK}]
 
 set_input_delay  -clock clk -reference_pin $clk_reference   -max 4500 $clk_inputs
 set_input_delay  -clock clk -reference_pin $clk_reference   -min 0    $clk_inputs
@@ -71,10 +76,15 @@ set_output_delay -clock clk -reference_pin $clk_reference   -min 0    $clk_outpu
 
 set pclk_inputs  [get_ports {presetn apb_psel apb_penable apb_pwrite apb_paddr[*] apb_pwdata[*] scan_in[7]}]
 set pclk_outputs [get_ports {apb_prdata[*] apb_pready apb_pslverr scan_out[7]}]
-# Budgets on pclk count from this register, the nearest to the mean
-# arrival at every corner: 104.9, 77.1, 62.4 ps at SS, TT, FF,
-# against means of 105.9, 78.7, 64.8 ps
-set pclk_reference [get_pins {u_apb.config_req_before$_DFF_P_/CLK}]
+# Budgets on pclk count from this register, the nearest, early and
+# late, to the register that the sign-off takes at each corner (at
+# most 4.1 ps apart):
+#   SS: u_apb.config_req_before$_DFF_P_/CLK
+#   TT: u_apb.config_req_before$_DFF_P_/CLK
+#   FF: u_apb.u_config_send.data[34]$_DFF_P_/CLK
+# It arrives at 107.9, 81.0, 67.5 ps at SS, TT, FF, against means of
+# 105.9, 78.7, 64.8 ps
+set pclk_reference [get_pins {u_apb.u_status_receive.data[25]$_DFF_P_/CLK}]
 
 set_input_delay  -clock pclk -reference_pin $pclk_reference -max 4500 $pclk_inputs
 set_input_delay  -clock pclk -reference_pin $pclk_reference -min 0    $pclk_inputs
