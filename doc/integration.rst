@@ -407,7 +407,9 @@ configuration is ``melrose_pxe_eco1``, and its views are in
 ``handoff/melrose_pxe_eco1/``. ``make ECO=eco1 handoff`` builds them with
 the GDS, netlist and SPEF into ``build/melrose_pxe_eco1/handoff``. The
 cell name in every view is ``melrose_pxe``. The 1.2 GHz grade keeps
-release 1.1's function and has no guard.
+release 1.1's function and has no guard. The release commit is
+``de4a13d``; its release run r21 signed off release 1.0 and the ECO from
+a clean checkout, and run r22 the grade (release notes, section 6).
 
 Software sees two changes. ``ID`` reads 0x50580002, and the register
 ``EARLY_GUARD`` at 0x018 holds the guard G in bits [3:0], with reset 0
@@ -459,8 +461,17 @@ drop stays at release 1.0's 1.09%, so the SoC grid keeps its 0.91%
 share of the 2% limit. The timing models and the stand-alone SDCs are
 the ECO's own, written from its layout as release 1.0's are (section 2),
 and the view check holds the models to flat timing within the same
-tolerances, at most 12.6 ps pessimistic. The SDCs' APB budgets count from
-``u_apb.config_req_before``, whose clock arrives 2.4 ps before the mean
-of ``pclk`` at FF. At FF they give the APB inputs up to 5.1 ps more setup
-slack than the sign-off, against the 5 ps that the project's hand-off
-check allows (release 1.0: 4.3 ps), which is an open item of release 1.2.
+tolerances, at most 12.6 ps pessimistic. One rule differs: the eight
+new ``pclk`` flops left the mean ``pclk`` arrival in the gap between the
+tree's two groups of leaves at FF, so the register nearest the mean at
+every corner (``u_apb.config_req_before``, 2.4 ps early at FF) and the
+register that the sign-off takes at FF lie in different groups, and the
+APB budgets counted from the first gave up to 5.1 ps more setup slack
+than the sign-off. The ECO's SDCs therefore count each clock's budgets
+from the register nearest, at every corner, to the register that the
+sign-off takes at that corner: ``pclk`` from
+``u_apb.u_status_receive.data[25]``, at most 4.1 ps from the sign-off's
+picks, and ``clk`` from ``u_engine.u_pathfile.g_path[0].gain_word[29]``,
+at most 0.8 ps. Each SDC names the three picks in a comment. Against the
+sign-off's port slacks they are now at most 4.1 ps apart, and on the
+pessimistic side (TT), within the project's 5 ps.

@@ -175,3 +175,101 @@ below in place of release 1.0's.
   timing, at the ``rpt_ready`` hold arc at SS.
 * The grade keeps +27.1 ps of setup at SS, against +64.0 ps for release
   1.0, so the SoC's ``clk`` must meet the same 28 ps of uncertainty.
+
+6. Release 1.2
+==============
+
+Release 1.2 adds ECO 1, ``melrose_pxe_eco1``: release 1.0 with the
+earliest-path guard (register ``EARLY_GUARD`` at 0x018, ``ID``
+0x50580002), made as a functional ECO on release 1.0's routed layout
+(specification, section 16). Release 1.0 and the 1.2 GHz grade are
+unchanged: their RTL, constraints, layouts and hand-off views are those
+of sections 1 and 5, and a build from this release gives their record
+figures and, byte for byte, their hand-off views. The grade keeps release 1.1's function and has no
+guard. The release commit is ``de4a13d``. It was built from clean
+checkouts with ``make signoff SIGNOFF_FLAGS=--release`` (release 1.0,
+then the ECO on its layout) in run r21, and with ``make signoff
+GRADE=1200mhz SIGNOFF_FLAGS=--release`` in run r22, with nothing in
+``tb/pending``.
+
+6.1 Contents
+------------
+
+The release adds the files below to those of sections 2 and 5.1.
+
+=============================================  ======================================================
+File                                           Content
+=============================================  ======================================================
+``eco/``                                       the change as patches of the RTL, the model, the cases
+                                               and the testbench, applied to a copy of the frozen tree
+``flow/eco.mk``, ``flow/eco_eco1.mk``          the ECO's make stages and its settings
+``flow/eco_patch.py``, ``flow/eco_patch.tcl``  the patch stage on release 1.0's routed database: cone
+                                               copy, dead-cell sweep, placement, scan stitch, clock,
+                                               incremental route
+``flow/unit_slack.tcl``                        slack by unit before and after the patch
+``tools/eco.mk``, ``tools/eco_points.py``      the sweep of the equivalence checker that finds the
+                                               changed compare points
+``signoff/melrose_pxe_eco1.toml``              the ECO's sign-off configuration, with the [frozen]
+                                               table on release 1.0's final layout
+``designs/melrose_pxe_eco1.json``              the ECO's design description, on the patched RTL
+``handoff/melrose_pxe_eco1/``                  LEF abstract (release 1.0's byte for byte), timing
+                                               models at SS, TT and FF, and stand-alone SDCs of func,
+                                               shift and capture
+GDS, netlist, SPEF                             built by ``make ECO=eco1 handoff`` in
+                                               ``build/melrose_pxe_eco1/handoff/``
+``runs/signoff.csv``                           sign-off record of runs r06, r15 and r20
+=============================================  ======================================================
+
+The integration notes, section 12, list what differs from release 1.0
+and what is equal.
+
+6.2 Sign-off record
+-------------------
+
+Run r20 was the ECO's whole sign-off on the layout of commit
+``5c2a838``, whose figures are the ECO's record; it failed only a
+project fault whose script did not read a locked cell, mended before
+the release. Run r21's ECO part repeated the whole sign-off with the
+release bars on the release commit and ended with ``SIGNOFF PASS
+melrose_pxe_eco1: 32 passed; not applicable: antenna, levels``, its
+record check equal to run r20. Release 1.0's part ended with ``SIGNOFF
+PASS melrose_pxe: 31 passed; not applicable: frozen, antenna, levels``
+and run r22 with ``SIGNOFF PASS melrose_pxe_1200mhz: 31 passed; not
+applicable: frozen, antenna, levels``, each record check equal to its
+configuration's record. Every own check, both hand-off checks, the
+risk-path report and the drop-in checks passed. The ECO's main figures,
+equal in runs r20 and r21, are listed below.
+
+=======================================  =========================
+Figure                                   Runs r20 and r21
+=======================================  =========================
+Setup slack, func, SS                    +64.0 ps at 941 ps
+Hold slack, every mode, FF               +3.2 ps
+Shift and capture setup, SS              +471.3 ps at 10 ns
+Estimate of 816 subcarriers, 8 paths     236,314 cycles
+Cells added, removed (frozen)            621, 82
+Start cells moved or resized             0, 0
+Placed cells                             48,963
+Static IR drop                           1.09% (7.65 mV)
+Power on the workload                    64.8 mW, 1.04 mW leakage
+=======================================  =========================
+
+6.3 Known limitations
+---------------------
+
+Every limitation of section 4 holds for the ECO too, with these in
+addition or in place of release 1.0's figures.
+
+* The ECO's hold slack is +3.2 ps at FF, on the scan input of the new
+  flop ``u_engine.u_seq.guard_floor[7]``, against +6.0 ps for release 1.0.
+* The RTL equivalence check rested 195 of 23,958 compare points on
+  20,000 random cycles instead of a proof.
+* The ECO's hand-off SDCs count their port budgets from the register
+  nearest, at every corner, to the one that the sign-off takes there,
+  where release 1.0's count from the register nearest the mean arrival;
+  they give the sign-off's port slacks within 4.1 ps, on the pessimistic
+  side.
+* The bench shows that the guard comes back after ``rst_n`` alone, but no
+  fault or mutant was seen to fail that test.
+* The four surviving mutants are release 1.0's; none lies in the change.
+* The grade has no guard.

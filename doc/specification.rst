@@ -1465,8 +1465,9 @@ Static drop                        1.09%               1.09%
 
 The worst setup path is release 1.0's, in the solver. The worst hold path
 is the scan input of a new flop of the guard floor, which the stitching
-put after a data flop of the configuration receiver. The hand-off SDC of
-the ECO misses the project's own 5 ps tolerance against the sign-off's
-port slacks by 0.09 ps at FF, on the APB inputs, because its ``pclk``
-reference register arrives 2.4 ps before the mean at FF; this is an open
-item of release 1.2 (integration notes, section 12).
+put after a data flop of the configuration receiver. The hand-off SDCs
+of the ECO count their port budgets from the register nearest to the
+sign-off's own reference register at each corner, since the ECO's new
+``pclk`` flops left the mean ``pclk`` arrival between two groups of
+leaves; they are at most 4.1 ps from the sign-off's port slacks
+(integration notes, section 12).
