@@ -377,3 +377,21 @@ the synthesis of the patched RTL with its equivalence proof and the early
 sign-off run. Coverage and mutants run on the patched RTL in the ECO's whole
 sign-off run, which also runs the bench on the ECO's synthesized and final
 netlists. Their figures are given in the run record of the ECO.
+
+8.5 Faults of the change
+------------------------
+
+Two of the ECO's project faults damage the change itself, and its sign-off
+configuration lists both. ``new_flop_unchained`` takes the new flop
+``u_apb.early_guard[0]`` out of its scan chain in the final netlist, and the
+scan shift check fails. ``guard_lost_after_rst_n``
+(``tests/faults/guard_lost_after_rst_n.patch``) makes the ``pclk`` side send
+G as 0 whenever the ``clk`` side reports itself unconfigured, so the
+configuration resent after ``rst_n`` alone loses G until the next write.
+Only the rst_clk run's guarded estimate after ``rst_n`` sees it: in a probe
+of the patched RTL in the simulator, the rst_clk run failed (``case guard
+symbol 2 word 1: expected 4c8fe6843b1a012b got 0c8fe6843b1a012b``, the
+earliest flag on another path), and the rst_pclk, apb, basic, workload and
+short_resets runs passed. In a sign-off run with ``--only faults`` on the
+ECO's build of run r21, the fault turned the item ``run/test=rst_clk,cases=cases`` of
+the bench check from pass to fail, and all seven faults passed.

@@ -147,6 +147,13 @@ command = "NETLIST_SIM=tools/netlist_sim.sh python3 flow/scan_shift.py build/mel
 says    = "scan_shift: FAIL"
 needs   = ["build/melrose_pxe_eco1/final/melrose_pxe.v"]
 
+# A fault of the change in the RTL: the configuration resent after rst_n
+# alone carries G as 0, which only the rst_clk run's guarded estimate
+# after rst_n sees
+[[fault]]
+patch = "tests/faults/guard_lost_after_rst_n.patch"
+fails = "bench:run/test=rst_clk,cases=cases"
+
 # The drop-in slot: the ECO's abstract keeps release 1.0's
 [[fault]]
 name    = "dropin_pin_moved"
