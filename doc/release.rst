@@ -212,6 +212,8 @@ File                                           Content
 ``signoff/melrose_pxe_eco1.toml``              the ECO's sign-off configuration, with the [frozen]
                                                table on release 1.0's final layout
 ``designs/melrose_pxe_eco1.json``              the ECO's design description, on the patched RTL
+``tests/faults/``                              the ECO's project faults, among them
+                                               ``guard_lost_after_rst_n.patch`` on the change
 ``handoff/melrose_pxe_eco1/``                  LEF abstract (release 1.0's byte for byte), timing
                                                models at SS, TT and FF, and stand-alone SDCs of func,
                                                shift and capture
@@ -269,7 +271,5 @@ addition or in place of release 1.0's figures.
   where release 1.0's count from the register nearest the mean arrival;
   they give the sign-off's port slacks within 4.1 ps, on the pessimistic
   side.
-* The bench shows that the guard comes back after ``rst_n`` alone, but no
-  fault or mutant was seen to fail that test.
 * The four surviving mutants are release 1.0's; none lies in the change.
 * The grade has no guard.

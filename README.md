@@ -105,7 +105,7 @@ trunk, macro clock balancing, a global route gated on overflow and the
 post-route ECO stage, the hand-off views (committed in `handoff/`,
 `handoff/melrose_pxe_1200mhz/` and `handoff/melrose_pxe_eco1/`, held to
 the layout by own checks), the project faults (eight for release 1.0,
-five for the grade, six for the ECO) and the known-risk path report.
+five for the grade, seven for the ECO) and the known-risk path report.
 
 Closed for the grade: synthesis at 833 ps within the fixed outline, a
 grid of its own over the report buffer for the 1.09% drop limit, the
@@ -144,9 +144,7 @@ and not verified by the tool. The RTL equivalence check rests 194
 (release 1.0), 196 (grade) and 195 (ECO) compare points of about 23,800 on
 random cycles. The kit has no LVS deck, so LVS traced metal and vias to
 the cells' pins only. Four mutants change nothing at the ports, and
-design review item S2 has no fault that a bench run catches. The ECO's
-bench shows that the guard comes back after `rst_n` alone, but no fault
-or mutant was seen to fail that test. The timing models are up to 12.6 ps
+design review item S2 has no fault that a bench run catches. The timing models are up to 12.6 ps
 pessimistic at the `rpt_ready` hold arc (11.8 ps for the grade). The run
 records list these in full.
 
