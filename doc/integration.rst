@@ -408,8 +408,8 @@ configuration is ``melrose_pxe_eco1``, and its views are in
 the GDS, netlist and SPEF into ``build/melrose_pxe_eco1/handoff``. The
 cell name in every view is ``melrose_pxe``. The 1.2 GHz grade keeps
 release 1.1's function and has no guard. The release commit is
-``de4a13d``; its release run r21 signed off release 1.0 and the ECO from
-a clean checkout, and run r22 the grade (release notes, section 6).
+``5bc5bad``; its release run r23 signed off release 1.0 and the ECO from
+a clean checkout, and run r24 the grade (release notes, section 6).
 
 Software sees two changes. ``ID`` reads 0x50580002, and the register
 ``EARLY_GUARD`` at 0x018 holds the guard G in bits [3:0], with reset 0

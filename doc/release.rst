@@ -186,11 +186,13 @@ earliest-path guard (register ``EARLY_GUARD`` at 0x018, ``ID``
 unchanged: their RTL, constraints, layouts and hand-off views are those
 of sections 1 and 5, and a build from this release gives their record
 figures and, byte for byte, their hand-off views. The grade keeps release 1.1's function and has no
-guard. The release commit is ``de4a13d``. It was built from clean
+guard. The release commit is ``5bc5bad``. It was built from clean
 checkouts with ``make signoff SIGNOFF_FLAGS=--release`` (release 1.0,
-then the ECO on its layout) in run r21, and with ``make signoff
-GRADE=1200mhz SIGNOFF_FLAGS=--release`` in run r22, with nothing in
-``tb/pending``.
+then the ECO on its layout) in run r23, and with ``make signoff
+GRADE=1200mhz SIGNOFF_FLAGS=--release`` in run r24, with nothing in
+``tb/pending``. Runs r21 and r22 had passed the same way on commit
+``de4a13d``, before the ECO's configuration gained the fault
+``guard_lost_after_rst_n``.
 
 6.1 Contents
 ------------
@@ -231,19 +233,19 @@ and what is equal.
 Run r20 was the ECO's whole sign-off on the layout of commit
 ``5c2a838``, whose figures are the ECO's record; it failed only a
 project fault whose script did not read a locked cell, mended before
-the release. Run r21's ECO part repeated the whole sign-off with the
+the release. Run r23's ECO part repeated the whole sign-off with the
 release bars on the release commit and ended with ``SIGNOFF PASS
-melrose_pxe_eco1: 32 passed; not applicable: antenna, levels``, its
-record check equal to run r20. Release 1.0's part ended with ``SIGNOFF
-PASS melrose_pxe: 31 passed; not applicable: frozen, antenna, levels``
-and run r22 with ``SIGNOFF PASS melrose_pxe_1200mhz: 31 passed; not
-applicable: frozen, antenna, levels``, each record check equal to its
-configuration's record. Every own check, both hand-off checks, the
-risk-path report and the drop-in checks passed. The ECO's main figures,
-equal in runs r20 and r21, are listed below.
+melrose_pxe_eco1: 32 passed; not applicable: antenna, levels``, with
+seven faults and its record check equal to run r20. Release 1.0's part
+ended with ``SIGNOFF PASS melrose_pxe: 31 passed; not applicable: frozen,
+antenna, levels`` and run r24 with ``SIGNOFF PASS melrose_pxe_1200mhz: 31
+passed; not applicable: frozen, antenna, levels``, each record check
+equal to its configuration's record. Every own check, both hand-off
+checks, the risk-path report and the drop-in checks passed. The ECO's
+main figures, equal in runs r20, r21 and r23, are listed below.
 
 =======================================  =========================
-Figure                                   Runs r20 and r21
+Figure                                   Runs r20, r21, r23
 =======================================  =========================
 Setup slack, func, SS                    +64.0 ps at 941 ps
 Hold slack, every mode, FF               +3.2 ps

@@ -6,8 +6,8 @@
 Runs r21 and r22: release runs of 1.2
 ==========================================
 
-The release commit ``de4a13d`` was cloned twice into empty folders beside
-the locked files, and each clone was built with the release bars, side by
+Commit ``de4a13d``, first meant as release 1.2's release commit, was
+cloned twice into empty folders beside the locked files, and each clone was built with the release bars, side by
 side on 15 cores:
 
 * run r21, ``make signoff SIGNOFF_FLAGS=--release``: release 1.0, then the
@@ -117,3 +117,7 @@ Drop-in against release 1.0     -                   pass                pass
 
 What stayed unchecked is listed in the records of runs r06, r15 and r20
 and in the release notes. No check was skipped or waived in these runs.
+
+The ECO's sign-off configuration then gained one project fault, and the
+release runs r23 and r24 repeated these runs on the release commit
+``5bc5bad``.

@@ -14,8 +14,9 @@ the 1.2 GHz grade (``melrose_pxe_1200mhz``, 833 ps), whose slack is
 read at 833 ps. Run r08 timed release 1.0's layout at 833 ps, and run r17
 is release 1.0's release run of release 1.1. Runs r18 to r20 built and
 signed off ECO 1 (``melrose_pxe_eco1``, 941 ps) on release 1.0's routed
-layout, and runs r21 (release 1.0, and its ECO as r21e) and r22 (the
-grade) are the release runs of release 1.2; the WNS and hold of run r18 are the flow's own timer after the
+layout. Runs r21 (release 1.0, and its ECO as r21e) and r22 (the grade)
+are release runs of commit ``de4a13d``, and runs r23 and r24 those of
+release 1.2's release commit, with one project fault more; the WNS and hold of run r18 are the flow's own timer after the
 repair stage, and no ECO run has a global route of its own, so overflow
 does not apply. Slack is at
 the SS corner for ``clk`` in mode ``func``, with the SDC's derates and
@@ -58,4 +59,7 @@ r20   5c2a838  sign-off FAIL   +64.0   0       +3.2     -         0         7,30
 r21   de4a13d  release PASS    +64.0   0       +6.0     0         0         7,242 cells   48,424
 r21e  de4a13d  release PASS    +64.0   0       +3.2     -         0         7,308 cells   48,963
 r22   de4a13d  release PASS    +27.1   0       +6.4     0         0         7,312 cells   49,270
+r23   5bc5bad  release PASS    +64.0   0       +6.0     0         0         7,242 cells   48,424
+r23e  5bc5bad  release PASS    +64.0   0       +3.2     -         0         7,308 cells   48,963
+r24   5bc5bad  release PASS    +27.1   0       +6.4     0         0         7,312 cells   49,270
 ====  =======  ==============  ======  ======  =======  ========  ========  ============  ======

@@ -36,8 +36,8 @@ grade (30 checks passed; frozen, antenna, levels and record not
 applicable), and every own check, both hand-off checks, the risk-path
 report and the drop-in check passed (run r15). Release 1.0's figures
 come from run r06 on commit `742f491`, and the ECO's from run r20 on
-commit `5c2a838`. The release runs r17, r21 and r22 rebuilt each layout
-with every record figure equal. The SRAM and report buffer views are
+commit `5c2a838`. The release runs r17 and r21 to r24 rebuilt each
+layout with every record figure equal. The SRAM and report buffer views are
 typical-only models and their power is assumed, so timing, power and IR
 figures that touch them are estimates.
 
@@ -48,7 +48,7 @@ checkout with nothing pending, ended in **SIGNOFF PASS** for both
 configurations (31 checks passed each, every record check equal to runs
 r06 and r15), and every own check passed (runs r16 and r17).
 
-**Release 1.2** is commit `de4a13d`. It adds the ECO, with the
+**Release 1.2** is commit `5bc5bad`. It adds the ECO, with the
 earliest-path guard, to release 1.0 and the grade, whose RTL,
 constraints, layouts and hand-off views it keeps unchanged; the grade
 has no guard. Its release runs from clean checkouts with nothing pending
@@ -57,8 +57,9 @@ SIGNOFF_FLAGS=--release` for release 1.0 (31 checks passed) and then the
 ECO (32 passed, the [frozen] check among them), and `make signoff
 GRADE=1200mhz SIGNOFF_FLAGS=--release` for the grade (31 passed), with
 every record check equal to runs r06, r20 and r15 and every own check,
-hand-off check, risk-path report and drop-in check passed (runs r21 and
-r22). The release notes in `doc/` list each release's contents, its
+hand-off check, risk-path report and drop-in check passed (runs r23 and
+r24, which repeated runs r21 and r22 of commit `de4a13d` with one ECO
+fault more). The release notes in `doc/` list each release's contents, its
 sign-off record and its known limitations.
 
 ## Targets and results
@@ -122,8 +123,8 @@ clock and routes only the touched nets; its sign-off configuration with
 the [frozen] table (621 cells added, 82 removed, none moved or resized),
 equivalence with the patched RTL's netlist, and its own checks; the
 drop-in check; the ECO in CI; and its whole sign-off with the release
-bars, SIGNOFF PASS in run r21. Release 1.0's layout is unchanged: the
-release run r21 rebuilt it from a clean checkout with run r06's record
+bars, SIGNOFF PASS in runs r21 and r23. Release 1.0's layout is
+unchanged: the release runs r21 and r23 rebuilt it from a clean checkout with run r06's record
 figures and hand-off views, byte for byte for the views.
 
 The ECO's hand-off SDCs count their port budgets from the register
@@ -174,8 +175,8 @@ under `build/`. The ECO's targets build release 1.0 first.
 | `make doc/placement.png doc/layout.png` | the pictures of the documents; `make GRADE=1200mhz doc/layout_1200mhz.png` for the grade and `make ECO=eco1 doc/placement_eco1.png` for the ECO |
 
 `build/` holds every generated file and is never committed. On 15 cores,
-a whole `make signoff` of the grade took 42 minutes, and release 1.0's
-with the ECO's 73 minutes, side by side (runs r21 and r22).
+a whole `make signoff` of the grade took 39 minutes, and release 1.0's
+with the ECO's 72 minutes, side by side (runs r24 and r23).
 
 ## Contents
 
