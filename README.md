@@ -174,6 +174,12 @@ under `build/`. The ECO's targets build release 1.0 first.
 | `make GRADE=1200mhz check_dropin` | the grade's abstract against release 1.0's; likewise `ECO=eco1` |
 | `make doc/placement.png doc/layout.png` | the pictures of the documents; `make GRADE=1200mhz doc/layout_1200mhz.png` for the grade and `make ECO=eco1 doc/placement_eco1.png` for the ECO |
 
+The test command is `make ci`, which `.ci/run` calls after installing
+what it uses. On a clean clone of commit `06e1286`, with `CI=true` and an
+empty `HOME`, `.ci/run` passed in 5 minutes on 15 cores, the ECO's
+lock, design and bench checks, patched model tests, resynthesis with its
+equivalence proof (EQUIVALENT) and early sign-off run among it.
+
 `build/` holds every generated file and is never committed. On 15 cores,
 a whole `make signoff` of the grade took 39 minutes, and release 1.0's
 with the ECO's 72 minutes, side by side (runs r24 and r23).
