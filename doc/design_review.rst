@@ -190,7 +190,10 @@ width of the guard's compare, the number of new flops, the room in the
 regions of the peak unit, the sequencer and the APB block, the APB port
 budget and the timing of the later earliest update were computed again and
 found sound. The three faults below were shown with a failing case, and the
-specification, the ECO's flow and its testbench carry their fixes.
+specification, the ECO's flow and its testbench carry their fixes. The
+checks in the last column passed in the ECO's whole sign-off of run r20
+and in the release run r23 of release 1.2's release commit ``5bc5bad``,
+with the scan shift check among the own checks that followed.
 
 .. list-table::
    :header-rows: 1
