@@ -9,11 +9,13 @@ include flow/settings.mk
 
 # A speed grade is the same design under settings of its own, built in
 # a folder of its own, for example make signoff GRADE=1200mhz. An ECO is
-# a patch on release 1.0's routed layout, built likewise with ECO=eco1.
+# a patch on a routed layout, built likewise: ECO=eco1 on release 1.0's,
+# GRADE=1200mhz ECO=eco1 on the grade's.
 GRADE       ?=
 ECO         ?=
 ECOS         = eco1
-CONFIG       = $(DESIGN)$(if $(GRADE),_$(GRADE))$(if $(ECO),_$(ECO))
+CONFIG_SUFFIX = $(if $(GRADE),_$(GRADE))$(if $(ECO),_$(ECO))
+CONFIG       = $(DESIGN)$(CONFIG_SUFFIX)
 ifneq ($(GRADE),)
 include flow/grade_$(GRADE).mk
 endif
@@ -154,14 +156,17 @@ SIGNOFF_CONFIG = signoff/$(CONFIG).toml
 SIGNOFF_OUT    = build/signoff
 SIGNOFF_FLAGS ?=
 
-.PHONY: ci ci-model ci-function ci-layout $(addprefix ci-grade-,$(CI_GRADES)) $(addprefix ci-eco-,$(ECOS))
-
 CI_FUNCTION   ?= lock,design,bench,coverage,mutants
 CI_GRADES      = 1200mhz
+# A grade's ECOs, as ci-eco-<grade>-<eco>
+CI_GRADE_ECOS  = $(foreach grade,$(CI_GRADES),$(addprefix ci-eco-$(grade)-,$(ECOS)))
 
+.PHONY: ci ci-model ci-function ci-layout $(addprefix ci-grade-,$(CI_GRADES)) $(addprefix ci-eco-,$(ECOS)) \
+        $(CI_GRADE_ECOS)
 
 ci: ci-model
-	$(MAKE) -j4 ci-function ci-layout $(addprefix ci-grade-,$(CI_GRADES)) $(addprefix ci-eco-,$(ECOS))
+	$(MAKE) -j5 ci-function ci-layout $(addprefix ci-grade-,$(CI_GRADES)) $(addprefix ci-eco-,$(ECOS)) \
+	    $(CI_GRADE_ECOS)
 
 ci-model:
 	python3 -m pytest -q -p no:cacheprovider tests/test_model.py
@@ -175,6 +180,9 @@ ci-grade-%:
 $(addprefix ci-eco-,$(ECOS)): ci-eco-%:
 	$(MAKE) ECO=$* ci-function ci-eco
 
+$(CI_GRADE_ECOS): ci-eco-%:
+	$(MAKE) GRADE=$(firstword $(subst -, ,$*)) ECO=$(lastword $(subst -, ,$*)) ci-function ci-eco
+
 ci-layout: flow
 	$(MAKE) equivalence checks
 	signoff run $(SIGNOFF_CONFIG) --early $(RESULTS_DIR)/4_place.def --out $(SIGNOFF_OUT)/ci-early-$(CONFIG)
@@ -185,7 +193,8 @@ ci-layout: flow
 
 # The whole sign-off run, then the project's own checks, the hand-off
 # checks and the risk-path report; every one runs, and the target fails
-# if any of them failed. Release 1.0's run goes on to each of its ECOs.
+# if any of them failed. The run of release 1.0 or of a grade goes on to
+# each of its ECOs (GRADE is passed on).
 .PHONY: signoff
 
 signoff: layout
@@ -195,12 +204,13 @@ signoff: layout
 	for check in checks check_clock scan_shift reset_check check_handoff risk_paths $(if $(GRADE)$(ECO),check_dropin); do \
 	    $(MAKE) $$check || status=1; \
 	done; \
-	$(if $(GRADE)$(ECO),,for eco in $(ECOS); do $(MAKE) signoff ECO=$$eco SIGNOFF_FLAGS="$(SIGNOFF_FLAGS)" || status=1; done;) \
+	$(if $(ECO),,for eco in $(ECOS); do $(MAKE) signoff ECO=$$eco SIGNOFF_FLAGS="$(SIGNOFF_FLAGS)" || status=1; done;) \
 	exit $$status
 
 # The routed layout reduced to 640 pixels and 32 colours: release 1.0's
-# for the README, a grade's for the specification
-LAYOUT_PICTURE = doc/layout$(if $(GRADE),_$(GRADE)).png
+# for the README, the others for the specification. Each configuration's
+# picture carries its name, so no build writes another's.
+LAYOUT_PICTURE = doc/layout$(CONFIG_SUFFIX).png
 
 $(LAYOUT_PICTURE): $(FINAL_DIR)/$(DESIGN).png
 	convert $< -resize 640x -colors 32 PNG8:$@

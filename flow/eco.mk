@@ -15,6 +15,24 @@ eco_plan:   $(ECO_PLAN)
 eco_patch:  $(LAYOUT_DIR)/patch.odb
 
 # --------------------------------------------------------------------
+# Start
+# --------------------------------------------------------------------
+
+# The ECO patches the configuration named by the same settings without
+# ECO: release 1.0, or the grade named by GRADE. Its synthesized netlist
+# is the reference for the changed compare points; its routed database,
+# final netlist and scan chains are what the patch edits, and its
+# floorplan holds the regions that the new cells go into.
+ECO_BASE            = $(DESIGN)$(if $(GRADE),_$(GRADE))
+ECO_BASE_FLOW       = $(CURDIR)/build$(if $(GRADE),/$(ECO_BASE))/flow
+ECO_START_SYNTH     = $(CURDIR)/build/$(ECO_BASE)/synth/$(DESIGN).v
+ECO_START_DB        = $(CURDIR)/build/$(ECO_BASE)/final/$(DESIGN).odb
+ECO_START_NETLIST   = $(CURDIR)/build/$(ECO_BASE)/final/$(DESIGN).v
+ECO_START_DEF       = $(CURDIR)/build/$(ECO_BASE)/final/$(DESIGN).def
+ECO_START_CHAINS    = $(ECO_BASE_FLOW)/results/scan_chains.txt
+ECO_START_FLOORPLAN = $(ECO_BASE_FLOW)/results/2_floorplan.def
+
+# --------------------------------------------------------------------
 # Patched sources
 # --------------------------------------------------------------------
 
@@ -36,7 +54,7 @@ $(STAMP_DIR)/synth: | $(ECO_SRC)/applied
 # Start layout
 # --------------------------------------------------------------------
 
-# Release 1.0 is built in its own configuration first
+# The start is built in its own configuration first, GRADE passed on
 eco_start:
 	$(MAKE) ECO= gds
 
@@ -94,5 +112,5 @@ $(ECO_PICTURE): $(FINAL_DIR)/$(DESIGN).def flow/placement_picture.py flow/floorp
 	    --final-def $(FINAL_DIR)/$(DESIGN).def --start-def $(ECO_START_DEF) --floorplan flow/floorplan.toml \
 	    $(addprefix --lef ,$(LAYOUT_LEFS)) --design $(CONFIG) -o $@
 
-doc/placement_$(ECO).png: $(ECO_PICTURE)
+$(PLACEMENT_DOC): $(ECO_PICTURE)
 	convert $< -resize 640x +dither -remap $< PNG8:$@

@@ -4,7 +4,8 @@
 
 # Everything not set here is release 1.0's setting in settings.mk and
 # the stage makefiles. The ECO starts from release 1.0's routed layout
-# and keeps its constraints and clock.
+# and keeps its constraints and clock. With GRADE set, the same change
+# starts from that grade's routed layout instead (see eco.mk).
 
 # --------------------------------------------------------------------
 # Change
@@ -17,20 +18,6 @@ ECO_DESIGN     = designs/$(CONFIG).json
 
 # The patched RTL, as the ECO's design description lists it
 export RTL_FILES = $(addprefix $(CURDIR)/,$(shell python3 -c "import json; print(' '.join(json.load(open('$(ECO_DESIGN)'))['files']))"))
-
-# --------------------------------------------------------------------
-# Start
-# --------------------------------------------------------------------
-
-# Release 1.0's synthesized netlist is the reference for the changed
-# compare points; its routed database, final netlist and scan chains
-# are what the patch edits
-ECO_START_SYNTH   = $(CURDIR)/build/melrose_pxe/synth/melrose_pxe.v
-ECO_START_DB      = $(CURDIR)/build/melrose_pxe/final/melrose_pxe.odb
-ECO_START_NETLIST = $(CURDIR)/build/melrose_pxe/final/melrose_pxe.v
-ECO_START_CHAINS  = $(CURDIR)/build/flow/results/scan_chains.txt
-ECO_START_FLOORPLAN = $(CURDIR)/build/flow/results/2_floorplan.def
-ECO_START_DEF     = $(CURDIR)/build/melrose_pxe/final/melrose_pxe.def
 
 # --------------------------------------------------------------------
 # Layout
@@ -47,7 +34,7 @@ ROUTED_DB      = $(LAYOUT_DIR)/patch.odb
 ROUTED_STAMP   = $(LAYOUT_STAMPS)/patch
 LAYOUT_GOALS   = gds image timing
 
-# The placement checks read the final layout against release 1.0's
+# The placement checks read the final layout against the start's
 # floorplan, whose outline and regions the ECO keeps
 CHECK_LAYOUT_DB     = $(FINAL_DIR)/$(DESIGN).def
 CHECK_LAYOUT_DEF    = $(FINAL_DIR)/$(DESIGN).def

@@ -3,10 +3,13 @@
 # ====================================================================
 
 PLACEMENT_PICTURE = $(REPORTS_DIR)/placement.png
+# Named by configuration, as the layout pictures are: release 1.0's is
+# doc/placement.png, ECO 1's doc/placement_eco1.png
+PLACEMENT_DOC     = doc/placement$(CONFIG_SUFFIX).png
 
 .PHONY: placement_picture
 
-placement_picture: doc/placement.png
+placement_picture: $(PLACEMENT_DOC)
 
 # Regions, cells, macros and pins come from the placed DEF, which holds
 # the floorplan's regions, and the clock trunk from the final DEF
@@ -20,5 +23,8 @@ $(PLACEMENT_PICTURE): $(RESULTS_DIR)/4_place.odb $(FINAL_DIR)/$(DESIGN).def flow
 # Mapped onto the picture's own colours. Quantized to 32 colours, the
 # report unit's cyan fell into the input unit's blue and the region
 # fills into white.
-doc/placement.png: $(PLACEMENT_PICTURE)
+# An ECO's picture shows its added cells instead (eco.mk).
+ifeq ($(ECO),)
+$(PLACEMENT_DOC): $(PLACEMENT_PICTURE)
 	convert $< -resize 640x +dither -remap $< PNG8:$@
+endif
