@@ -88,6 +88,29 @@ $(LAYOUT_DIR)/patch.odb: $(LAYOUT_STAMPS)/patch
 $(ECO_CHAINS): $(LAYOUT_DIR)/patch.odb
 
 # --------------------------------------------------------------------
+# Start nets that the patch loads
+# --------------------------------------------------------------------
+
+# Setup slack through every start net that gains a load (the plan's
+# joins), on the start layout before the run and on the patched layout
+# after it, each at the configuration's own clock
+.PHONY: eco_loads_start eco_loads_final
+
+ECO_LOAD_NETS   = $(LAYOUT_DIR)/load_nets.txt
+ECO_START_SPEF  = $(CURDIR)/build/$(ECO_BASE)/final/$(DESIGN).spef
+
+$(ECO_LOAD_NETS): $(ECO_PLAN)
+	sed -n 's/^eco_join {\([^}]*\)}.*/\1/p' $< > $@
+
+eco_loads_start eco_loads_final: eco_loads_%: $(ECO_LOAD_NETS)
+	@mkdir -p $(LAYOUT_LOGS) $(LAYOUT_REPORTS)
+	$(layout_env) STAGE_IN=$(if $(filter start,$*),$(ECO_START_DB),$(FINAL_DIR)/$(DESIGN).odb) \
+	    STAGE_SPEF=$(if $(filter start,$*),$(ECO_START_SPEF),$(FINAL_DIR)/$(DESIGN).spef) \
+	    ECO_LOAD_NETS=$(ECO_LOAD_NETS) ECO_LOAD_REPORT=$(LAYOUT_REPORTS)/eco_loads_$*.txt \
+	    $(PNR) flow/eco_loads.tcl > $(LAYOUT_LOGS)/eco_loads_$*.log 2>&1 || { tail -20 $(LAYOUT_LOGS)/eco_loads_$*.log; exit 1; }
+	@grep '^eco_loads:' $(LAYOUT_LOGS)/eco_loads_$*.log
+
+# --------------------------------------------------------------------
 # Checks and continuous integration
 # --------------------------------------------------------------------
 
