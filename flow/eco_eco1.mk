@@ -24,8 +24,13 @@ export RTL_FILES = $(addprefix $(CURDIR)/,$(shell python3 -c "import json; print
 # --------------------------------------------------------------------
 
 # New loads of more than this input capacitance (fF) on a net of the
-# start layout get a buffer of their own
-ECO_ISOLATE_FF     = 1.5
+# start layout get a buffer of their own. In the grade every new load
+# does: on release 1.0's layout the loads joined straight to their nets
+# took up to 49 ps from old paths through them (centre[18] of the peak
+# unit to its divisor), more than the grade's whole margin at 833 ps,
+# since their wire ran to the new cones' regions (table of loaded start
+# nets, run r25).
+ECO_ISOLATE_FF     = $(if $(GRADE),0,1.5)
 ECO_ISOLATE_BUFFER = BUFx2_ASAP7_75t_SL
 
 # The timing repair stage takes the patched layout in place of a routed
