@@ -74,13 +74,13 @@ $(ECO_PLAN): $(ECO_POINTS) $(SYNTH_DIR)/$(DESIGN).v $(ECO_START_NETLIST) flow/ec
 	    | tee $(LAYOUT_REPORTS)/eco_plan.txt
 
 $(LAYOUT_STAMPS)/patch: FORCE | $(ECO_PLAN) $(ECO_START_DB) $(ECO_START_CHAINS)
-	@$(STAMP) $@ --values "$(layout_settings) $(ECO_TAG) $(ECO_ISOLATE_FF) $(ECO_ISOLATE_BUFFER)" $(ECO_PLAN) $(ECO_START_DB) $(ECO_START_CHAINS) \
+	@$(STAMP) $@ --values "$(layout_settings) $(ECO_TAG) $(ECO_ISOLATE_FF) $(ECO_ISOLATE_BUFFER) $(ECO_ISOLATE_PLACE)" $(ECO_PLAN) $(ECO_START_DB) $(ECO_START_CHAINS) \
 	    flow/eco_patch.tcl flow/clock_tree.tcl $(layout_stage_files)
 
 $(LAYOUT_DIR)/patch.odb: $(LAYOUT_STAMPS)/patch
 	@mkdir -p $(LAYOUT_LOGS) $(LAYOUT_REPORTS) $(RESULTS_DIR)
 	@echo "$@"; $(layout_env) STAGE_IN=$(ECO_START_DB) STAGE_OUT=$@ ECO_PLAN=$(ECO_PLAN) ECO_TAG=$(ECO_TAG) \
-	    ECO_ISOLATE_FF=$(ECO_ISOLATE_FF) ECO_ISOLATE_BUFFER=$(ECO_ISOLATE_BUFFER) \
+	    ECO_ISOLATE_FF=$(ECO_ISOLATE_FF) ECO_ISOLATE_BUFFER=$(ECO_ISOLATE_BUFFER) ECO_ISOLATE_PLACE=$(ECO_ISOLATE_PLACE) \
 	    ECO_CHAINS_IN=$(ECO_START_CHAINS) ECO_CHAINS_OUT=$(ECO_CHAINS) $(PNR) flow/eco_patch.tcl \
 	    > $(LAYOUT_LOGS)/patch.log 2>&1 || { tail -20 $(LAYOUT_LOGS)/patch.log; exit 1; }
 	@grep '^eco_patch:' $(LAYOUT_LOGS)/patch.log
@@ -109,6 +109,29 @@ eco_loads_start eco_loads_final: eco_loads_%: $(ECO_LOAD_NETS)
 	    ECO_LOAD_NETS=$(ECO_LOAD_NETS) ECO_LOAD_REPORT=$(LAYOUT_REPORTS)/eco_loads_$*.txt \
 	    $(PNR) flow/eco_loads.tcl > $(LAYOUT_LOGS)/eco_loads_$*.log 2>&1 || { tail -20 $(LAYOUT_LOGS)/eco_loads_$*.log; exit 1; }
 	@grep '^eco_loads:' $(LAYOUT_LOGS)/eco_loads_$*.log
+
+# A grade's table sets each endpoint beside what the same signal cost in
+# the same ECO on release 1.0's layout (before the run), and beside what
+# it cost in this layout (after it)
+ifneq ($(GRADE),)
+.PHONY: eco_loads_table eco_loads_cost
+
+ECO_LOADS_REFERENCE = $(CURDIR)/build/$(DESIGN)_$(ECO)/backend/reports
+ECO_LOADS_PERIOD    = $(shell python3 -c "import json; print(next(c['period_ns'] for c in json.load(open('$(ECO_DESIGN)'))['clocks'] if c['port'] == 'clk'))") ns
+
+eco_loads_table: eco_loads_start
+	$(MAKE) GRADE= ECO=$(ECO) eco_loads_start eco_loads_final
+	python3 flow/eco_loads.py --start $(LAYOUT_REPORTS)/eco_loads_start.txt \
+	    --ref-start $(ECO_LOADS_REFERENCE)/eco_loads_start.txt --ref-final $(ECO_LOADS_REFERENCE)/eco_loads_final.txt \
+	    --period "$(ECO_LOADS_PERIOD)" -o $(LAYOUT_REPORTS)/eco_loads_table.txt > /dev/null
+	tail -n 1 $(LAYOUT_REPORTS)/eco_loads_table.txt
+
+eco_loads_cost: eco_loads_start eco_loads_final
+	python3 flow/eco_loads.py --start $(LAYOUT_REPORTS)/eco_loads_start.txt \
+	    --ref-start $(LAYOUT_REPORTS)/eco_loads_start.txt --ref-final $(LAYOUT_REPORTS)/eco_loads_final.txt \
+	    --period "$(ECO_LOADS_PERIOD)" -o $(LAYOUT_REPORTS)/eco_loads_cost.txt > /dev/null
+	tail -n 1 $(LAYOUT_REPORTS)/eco_loads_cost.txt
+endif
 
 # --------------------------------------------------------------------
 # Checks and continuous integration

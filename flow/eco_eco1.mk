@@ -32,6 +32,13 @@ export RTL_FILES = $(addprefix $(CURDIR)/,$(shell python3 -c "import json; print
 # nets, run r25).
 ECO_ISOLATE_FF     = $(if $(GRADE),0,1.5)
 ECO_ISOLATE_BUFFER = BUFx2_ASAP7_75t_SL
+# Where the buffer of a net whose driver sits outside every region goes:
+# unit, into the region of the new loads; driver, beside the driver. In
+# the grade's first run (r26) the buffer on the clk reset synchronizer's
+# output went 39 um off into the sequencer band, and the old paths
+# through that net to srs_ready and the sequencer lost 74 ps, leaving
+# 11 ps. ECO 1 keeps the rule that it was built with.
+ECO_ISOLATE_PLACE  = $(if $(GRADE),driver,unit)
 
 # The timing repair stage takes the patched layout in place of a routed
 # one, and the layout ends with its GDS, pictures and timing reports

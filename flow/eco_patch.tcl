@@ -118,6 +118,7 @@ proc eco_net {name args} {
 # output had made a path of release 1.0 the worst of the layout.
 set isolated 0
 set anchors {}
+set anchor_points {}
 
 proc input_capacitance {members} {
     set total 0.0
@@ -137,16 +138,33 @@ proc eco_join {name args} {
         return
     }
     # The buffer sits beside the net's driver, in its region, so that the
-    # start net gains no wire
+    # start net gains no wire. A driver outside every region (a reset
+    # synchronizer, a port or its buffer) leaves it in the loads' region
+    # under ECO_ISOLATE_PLACE=unit, and beside the driver, in no region,
+    # under ECO_ISOLATE_PLACE=driver.
     set unit [dict get $::eco_unit [[find_inst [lindex $args 0 0]] getName]]
+    set beside [expr {$::env(ECO_ISOLATE_PLACE) eq "driver"}]
     set driver [$net getFirstOutput]
+    set port_point ""
     if {$driver ne "NULL"} {
         set group [[$driver getInst] getGroup]
-        if {$group ne "NULL"} { set unit [$group getName] }
+        if {$group ne "NULL"} {
+            set unit [$group getName]
+        } elseif {$beside} {
+            set unit ""
+        }
+    } elseif {$beside} {
+        foreach bterm [$net getBTerms] {
+            if {[$bterm getIoType] ne "INPUT"} continue
+            set box [$bterm getBBox]
+            set port_point [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+            set unit ""
+        }
     }
     set buffer [create_cell "[plain_name $name]_${::tag}_isolate" $::env(ECO_ISOLATE_BUFFER) $unit]
     lappend ::eco_cells $buffer
     if {$driver ne "NULL"} { dict set ::anchors [$buffer getName] [$driver getInst] }
+    if {$port_point ne ""} { dict set ::anchor_points [$buffer getName] $port_point }
     set isolated_net [odb::dbNet_create $::block "[$net getName]_$::tag"]
     [$buffer findITerm A] connect $net
     [$buffer findITerm Y] connect $isolated_net
@@ -260,8 +278,10 @@ foreach region [$block getRegions] {
     }]
 }
 
-# The point of a unit's region nearest to x y, a row inside its edge
+# The point of a unit's region nearest to x y, a row inside its edge;
+# a cell of no unit stays where it is
 proc into_region {unit x y} {
+    if {$unit eq ""} { return [list $x $y] }
     set best {}
     set margin 1080
     foreach box [dict get $::regions $unit] {
@@ -284,6 +304,12 @@ for {set pass 0} {$pass < 8} {incr pass} {
         set ys {}
         set others [neighbours $inst]
         if {[dict exists $anchors [$inst getName]]} { set others [list [dict get $anchors [$inst getName]]] }
+        if {[dict exists $anchor_points [$inst getName]]} {
+            set others {}
+            lassign [dict get $anchor_points [$inst getName]] x y
+            lappend xs $x
+            lappend ys $y
+        }
         foreach other $others {
             if {[$other getPlacementStatus] eq "NONE" && ![dict exists $placed [$other getName]]} continue
             lassign [centre $other] x y
@@ -301,6 +327,7 @@ for {set pass 0} {$pass < 8} {incr pass} {
 }
 foreach inst $new_cells {
     if {![dict exists $placed [$inst getName]]} { error "new cell [$inst getName] has no placed neighbour" }
+    if {[dict get $eco_unit [$inst getName]] eq ""} continue
     set group [$block findGroup [dict get $eco_unit [$inst getName]]]
     if {$group eq "NULL"} { error "no region group [dict get $eco_unit [$inst getName]]" }
     $group addInst $inst
