@@ -78,7 +78,8 @@ def main():
     parser.add_argument("--lef", action="append", required=True)
     parser.add_argument("--libs", nargs=2, action="append", metavar=("CORNER", "FILES"), required=True)
     parser.add_argument("--sdc-dir", required=True, help="hand-off SDCs, DESIGN.MODE.sdc")
-    parser.add_argument("--project-sdc-dir", required=True, help="project SDCs, for modes without sign-off reports")
+    parser.add_argument("--project-sdc", nargs=2, action="append", metavar=("MODE", "SDC"), required=True,
+                        help="the configuration's SDC of each mode, for modes without sign-off reports")
     parser.add_argument("--signoff", required=True, help="the sign-off's timing folder, MODE/CORNER/sta.tsv")
     parser.add_argument("--modes", default="func shift capture")
     parser.add_argument("--design", default="melrose_pxe")
@@ -87,6 +88,7 @@ def main():
     parser.add_argument("--work", required=True)
     args = parser.parse_args()
     args.libs = dict(args.libs)
+    args.project_sdc = dict(args.project_sdc)
 
     work = Path(args.work)
     work.mkdir(parents=True, exist_ok=True)
@@ -106,7 +108,9 @@ def main():
             futures[(mode, corner, "handoff")] = pool.submit(session, args, corner, sdc,
                                                             work / f"{mode}_{corner}.tsv", False)
             if signoff is None:
-                project_sdc = Path(args.project_sdc_dir) / f"{args.design}.{mode}.sdc"
+                if mode not in args.project_sdc:
+                    sys.exit(f"check_handoff_sdc: no project SDC given for mode {mode}")
+                project_sdc = Path(args.project_sdc[mode])
                 futures[(mode, corner, "own")] = pool.submit(session, args, corner, project_sdc,
                                                             work / f"{mode}_{corner}_own.tsv", True)
         failures = 0

@@ -138,7 +138,7 @@ check_handoff: $(HANDOFF_VIEWS)
 	python3 flow/check_handoff_sdc.py --netlist $(HANDOFF_DIR)/$(DESIGN).v --spef $(HANDOFF_DIR)/$(DESIGN)_SS.spef \
 	    $(addprefix --lef ,$(HANDOFF_LEFS)) \
 	    $(foreach corner,$(HANDOFF_CORNERS),--libs $(corner) "$(strip $(call handoff_libs,$(corner)))") \
-	    --sdc-dir $(HANDOFF_DIR) --project-sdc-dir $(dir $(FUNC_SDC)) --signoff $(HANDOFF_SIGNOFF) \
+	    --sdc-dir $(HANDOFF_DIR) $(foreach mode,$(HANDOFF_MODES),--project-sdc $(mode) $(call handoff_sdc_of,$(mode))) --signoff $(HANDOFF_SIGNOFF) \
 	    --modes "$(HANDOFF_MODES)" --timer "$(firstword $(TIMER))" --jobs $(LAYOUT_THREADS) \
 	    --work $(HANDOFF_WORK)/check_sdc || status=1; \
 	python3 flow/check_views.py --dir $(HANDOFF_DIR) --def $(FINAL_DIR)/$(DESIGN).def --rtl rtl/$(DESIGN).sv \
