@@ -112,15 +112,20 @@ eco_loads_start eco_loads_final: eco_loads_%: $(ECO_LOAD_NETS)
 
 # A grade's table sets each endpoint beside what the same signal cost in
 # the same ECO on release 1.0's layout (before the run), and beside what
-# it cost in this layout (after it)
+# it cost in this layout (after it). The ECO's reports on release 1.0
+# come from make ECO=eco1 eco_loads_start eco_loads_final, run first:
+# a make of release 1.0 called from here would take the grade's
+# exported settings with it.
 ifneq ($(GRADE),)
 .PHONY: eco_loads_table eco_loads_cost
 
 ECO_LOADS_REFERENCE = $(CURDIR)/build/$(DESIGN)_$(ECO)/backend/reports
 ECO_LOADS_PERIOD    = $(shell python3 -c "import json; print(next(c['period_ns'] for c in json.load(open('$(ECO_DESIGN)'))['clocks'] if c['port'] == 'clk'))") ns
 
-eco_loads_table: eco_loads_start
-	$(MAKE) GRADE= ECO=$(ECO) eco_loads_start eco_loads_final
+$(ECO_LOADS_REFERENCE)/eco_loads_start.txt $(ECO_LOADS_REFERENCE)/eco_loads_final.txt:
+	@echo "eco_loads: $@ is missing; run make ECO=$(ECO) eco_loads_start eco_loads_final first"; exit 1
+
+eco_loads_table: eco_loads_start $(ECO_LOADS_REFERENCE)/eco_loads_start.txt $(ECO_LOADS_REFERENCE)/eco_loads_final.txt
 	python3 flow/eco_loads.py --start $(LAYOUT_REPORTS)/eco_loads_start.txt \
 	    --ref-start $(ECO_LOADS_REFERENCE)/eco_loads_start.txt --ref-final $(ECO_LOADS_REFERENCE)/eco_loads_final.txt \
 	    --period "$(ECO_LOADS_PERIOD)" -o $(LAYOUT_REPORTS)/eco_loads_table.txt > /dev/null
