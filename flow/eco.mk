@@ -134,7 +134,7 @@ eco_loads_table: eco_loads_start $(ECO_LOADS_REFERENCE)/eco_loads_start.txt $(EC
 eco_loads_cost: eco_loads_start eco_loads_final
 	python3 flow/eco_loads.py --start $(LAYOUT_REPORTS)/eco_loads_start.txt \
 	    --ref-start $(LAYOUT_REPORTS)/eco_loads_start.txt --ref-final $(LAYOUT_REPORTS)/eco_loads_final.txt \
-	    --period "$(ECO_LOADS_PERIOD)" -o $(LAYOUT_REPORTS)/eco_loads_cost.txt > /dev/null
+	    --period "$(ECO_LOADS_PERIOD)" --ref-name "this ECO" -o $(LAYOUT_REPORTS)/eco_loads_cost.txt > /dev/null
 	tail -n 1 $(LAYOUT_REPORTS)/eco_loads_cost.txt
 endif
 

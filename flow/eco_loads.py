@@ -57,6 +57,7 @@ def main():
     parser.add_argument("--ref-start", required=True, help="report on the earlier ECO's start layout")
     parser.add_argument("--ref-final", required=True, help="report on the earlier ECO's patched layout")
     parser.add_argument("--period", default="", help="clock of the new start, for the heading")
+    parser.add_argument("--ref-name", default="ECO 1", help="name of the earlier ECO in the table")
     parser.add_argument("-o", "--output", help="table file (default: standard output)")
     args = parser.parse_args()
 
@@ -98,11 +99,11 @@ def main():
         f"Start nets that the patch loads, setup at SS{(' at ' + args.period) if args.period else ''}, "
         "slack in ps, worst first",
         "root: register or port behind the net's buffers; nets: loaded nets of that root; ends: endpoints "
-        "reached; start: worst slack on the layout to be patched; ECO 1 cost: the largest loss of one "
-        "endpoint through the root from ECO 1's start layout to its patched one, and that endpoint; "
-        "new: endpoints only ECO 1's patched layout reaches; estimate: worst of each endpoint's start "
-        "slack less its ECO 1 cost",
-        f"{'root':<58} {'nets':>4} {'ends':>5} {'start':>7} {'ECO 1 cost':>10}  {'at endpoint':<56} "
+        f"reached; start: worst slack on the layout to be patched; cost: the largest loss of one "
+        f"endpoint through the root from {args.ref_name}'s start layout to its patched one, and that endpoint; "
+        f"new: endpoints only {args.ref_name}'s patched layout reaches; estimate: worst of each endpoint's start "
+        f"slack less its cost in {args.ref_name}",
+        f"{'root':<58} {'nets':>4} {'ends':>5} {'start':>7} {'cost':>10}  {'at endpoint':<56} "
         f"{'new':>4} {'estimate':>8}",
     ]
     unmatched = 0
@@ -114,7 +115,7 @@ def main():
     worst_start = min((row[4] for row in rows if row[4] is not None), default=None)
     worst_estimate = min((row[8] for row in rows if row[8] is not None), default=None)
     lines.append(f"eco_loads: {len(rows)} roots, {sum(row[2] for row in rows)} nets, {unmatched} without a match "
-                 f"in ECO 1; worst start slack {fmt(worst_start)} ps, worst estimate {fmt(worst_estimate)} ps")
+                 f"in {args.ref_name}; worst start slack {fmt(worst_start)} ps, worst estimate {fmt(worst_estimate)} ps")
     text = "\n".join(lines) + "\n"
     if args.output:
         with open(args.output, "w", encoding="utf-8") as handle:
