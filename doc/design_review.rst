@@ -244,3 +244,76 @@ with the scan shift check among the own checks that followed.
        and that list changed, and with the guard tests added.
      - bench run apb of the patched bench on the patched RTL and on the ECO
        netlist
+
+4. Review of the guard ECO in the 1.2 GHz grade
+===============================================
+
+Release 1.3 gives the 1.2 GHz grade the guard of release 1.2 by the same
+functional ECO on the grade's routed layout (specification, section 17).
+The plan was searched for faults across the grade's layout, ECO 1's
+stages and make files, and the budgets at 833 ps, working each case
+through the project's files and run records. The scan quotas, the clock
+tree's room, the drop share, the change's own paths, the drop-in abstract
+and the time of CI were computed again and found sound. The three faults
+below were shown, and the plan and the flow carry their fixes. The checks
+in the last column passed in the grade ECO's whole sign-off runs r28 and r29.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 30 19
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - GE1
+     - ``GRADE=1200mhz ECO=eco1``: the ECO's settings named release 1.0's
+       synthesized netlist, routed database, DEF, chains and floorplan as
+       the start while the start target built the grade. In a clean
+       checkout the start files were missing and the stage failed; after
+       release 1.0's build it found the changed points against release
+       1.0's netlist and patched its 941 ps layout, which fails 318
+       endpoints at 833 ps. ``make signoff GRADE=1200mhz`` did not go on
+       to an ECO, and CI had no part for the pair.
+     - high
+     - The start files are set once in ``flow/eco.mk`` from the
+       configuration that the ECO patches, so ``GRADE=1200mhz ECO=eco1``
+       reads the grade's build and ``ECO=eco1`` release 1.0's. ``make
+       signoff GRADE=1200mhz`` goes on to the grade's ECO, and ``make ci``
+       has a part ``ci-eco-1200mhz-eco1``.
+     - ECO 1 rebuilt from clean checkouts of commits ``f66d8f1`` and
+       ``77347e2`` with its DEF byte for byte equal to release 1.2's build
+       and its hand-off views to the committed ones; the grade's ECO
+       built by ``make GRADE=1200mhz ECO=eco1 layout`` and signed off in
+       run r28; CI on a clean clone of commit ``61f98ea``
+   * - GE2
+     - The path from ``est_pair`` into the peak unit kept +82.6 ps before
+       ECO 1 and the peak unit's worst was +57.1 ps after it, so a loaded
+       start net can cost up to 25 ps, more than the grade's +27.1 ps.
+       After the patch every start cell is locked and dont-touch, so the
+       repair can neither resize nor move the net's driver.
+     - medium
+     - Before the first run, every endpoint reached through a start net
+       that gains a load is timed on the grade's layout at 833 ps beside
+       that net's cost in ECO 1, endpoint by endpoint, and the grade's RTL
+       patch may move a load off a start net, with reports and register
+       reads cycle for cycle the same.
+     - the table of loaded start nets in the run record of runs r25 to
+       r28 (worst estimate +11.5 ps, so ECO 1's RTL patch stays), the
+       grade's setting that puts every new load behind a buffer beside its
+       driver, and the sign-off's setup slack at 833 ps in run r28
+   * - GE3
+     - The routed picture was named by the grade alone and the placement
+       picture by the ECO alone, so ``GRADE=1200mhz ECO=eco1`` would write
+       the grade's routed picture and ECO 1's placement picture, which the
+       specification shows. ``ECO=eco1`` likewise wrote release 1.0's
+       routed picture.
+     - low
+     - Both pictures are named by configuration:
+       ``doc/layout_1200mhz_eco1.png`` and
+       ``doc/placement_1200mhz_eco1.png`` for the grade's ECO, while the
+       existing pictures keep their names.
+     - the committed pictures of each configuration, unchanged after the
+       grade ECO's build wrote ``doc/placement_1200mhz_eco1.png``; ``make
+       -n`` of the picture targets of all four configurations

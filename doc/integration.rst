@@ -475,3 +475,80 @@ picks, and ``clk`` from ``u_engine.u_pathfile.g_path[0].gain_word[29]``,
 at most 0.8 ps. Each SDC names the three picks in a comment. Against the
 sign-off's port slacks they are now at most 4.1 ps apart, and on the
 pessimistic side (TT), within the project's 5 ps.
+
+13. Release 1.3: the guard in the 1.2 GHz grade
+===============================================
+
+Release 1.3 adds the grade's ECO, ``melrose_pxe_1200mhz_eco1``: the 1.2 GHz
+grade with release 1.2's earliest-path guard, made by the same functional
+ECO on the grade's routed layout (specification, section 17). Its views
+are in ``handoff/melrose_pxe_1200mhz_eco1/``, and ``make GRADE=1200mhz
+ECO=eco1 handoff`` builds them with the GDS, netlist and SPEF into
+``build/melrose_pxe_1200mhz_eco1/handoff``. The cell name in every view is
+``melrose_pxe``, so the SoC takes one of the four configurations below for
+both copies.
+
+==============================  ===========  ========  ===========  ============================
+Configuration                   ``clk``      Guard     ``ID``       Views
+==============================  ===========  ========  ===========  ============================
+``melrose_pxe`` (release 1.0)   941 ps       no        0x50580001   ``handoff/``
+``melrose_pxe_1200mhz``         833 ps       no        0x50580001   ``handoff/melrose_pxe_1200mhz/``
+``melrose_pxe_eco1``            941 ps       yes       0x50580002   ``handoff/melrose_pxe_eco1/``
+``melrose_pxe_1200mhz_eco1``    833 ps       yes       0x50580002   ``handoff/melrose_pxe_1200mhz_eco1/``
+==============================  ===========  ========  ===========  ============================
+
+Software sees the same two changes as in release 1.2 (section 12): ``ID``
+reads 0x50580002, and ``EARLY_GUARD`` at 0x018 holds G, reset 0. Software
+written for release 1.2 runs unchanged on the grade's ECO, and with G at
+0 every report is release 1.0's bit for bit.
+
+The items below are equal in all four configurations.
+
+================================  ======================================================
+Item                              Equal in all four
+================================  ======================================================
+Outline and abstract              the same LEF, byte for byte
+Signal pins                       every pin on the same edge, layer and rectangle
+Supply straps                     the 17 M7 straps of ``VDD`` and of ``VSS``
+Port budgets                      SRS 375 ps, reports 470 ps, APB 3.6 ns outside, in
+                                  absolute time
+Clocks other than ``clk``         ``pclk`` at 8 ns, shift and capture at 10 ns
+Cycle counts                      236,314 cycles for the throughput case
+Scan                              eight chains, seven on ``clk`` and one on ``pclk``
+================================  ======================================================
+
+The items below differ. The grade ECO's figures come from run r29 on
+commit ``77347e2`` (equal to run r28's); the others from runs r06, r15
+and r20.
+
+=======================  ====================  ====================  ====================  ====================  ==========
+Item                     Release 1.0           Grade                 ECO 1                 Grade's ECO           Status
+=======================  ====================  ====================  ====================  ====================  ==========
+Setup, func, SS          +64.0 ps at 941 ps    +27.1 ps at 833 ps    +64.0 ps at 941 ps    +25.7 ps at 833 ps    measured
+Hold, every mode, FF     +6.0 ps               +6.4 ps               +3.2 ps               +2.8 ps               measured
+Scan chains, flops       ``clk`` 1,067-1,068,  ``clk`` 1,067-1,068,  ``clk`` 1,074-1,075,  ``clk`` 1,074-1,075,  measured
+                         ``pclk`` 208          ``pclk`` 208          ``pclk`` 216          ``pclk`` 216
+``clk`` insertion, SS    310.8 ps              302.7 ps              312.6 ps              302.8 ps              measured
+``clk`` skew, SS         58.4 ps               62.8 ps               59.9 ps               62.8 ps               measured
+Power on the workload    64.8 mW at TT         73.2 mW at TT         64.8 mW at TT         73.3 mW at TT         estimate
+Leakage at TT            1.04 mW               1.05 mW               1.04 mW               1.05 mW               measured
+Static drop              1.09% (7.65 mV)       0.75% (5.26 mV)       1.09% (7.65 mV)       0.76% (5.34 mV)       measured
+Macro power assumed      4 mW and 2 mW         4.52 mW and 2.26 mW   4 mW and 2 mW         4.52 mW and 2.26 mW   assumed
+Timing models            release 1.0's         the grade's           ECO 1's               the grade ECO's       built
+=======================  ====================  ====================  ====================  ====================  ==========
+
+The grade's ECO draws what the grade draws, 0.1 mW more on the workload,
+and its own drop of 0.76% stays within the 1.09% that section 7 gives the
+block, so the SoC grid keeps its 0.91% for every configuration. The SoC
+must close its side of the ``clk`` paths at 833 ps for either grade. The
+test program takes the ECO's chain lengths for both ECO configurations.
+
+The grade ECO's timing models and stand-alone SDCs are written from its
+layout as release 1.0's are (section 2), with ECO 1's rule for the SDCs'
+reference registers (section 12): each clock's budgets count from the
+register nearest, at every corner, to the one that the sign-off takes
+there. Against the sign-off's port slacks they are within 3.4 ps, on
+the pessimistic side (run r29). The
+view check holds the timing models to flat timing within the same
+tolerances; the largest gap is 11.6 ps pessimistic at the ``rpt_ready``
+hold arc at SS.

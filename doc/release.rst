@@ -274,4 +274,96 @@ addition or in place of release 1.0's figures.
   they give the sign-off's port slacks within 4.1 ps, on the pessimistic
   side.
 * The four surviving mutants are release 1.0's; none lies in the change.
-* The grade has no guard.
+* The grade has no guard in this release; release 1.3 adds it as the
+  grade's ECO (section 7).
+
+7. Release 1.3
+==============
+
+Release 1.3 adds the grade's ECO, ``melrose_pxe_1200mhz_eco1``: the 1.2 GHz
+grade with release 1.2's earliest-path guard (``EARLY_GUARD`` at 0x018,
+``ID`` 0x50580002), made by ECO 1's scripted stage on the grade's routed
+layout (specification, section 17). Release 1.0, the grade and ECO 1 are
+unchanged: a build from this release gives their record figures and, byte
+for byte, their hand-off views. All four configurations take the same
+slot; both ECO configurations have the guard. A release of it is built
+from clean checkouts with ``make signoff SIGNOFF_FLAGS=--release``
+(release 1.0, then ECO 1) and with ``make signoff GRADE=1200mhz
+SIGNOFF_FLAGS=--release`` (the grade, then its ECO), with nothing in
+``tb/pending``.
+
+7.1 Contents
+------------
+
+The release adds the files below to those of sections 2, 5.1 and 6.1.
+
+====================================================  ======================================================
+File                                                  Content
+====================================================  ======================================================
+``flow/eco.mk``                                       the ECO's start files taken from the configuration
+                                                      that it patches, and the loaded-net tables
+``flow/eco_eco1.mk``                                  the grade's two settings of the patch stage: every
+                                                      new load behind a buffer, and buffers of drivers
+                                                      outside every region beside the driver
+``flow/eco_loads.tcl``, ``flow/eco_loads.py``         slack through the start nets that the patch loads,
+                                                      before the run and after it
+``signoff/melrose_pxe_1200mhz_eco1.toml``             the grade ECO's sign-off configuration, with the
+                                                      [frozen] table on the grade's final layout
+``signoff/melrose_pxe_1200mhz_eco1.limits.toml``      its limits, a locked copy of the grade's
+``designs/melrose_pxe_1200mhz_eco1.json``             its design description, on the patched RTL at 833 ps
+``tests/faults/grade_guard_lost_after_rst_n.patch``   its RTL fault of the change
+``handoff/melrose_pxe_1200mhz_eco1/``                 LEF abstract (release 1.0's byte for byte), timing
+                                                      models at SS, TT and FF, and stand-alone SDCs of func,
+                                                      shift and capture
+GDS, netlist, SPEF                                    built by ``make GRADE=1200mhz ECO=eco1 handoff`` in
+                                                      ``build/melrose_pxe_1200mhz_eco1/handoff/``
+``runs/signoff.csv``                                  sign-off record of runs r06, r15, r20 and r29
+====================================================  ======================================================
+
+The integration notes, section 13, list the four configurations, which
+have the guard and which ``ID`` each reads, and what differs and what is
+equal.
+
+7.2 Sign-off record
+-------------------
+
+Run r28 was the grade ECO's whole sign-off on commit ``61f98ea``; every
+check passed but the record, which had no row yet, and run r29 repeated
+it with ``--record`` on commit ``77347e2``, whose figures are the grade ECO's
+record. Run r29 ended with ``SIGNOFF PASS melrose_pxe_1200mhz_eco1: 31
+passed; not applicable: antenna, levels, record``, with seven faults
+caught, and every own check, both hand-off checks, the risk-path report
+and the drop-in check passed.
+
+=======================================  =========================
+Figure                                   Runs r28, r29
+=======================================  =========================
+Setup slack, func, SS                    +25.7 ps at 833 ps
+Hold slack, every mode, FF               +2.8 ps
+Shift and capture setup, SS              +378.8 ps at 10 ns
+Estimate of 816 subcarriers, 8 paths     236,314 cycles
+Cells added, removed (frozen)            748, 84
+Start cells moved or resized             0, 0
+Placed cells                             49,934
+Static IR drop                           0.76% (5.34 mV), limit 1.09%
+Power on the workload                    73.3 mW, 1.05 mW leakage
+=======================================  =========================
+
+7.3 Known limitations
+---------------------
+
+Every limitation of sections 5.3 and 6.3 holds for the grade's ECO too,
+with these in addition or in place of the grade's figures.
+
+* The grade ECO's hold slack is +2.8 ps at FF, on the scan input of the
+  new flop ``u_engine.u_seq.high_half[0]``, against +6.4 ps for the grade
+  and +3.2 ps for ECO 1.
+* Its setup slack at SS is +25.7 ps at 833 ps, 1.4 ps below the grade's;
+  the guard's own compare keeps about +12 ps in the flow's timer.
+* The patch stage of the grade's ECO differs from ECO 1's in two settings
+  (every new load buffered, and buffers of drivers outside every region
+  beside the driver). ECO 1 keeps its own rules and layout, so the two ECO
+  layouts were not made by one rule set.
+* The RTL equivalence check rested 197 of 23,958 compare points on 20,000
+  random cycles instead of a proof.
+* Its hand-off SDCs count their port budgets as ECO 1's do (section 6.3).

@@ -15,7 +15,9 @@ from its SRS comb subcarriers. It is hardened as one flat ASAP7 block,
 100 C), with six single-port ``fakeram_256x64`` macros and one two-clock
 ``fakeregfile_128x64`` macro. The SoC instantiates two copies of the block.
 A faster grade of the same block, ``melrose_pxe_1200mhz``, is closed at
-833 ps (1.2 GHz) for the same slot (section 15).
+833 ps (1.2 GHz) for the same slot (section 15). Functional ECO 1 adds an
+earliest-path guard to release 1.0 (section 16) and, in release 1.3, to
+the grade (section 17).
 
 The input multiplier conjugate-multiplies each received subcarrier by its
 reference and writes the channel response H into the loading memory pair.
@@ -1471,3 +1473,92 @@ sign-off's own reference register at each corner, since the ECO's new
 ``pclk`` flops left the mean ``pclk`` arrival between two groups of
 leaves; they are at most 4.1 ps from the sign-off's port slacks
 (integration notes, section 12).
+
+17. ECO 1 in the 1.2 GHz grade
+==============================
+
+17.1 Configuration
+------------------
+
+Release 1.3 gives the grade the earliest-path guard of section 16, so that
+an SoC that takes the faster grade has release 1.2's function and
+software. The configuration is ``melrose_pxe_1200mhz_eco1``, built with
+``make GRADE=1200mhz ECO=eco1`` into ``build/melrose_pxe_1200mhz_eco1``.
+Its function is exactly ECO 1's: ``EARLY_GUARD`` at 0x018, the guard rule
+of section 16.1 and ``ID`` 0x50580002. The patches in ``eco/`` are used as
+they are, the RTL patch included: before the first layout run every
+endpoint reached through a start net that the patch loads was timed on
+the grade's layout at 833 ps beside what the same signal cost in ECO 1,
+and the worst estimate was +11.5 ps, so no second RTL patch was needed
+(run record of runs r25 to r29). The grade, release 1.0 and ECO 1 stay as
+they are; each keeps its build, layout, record and hand-off views.
+
+17.2 ECO method
+---------------
+
+The method is ECO 1's (section 16.4), run by the same stage on the
+grade's routed layout. The start files (synthesized netlist, routed
+database, final netlist, DEF, scan chains and floorplan) are those of the
+configuration that the ECO patches: ``GRADE=1200mhz ECO=eco1`` reads the
+grade's build folder, and ``ECO=eco1`` release 1.0's. The patched RTL is
+synthesized with the grade's settings at 833 ps, and the changed compare
+points are found against the grade's synthesized netlist, whose generated
+names differ from release 1.0's. Two settings of the stage differ from
+ECO 1's, both set in ``flow/eco_eco1.mk`` by the grade:
+
+* Every new load on a start net sits behind a BUFx2 beside the net's
+  driver, where ECO 1 buffers only loads of more than 1.5 fF. In ECO 1 the
+  loads joined straight to their nets took up to 49 ps from old paths
+  through them, more than the grade's margin.
+* A buffer whose net's driver, or input port, lies outside every region
+  stands beside it in no region, where ECO 1 puts it in the region of the
+  new loads. The clk reset synchronizer's buffer in the loads' region had
+  cost its paths 74 ps (run r26).
+
+The grade's clock tree, hold buffers and report-buffer grid are in the
+start database and stay untouched, and the incremental route uses the
+flow's routing settings, which the grade shares with release 1.0. The
+configuration is signed off with ``signoff/melrose_pxe_1200mhz_eco1.toml``,
+which takes the grade's limits from a locked copy (833 ps, the 1.09% drop
+share, 4.52 mW and 2.26 mW of macro power). Its frozen table starts from the
+grade's routed layout with ECO 1's keeps; its exceptions are the 84 cells
+that the patch removed, listed by name, and the 61 new registers. Its goals
+allow at most 850 added cells, set before the first layout run from the
+patch stage's 737, and no moved start cell.
+
+17.3 Layout and figures
+-----------------------
+
+The picture below shows the grade ECO's layout by unit, with the cells
+that the ECO added in black. Beside ECO 1's, it shows a column of
+isolating buffers along the peak unit's west edge, one beside each
+``centre`` register that the guard's compare reads.
+
+.. figure:: placement_1200mhz_eco1.png
+
+   Placement of the grade's ECO, with the added cells in black (``make
+   GRADE=1200mhz ECO=eco1 doc/placement_1200mhz_eco1.png``)
+
+The main figures of its sign-off (run r28, commit ``61f98ea``) are listed
+below beside the grade's (run r15).
+
+=================================  ==================  ==================
+Figure                             Grade               Grade's ECO
+=================================  ==================  ==================
+Setup, func, SS, at 833 ps         +27.1 ps            +25.7 ps
+Hold, every mode, FF               +6.4 ps             +2.8 ps
+Cells                              49,270              49,934
+Cells added and removed            -                   748 and 84
+Start cells moved or resized       -                   0
+``clk`` chains                     1,067 or 1,068      1,074 or 1,075
+``pclk`` chain                     208                 216
+``clk`` insertion delay and skew   302.7 and 62.8 ps   302.8 and 62.8 ps
+Static drop                        0.75%               0.76%
+Power on the workload, TT          73.2 mW             73.3 mW
+=================================  ==================  ==================
+
+The worst setup path is the grade's, in the solver; the guard's own
+compare keeps about +12 ps in the flow's timer. The worst hold path is the
+scan input of a new flop of the guard floor, as in ECO 1. The layout keeps
+the drop-in outline, pins and M7 straps of release 1.0's LEF, so all four
+configurations take the same slot.

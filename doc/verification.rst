@@ -395,3 +395,29 @@ earliest flag on another path), and the rst_pclk, apb, basic, workload and
 short_resets runs passed. In a sign-off run with ``--only faults`` on the
 ECO's build of run r21, the fault turned the item ``run/test=rst_clk,cases=cases`` of
 the bench check from pass to fail, and all seven faults passed.
+
+9. Release 1.3 (the grade's ECO)
+================================
+
+The grade's ECO, ``melrose_pxe_1200mhz_eco1``, uses ECO 1's patches of the
+RTL, model, cases and testbench as they are, so its function, bench and
+cases are release 1.2's. Its design description,
+``designs/melrose_pxe_1200mhz_eco1.json``, lists the patched copies under
+``build/melrose_pxe_1200mhz_eco1/src`` with the grade's ``clk`` at 833 ps;
+its twelve runs are ECO 1's with the cases of that folder. Continuous
+integration runs its lock, design and bench checks, the patched model's
+tests, the synthesis of the patched RTL at 833 ps with its equivalence
+proof, and the early sign-off run on that netlist (``make
+ci-eco-1200mhz-eco1``). Coverage, mutants and the bench on the synthesized
+and final netlists run in its whole sign-off.
+
+Its sign-off configuration lists seven project faults: the four own-check
+faults and the moved abstract pin on its build, and two faults of the
+change, ``new_flop_unchained`` on its final netlist and
+``grade_guard_lost_after_rst_n``
+(``tests/faults/grade_guard_lost_after_rst_n.patch``), the RTL fault of
+section 8.5 on the grade's patched copy. In run r28 all seven were caught;
+the RTL fault by the bench run rst_clk (``case guard symbol 2 word 1:
+expected 4c8fe6843b1a012b got 0c8fe6843b1a012b``). Coverage (98.8% of
+lines, 98.6% of branches) and mutants (27 of 30 and 19 of 20, the
+survivors release 1.0's) equal ECO 1's, since the RTL is the same.

@@ -16,7 +16,11 @@ is release 1.0's release run of release 1.1. Runs r18 to r20 built and
 signed off ECO 1 (``melrose_pxe_eco1``, 941 ps) on release 1.0's routed
 layout. Runs r21 (release 1.0, and its ECO as r21e) and r22 (the grade)
 are release runs of commit ``de4a13d``, and runs r23 and r24 those of
-release 1.2's release commit, with one project fault more; the WNS and hold of run r18 are the flow's own timer after the
+release 1.2's release commit, with one project fault more. Runs r25 to r29 built and
+signed off the grade's ECO (``melrose_pxe_1200mhz_eco1``, 833 ps) on the
+grade's routed layout: run r25 timed the start nets that its patch loads,
+and the WNS and hold of runs r26 and r27 are the ECO stage's after its
+repair; the WNS and hold of run r18 are the flow's own timer after the
 repair stage, and no ECO run has a global route of its own, so overflow
 does not apply. Slack is at
 the SS corner for ``clk`` in mode ``func``, with the SDC's derates and
@@ -62,4 +66,9 @@ r22   de4a13d  release PASS    +27.1   0       +6.4     0         0         7,31
 r23   5bc5bad  release PASS    +64.0   0       +6.0     0         0         7,242 cells   48,424
 r23e  5bc5bad  release PASS    +64.0   0       +3.2     -         0         7,308 cells   48,963
 r24   5bc5bad  release PASS    +27.1   0       +6.4     0         0         7,312 cells   49,270
+r25   f8dc776  loaded nets     -       -       -        -         -         -             -
+r26   f66d8f1  ECO finished    +9.2    0       +3.0     -         0         -             49,932
+r27   880cdc1  ECO finished    +12.5   0       +3.8     -         0         -             49,934
+r28   61f98ea  sign-off FAIL   +25.7   0       +2.8     -         0         7,387 cells   49,934
+r29   77347e2  sign-off PASS   +25.7   0       +2.8     -         0         7,387 cells   49,934
 ====  =======  ==============  ======  ======  =======  ========  ========  ============  ======

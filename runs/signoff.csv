@@ -27,6 +27,20 @@ melrose_pxe_1200mhz,setup_slack_ns,0.027077
 melrose_pxe_1200mhz,synth_cells,42586
 melrose_pxe_1200mhz,timed_endpoints,47836
 melrose_pxe_1200mhz,wire_length_um,386359
+melrose_pxe_1200mhz_eco1,bench_estimate_cycles,236314
+melrose_pxe_1200mhz_eco1,cell_area_um2,7387.07
+melrose_pxe_1200mhz_eco1,core_area_um2,19598.1
+melrose_pxe_1200mhz_eco1,die_area_um2,20208.2
+melrose_pxe_1200mhz_eco1,excepted_endpoints,1470
+melrose_pxe_1200mhz_eco1,exceptions,24
+melrose_pxe_1200mhz_eco1,hold_slack_ns,0.002769
+melrose_pxe_1200mhz_eco1,max_delays_ns,18.833
+melrose_pxe_1200mhz_eco1,period_ns,0.833
+melrose_pxe_1200mhz_eco1,power_mw,73.2829
+melrose_pxe_1200mhz_eco1,setup_slack_ns,0.025657
+melrose_pxe_1200mhz_eco1,synth_cells,42818
+melrose_pxe_1200mhz_eco1,timed_endpoints,48204
+melrose_pxe_1200mhz_eco1,wire_length_um,395835
 melrose_pxe_eco1,bench_estimate_cycles,236314
 melrose_pxe_eco1,cell_area_um2,7307.89
 melrose_pxe_eco1,core_area_um2,19598.1
