@@ -1539,6 +1539,11 @@ isolating buffers along the peak unit's west edge, one beside each
    Placement of the grade's ECO, with the added cells in black (``make
    GRADE=1200mhz ECO=eco1 doc/placement_1200mhz_eco1.png``)
 
+.. figure:: layout_1200mhz_eco1.png
+
+   Routed layout of the grade's ECO (``make GRADE=1200mhz ECO=eco1
+   doc/layout_1200mhz_eco1.png``)
+
 The main figures of its sign-off (run r28, commit ``61f98ea``) are listed
 below beside the grade's (run r15).
 
