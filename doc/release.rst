@@ -286,11 +286,11 @@ grade with release 1.2's earliest-path guard (``EARLY_GUARD`` at 0x018,
 layout (specification, section 17). Release 1.0, the grade and ECO 1 are
 unchanged: a build from this release gives their record figures and, byte
 for byte, their hand-off views. All four configurations take the same
-slot; both ECO configurations have the guard. A release of it is built
-from clean checkouts with ``make signoff SIGNOFF_FLAGS=--release``
-(release 1.0, then ECO 1) and with ``make signoff GRADE=1200mhz
-SIGNOFF_FLAGS=--release`` (the grade, then its ECO), with nothing in
-``tb/pending``.
+slot; both ECO configurations have the guard. The release commit is
+``649c335``. It was built from clean checkouts with ``make signoff
+SIGNOFF_FLAGS=--release`` (release 1.0, then ECO 1) in run r30, and with
+``make signoff GRADE=1200mhz SIGNOFF_FLAGS=--release`` (the grade, then
+its ECO) in run r31, with nothing in ``tb/pending``.
 
 7.1 Contents
 ------------
@@ -333,10 +333,17 @@ it with ``--record`` on commit ``77347e2``, whose figures are the grade ECO's
 record. Run r29 ended with ``SIGNOFF PASS melrose_pxe_1200mhz_eco1: 31
 passed; not applicable: antenna, levels, record``, with seven faults
 caught, and every own check, both hand-off checks, the risk-path report
-and the drop-in check passed.
+and the drop-in check passed. In the release runs on the release commit,
+run r31's ECO part ended with ``SIGNOFF PASS melrose_pxe_1200mhz_eco1: 32
+passed; not applicable: antenna, levels``, its record check equal to run
+r29, and release 1.0, ECO 1 and the grade passed with their record checks
+equal to runs r06, r20 and r15 (runs r30 and r31); every own check, both
+hand-off checks, the risk-path report and the drop-in checks passed.
+The grade ECO's main figures, equal in runs r28, r29 and r31, are listed
+below.
 
 =======================================  =========================
-Figure                                   Runs r28, r29
+Figure                                   Runs r28, r29, r31
 =======================================  =========================
 Setup slack, func, SS                    +25.7 ps at 833 ps
 Hold slack, every mode, FF               +2.8 ps

@@ -43,8 +43,8 @@ come from run r06 on commit `742f491`, ECO 1's from run r20 on commit
 gave **SIGNOFF PASS** for it (31 checks passed, the [frozen] check among
 them; antenna, levels and record not applicable, the record being
 written in that run), with every own check, both hand-off checks, the
-risk-path report and the drop-in check passed. The release runs r17 and
-r21 to r24 rebuilt each layout with every record figure equal. The SRAM and report buffer views are
+risk-path report and the drop-in check passed. The release runs r17, r21 to
+r24, r30 and r31 rebuilt each layout with every record figure equal. The SRAM and report buffer views are
 typical-only models and their power is assumed, so timing, power and IR
 figures that touch them are estimates.
 
@@ -55,12 +55,17 @@ checkout with nothing pending, ended in **SIGNOFF PASS** for both
 configurations (31 checks passed each, every record check equal to runs
 r06 and r15), and every own check passed (runs r16 and r17).
 
-**Release 1.3** adds the grade's ECO. It is built from clean checkouts
-with `make signoff SIGNOFF_FLAGS=--release` (release 1.0, then ECO 1)
-and `make signoff GRADE=1200mhz SIGNOFF_FLAGS=--release` (the grade,
-then its ECO); its release commit and runs are named here once made.
-Release 1.0, the grade and ECO 1 keep their RTL, constraints, layouts
-and hand-off views.
+**Release 1.3** is commit `649c335`. It adds the grade's ECO, with the
+guard, to release 1.0, the grade and ECO 1, whose RTL, constraints,
+layouts and hand-off views it keeps unchanged. Its release runs from
+clean checkouts with nothing pending ended in **SIGNOFF PASS** for all
+four: `make signoff SIGNOFF_FLAGS=--release` for release 1.0 (31 checks
+passed) and then ECO 1 (32 passed), and `make signoff GRADE=1200mhz
+SIGNOFF_FLAGS=--release` for the grade (31 passed) and then its ECO (32
+passed, the [frozen] check among them), with every record check equal to
+runs r06, r20, r15 and r29, every committed hand-off view rebuilt byte
+for byte, and every own check, hand-off check, risk-path report and
+drop-in check passed (runs r30 and r31).
 
 **Release 1.2** is commit `5bc5bad`. It adds the ECO, with the
 earliest-path guard, to release 1.0 and the grade, whose RTL,
@@ -216,8 +221,8 @@ lock, design and bench checks, patched model tests, resynthesis with its
 equivalence proof (EQUIVALENT) and early sign-off run among it.
 
 `build/` holds every generated file and is never committed. On 15 cores,
-a whole `make signoff` of the grade took 39 minutes, and release 1.0's
-with the ECO's 72 minutes, side by side (runs r24 and r23).
+a whole `make signoff` of release 1.0 with ECO 1's, and one of the grade
+with its ECO's, took 79 minutes each, side by side (runs r30 and r31).
 
 ## Contents
 
