@@ -174,7 +174,9 @@ ci-model:
 ci-function:
 	signoff run $(SIGNOFF_CONFIG) --only $(CI_FUNCTION) --out $(SIGNOFF_OUT)/ci-function-$(CONFIG)
 
-ci-grade-%:
+# Static pattern rules, since make skips the implicit rule search for a
+# phony target and would leave the part out without a word
+$(addprefix ci-grade-,$(CI_GRADES)): ci-grade-%:
 	$(MAKE) GRADE=$* ci-function ci-layout
 
 $(addprefix ci-eco-,$(ECOS)): ci-eco-%:
