@@ -257,8 +257,8 @@ tree's room, the drop share, the change's own paths, the drop-in abstract
 and the time of CI were computed again and found sound. The three faults
 below were shown, and the plan and the flow carry their fixes. The checks
 in the last column passed in the grade ECO's whole sign-off runs r28 and
-r29 and in the release runs r30 and r31 of release 1.3's release commit
-``649c335``.
+r29 and in the release runs r32 and r33 of release 1.3's release commit
+``064d532`` (and runs r30 and r31 of commit ``649c335``).
 
 .. list-table::
    :header-rows: 1
@@ -287,11 +287,12 @@ r29 and in the release runs r30 and r31 of release 1.3's release commit
      - ECO 1 rebuilt from clean checkouts of commits ``f66d8f1`` and
        ``77347e2`` with its DEF byte for byte equal to release 1.2's build
        and its hand-off views to the committed ones, and again in release
-       run r30 with its record check; the grade's ECO
+       runs r30 and r32 with its record check; the grade's ECO
        built by ``make GRADE=1200mhz ECO=eco1 layout`` and signed off in
        run r28, and built and signed off from a clean checkout by ``make
-       signoff GRADE=1200mhz`` in release run r31; CI on a clean clone of
-       commit ``61f98ea``
+       signoff GRADE=1200mhz`` in release runs r31 and r33; CI on a clean
+       clone of commit ``064d532``, with the grade's part, which commits
+       ``61f98ea`` to ``b6da88e`` had skipped
    * - GE2
      - The path from ``est_pair`` into the peak unit kept +82.6 ps before
        ECO 1 and the peak unit's worst was +57.1 ps after it, so a loaded

@@ -486,8 +486,8 @@ are in ``handoff/melrose_pxe_1200mhz_eco1/``, and ``make GRADE=1200mhz
 ECO=eco1 handoff`` builds them with the GDS, netlist and SPEF into
 ``build/melrose_pxe_1200mhz_eco1/handoff``. The cell name in every view is
 ``melrose_pxe``, so the SoC takes one of the four configurations below for
-both copies. The release commit is ``649c335``; its release runs r30
-and r31 signed off all four configurations from clean checkouts
+both copies. The release commit is ``064d532``; its release runs r32
+and r33 signed off all four configurations from clean checkouts
 (release notes, section 7).
 
 ==============================  ===========  ========  ===========  ============================

@@ -287,10 +287,13 @@ layout (specification, section 17). Release 1.0, the grade and ECO 1 are
 unchanged: a build from this release gives their record figures and, byte
 for byte, their hand-off views. All four configurations take the same
 slot; both ECO configurations have the guard. The release commit is
-``649c335``. It was built from clean checkouts with ``make signoff
-SIGNOFF_FLAGS=--release`` (release 1.0, then ECO 1) in run r30, and with
+``064d532``. It was built from clean checkouts with ``make signoff
+SIGNOFF_FLAGS=--release`` (release 1.0, then ECO 1) in run r32, and with
 ``make signoff GRADE=1200mhz SIGNOFF_FLAGS=--release`` (the grade, then
-its ECO) in run r31, with nothing in ``tb/pending``.
+its ECO) in run r33, with nothing in ``tb/pending``. Runs r30 and r31 had
+passed the same way on commit ``649c335``, in which ``make ci`` skipped
+the grade's part without a word; commit ``064d532`` mends that and
+changes nothing else.
 
 7.1 Contents
 ------------
@@ -334,16 +337,17 @@ record. Run r29 ended with ``SIGNOFF PASS melrose_pxe_1200mhz_eco1: 31
 passed; not applicable: antenna, levels, record``, with seven faults
 caught, and every own check, both hand-off checks, the risk-path report
 and the drop-in check passed. In the release runs on the release commit,
-run r31's ECO part ended with ``SIGNOFF PASS melrose_pxe_1200mhz_eco1: 32
+run r33's ECO part ended with ``SIGNOFF PASS melrose_pxe_1200mhz_eco1: 32
 passed; not applicable: antenna, levels``, its record check equal to run
 r29, and release 1.0, ECO 1 and the grade passed with their record checks
-equal to runs r06, r20 and r15 (runs r30 and r31); every own check, both
+equal to runs r06, r20 and r15 (runs r32 and r33, as in runs r30 and
+r31); every own check, both
 hand-off checks, the risk-path report and the drop-in checks passed.
-The grade ECO's main figures, equal in runs r28, r29 and r31, are listed
-below.
+The grade ECO's main figures, equal in runs r28, r29, r31 and r33, are
+listed below.
 
 =======================================  =========================
-Figure                                   Runs r28, r29, r31
+Figure                                   Runs r28 to r33
 =======================================  =========================
 Setup slack, func, SS                    +25.7 ps at 833 ps
 Hold slack, every mode, FF               +2.8 ps

@@ -6,7 +6,8 @@
 Runs r30 and r31: release runs of 1.3
 ======================================
 
-Release 1.3's release commit ``649c335`` was cloned twice into empty
+Commit ``649c335``, first made as release 1.3's release commit, was
+cloned twice into empty
 folders beside the locked files, and each clone was built with the
 release bars, side by side on 15 cores:
 
@@ -76,3 +77,12 @@ Drop-in against release 1.0     -               pass            pass            
 What stayed unchecked is listed in the records of runs r06, r15, r20
 and r25 to r29 and in the release notes. No check was skipped or waived
 in these runs.
+
+After these runs, ``make ci`` was found to print ``Nothing to be done for
+'ci-grade-1200mhz'``: from commit ``fb63519`` on, the grade's CI part was
+a phony target served by a pattern rule, which make does not search for
+phony targets, so CI on commits ``61f98ea`` and ``b6da88e`` had passed
+without the grade's function checks, flow to placement, equivalence and
+early sign-off. Commit ``064d532`` makes the part a static pattern rule and
+changes nothing else; the release runs were made again on it as runs r32
+and r33.

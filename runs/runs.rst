@@ -21,8 +21,9 @@ signed off the grade's ECO (``melrose_pxe_1200mhz_eco1``, 833 ps) on the
 grade's routed layout: run r25 timed the start nets that its patch loads,
 and the WNS and hold of runs r26 and r27 are the ECO stage's after its
 repair. Runs r30 (release 1.0, then ECO 1 as r30e) and r31 (the grade,
-then its ECO as r31e) are the release runs of release 1.3's release
-commit; the WNS and hold of run r18 are the flow's own timer after the
+then its ECO as r31e) are release runs of commit ``649c335``, and runs
+r32 and r33 those of release 1.3's release commit ``064d532``, which
+mends the CI target; the WNS and hold of run r18 are the flow's own timer after the
 repair stage, and no ECO run has a global route of its own, so overflow
 does not apply. Slack is at
 the SS corner for ``clk`` in mode ``func``, with the SDC's derates and
@@ -77,4 +78,8 @@ r30   649c335  release PASS    +64.0   0       +6.0     0         0         7,24
 r30e  649c335  release PASS    +64.0   0       +3.2     -         0         7,308 cells   48,963
 r31   649c335  release PASS    +27.1   0       +6.4     0         0         7,312 cells   49,270
 r31e  649c335  release PASS    +25.7   0       +2.8     -         0         7,387 cells   49,934
+r32   064d532  release PASS    +64.0   0       +6.0     0         0         7,242 cells   48,424
+r32e  064d532  release PASS    +64.0   0       +3.2     -         0         7,308 cells   48,963
+r33   064d532  release PASS    +27.1   0       +6.4     0         0         7,312 cells   49,270
+r33e  064d532  release PASS    +25.7   0       +2.8     -         0         7,387 cells   49,934
 ====  =======  ==============  ======  ======  =======  ========  ========  ============  ======

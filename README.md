@@ -44,7 +44,7 @@ gave **SIGNOFF PASS** for it (31 checks passed, the [frozen] check among
 them; antenna, levels and record not applicable, the record being
 written in that run), with every own check, both hand-off checks, the
 risk-path report and the drop-in check passed. The release runs r17, r21 to
-r24, r30 and r31 rebuilt each layout with every record figure equal. The SRAM and report buffer views are
+r24 and r30 to r33 rebuilt each layout with every record figure equal. The SRAM and report buffer views are
 typical-only models and their power is assumed, so timing, power and IR
 figures that touch them are estimates.
 
@@ -55,7 +55,7 @@ checkout with nothing pending, ended in **SIGNOFF PASS** for both
 configurations (31 checks passed each, every record check equal to runs
 r06 and r15), and every own check passed (runs r16 and r17).
 
-**Release 1.3** is commit `649c335`. It adds the grade's ECO, with the
+**Release 1.3** is commit `064d532`. It adds the grade's ECO, with the
 guard, to release 1.0, the grade and ECO 1, whose RTL, constraints,
 layouts and hand-off views it keeps unchanged. Its release runs from
 clean checkouts with nothing pending ended in **SIGNOFF PASS** for all
@@ -65,7 +65,9 @@ SIGNOFF_FLAGS=--release` for the grade (31 passed) and then its ECO (32
 passed, the [frozen] check among them), with every record check equal to
 runs r06, r20, r15 and r29, every committed hand-off view rebuilt byte
 for byte, and every own check, hand-off check, risk-path report and
-drop-in check passed (runs r30 and r31).
+drop-in check passed (runs r32 and r33, which repeated runs r30 and r31
+of commit `649c335` after the grade's CI part had been found skipped
+there).
 
 **Release 1.2** is commit `5bc5bad`. It adds the ECO, with the
 earliest-path guard, to release 1.0 and the grade, whose RTL,
@@ -215,14 +217,17 @@ An ECO's targets build the configuration that it patches first.
 | `make doc/placement.png doc/layout.png` | the pictures of the documents, named by configuration: `make GRADE=1200mhz doc/layout_1200mhz.png` for the grade, `make ECO=eco1 doc/placement_eco1.png` for ECO 1 and `make GRADE=1200mhz ECO=eco1 doc/placement_1200mhz_eco1.png` for the grade's ECO |
 
 The test command is `make ci`, which `.ci/run` calls after installing
-what it uses. On a clean clone of commit `06e1286`, with `CI=true` and an
-empty `HOME`, `.ci/run` passed in 5 minutes on 15 cores, the ECO's
-lock, design and bench checks, patched model tests, resynthesis with its
-equivalence proof (EQUIVALENT) and early sign-off run among it.
+what it uses. On a clean clone of commit `064d532`, with `CI=true` and an
+empty `HOME`, `.ci/run` passed in 5 minutes on 15 cores, with all five
+parts: release 1.0's and the grade's function checks, flow to placement,
+equivalence and early sign-off run, and for each ECO its lock, design and
+bench checks, patched model tests, resynthesis with its equivalence
+proof (EQUIVALENT) and early sign-off run. On commits `61f98ea` to
+`b6da88e` the grade's part had been skipped by make without a word.
 
 `build/` holds every generated file and is never committed. On 15 cores,
 a whole `make signoff` of release 1.0 with ECO 1's, and one of the grade
-with its ECO's, took 79 minutes each, side by side (runs r30 and r31).
+with its ECO's, took 60 and 59 minutes, side by side (runs r32 and r33).
 
 ## Contents
 
