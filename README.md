@@ -55,6 +55,20 @@ checkout with nothing pending, ended in **SIGNOFF PASS** for both
 configurations (31 checks passed each, every record check equal to runs
 r06 and r15), and every own check passed (runs r16 and r17).
 
+**Release 1.2** is commit `5bc5bad`. It adds the ECO, with the
+earliest-path guard, to release 1.0 and the grade, whose RTL,
+constraints, layouts and hand-off views it keeps unchanged; the grade
+has no guard there (release 1.3 adds it). Its release runs from clean checkouts with nothing pending
+ended in **SIGNOFF PASS** for all three: `make signoff
+SIGNOFF_FLAGS=--release` for release 1.0 (31 checks passed) and then the
+ECO (32 passed, the [frozen] check among them), and `make signoff
+GRADE=1200mhz SIGNOFF_FLAGS=--release` for the grade (31 passed), with
+every record check equal to runs r06, r20 and r15 and every own check,
+hand-off check, risk-path report and drop-in check passed (runs r23 and
+r24, which repeated runs r21 and r22 of commit `de4a13d` with one ECO
+fault more). The release notes in `doc/` list each release's contents, its
+sign-off record and its known limitations.
+
 **Release 1.3** is commit `064d532`. It adds the grade's ECO, with the
 guard, to release 1.0, the grade and ECO 1, whose RTL, constraints,
 layouts and hand-off views it keeps unchanged. Its release runs from
@@ -68,20 +82,6 @@ for byte, and every own check, hand-off check, risk-path report and
 drop-in check passed (runs r32 and r33, which repeated runs r30 and r31
 of commit `649c335` after the grade's CI part had been found skipped
 there).
-
-**Release 1.2** is commit `5bc5bad`. It adds the ECO, with the
-earliest-path guard, to release 1.0 and the grade, whose RTL,
-constraints, layouts and hand-off views it keeps unchanged; the grade
-has no guard. Its release runs from clean checkouts with nothing pending
-ended in **SIGNOFF PASS** for all three: `make signoff
-SIGNOFF_FLAGS=--release` for release 1.0 (31 checks passed) and then the
-ECO (32 passed, the [frozen] check among them), and `make signoff
-GRADE=1200mhz SIGNOFF_FLAGS=--release` for the grade (31 passed), with
-every record check equal to runs r06, r20 and r15 and every own check,
-hand-off check, risk-path report and drop-in check passed (runs r23 and
-r24, which repeated runs r21 and r22 of commit `de4a13d` with one ECO
-fault more). The release notes in `doc/` list each release's contents, its
-sign-off record and its known limitations.
 
 ## Targets and results
 
