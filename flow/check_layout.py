@@ -22,7 +22,7 @@ CHANNEL_RANGE = (8.0, 14.0)    # um between the pin edges of a pair
 CORNER_REACH = 5.0             # um from the southwest corner to clk
 EDGE_REACH = 0.5               # um from a die edge to an edge pin
 SLVT_LIMIT = 0.35
-PLANNED_CELLS = 51000          # the plan's placed cells
+PLANNED_CELLS = 51000          # the plan's placed cells, unless given
 CELLS_TOLERANCE = 0.20         # relative, before the tree and hold repair
 CHAIN_CLOCKS = ["clk"] * 7 + ["pclk"]
 SYNCHRONIZER = re.compile(r"(_sync\.stage_|^u_rst_clk\.|^u_rst_pclk\.)")
@@ -41,6 +41,7 @@ class Def:
         self._components(self._section(text, "COMPONENTS"))
         self._pins(self._section(text, "PINS"))
         self._regions(self._section(text, "REGIONS"))
+        self.nets_text = self._section(text, "NETS")
         for name in ("SPECIALNETS", "NETS"):
             self.layers |= set(re.findall(r"(?:ROUTED|NEW|FIXED|COVER)\s+(\w+)", self._section(text, name)))
 
@@ -86,6 +87,70 @@ def read_sizes(lef_dir):
     return sizes
 
 
+def read_pins(lef_dir, masters):
+    """Signal pins of the masters asked for, by direction."""
+    pins = {}
+    for name in glob.glob(f"{lef_dir}/*.lef"):
+        text = Path(name).read_text(errors="replace")
+        for macro, body in re.findall(r"^MACRO (\S+)(.*?)^END \1", text, re.S | re.M):
+            if macro not in masters:
+                continue
+            pins[macro] = {}
+            for pin, pin_body in re.findall(r"^\s*PIN (\S+)(.*?)^\s*END \1", body, re.S | re.M):
+                use = re.search(r"USE\s+(\w+)", pin_body)
+                direction = re.search(r"DIRECTION\s+(\w+)", pin_body)
+                if use and use.group(1) in {"POWER", "GROUND"}:
+                    continue
+                pins[macro][pin] = direction.group(1) if direction else ""
+    return pins
+
+
+def nets_touching(nets_text, prefix):
+    """Connections of each net that reaches an instance with the prefix."""
+    nets = {}
+    for name, body in re.findall(r"^\s*-\s+(\S+)(.*?);\s*$", nets_text, re.S | re.M):
+        if prefix not in body:
+            continue
+        head = body.split("+", 1)[0]
+        nets[name.replace("\\", "")] = [(inst.replace("\\", ""), pin)
+                                          for inst, pin in re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", head)]
+    return nets
+
+
+class SparePlan:
+    def __init__(self, path, sizes):
+        with open(path, "rb") as handle:
+            plan = tomllib.load(handle)
+        cluster = plan["cluster"]
+        self.prefix = plan["prefix"]
+        self.tie = cluster["tie"]
+        self.flop_bases = set(cluster["flops"])
+        self.cells = [(cell, count) for cell, count in cluster["cells"]] + [(self.tie, cluster["ties"])]
+        self.regions = plan["regions"]
+        self.flavours = {region: plan["flavour"].get(region, plan["flavour"]["default"]) for region in self.regions}
+        self.per_cluster = sum(count for _, count in self.cells)
+        self.flops_per_cluster = sum(count for cell, count in self.cells if cell in self.flop_bases)
+        self.masters = {f"{cell}_ASAP7_75t_{flavour}" for cell, _ in self.cells for flavour in self.flavours.values()}
+        missing = sorted(self.masters - set(sizes))
+        if missing:
+            sys.exit(f"check_layout: no LEF size for the spare cells {' '.join(missing)}")
+        self.area = 0.0
+        for region, clusters in self.regions.items():
+            flavour = self.flavours[region]
+            for cell, count in self.cells:
+                width, height, _ = sizes[f"{cell}_ASAP7_75t_{flavour}"]
+                self.area += clusters * count * width * height
+
+    @staticmethod
+    def base(master):
+        return master.split("_ASAP7_75t_")[0]
+
+    def cluster(self, name):
+        """Region and number of the cluster that a spare belongs to."""
+        found = re.match(rf"{re.escape(self.prefix)}(.+?_\d+)_", name)
+        return found.group(1) if found else name
+
+
 class Report:
     def __init__(self):
         self.failed = 0
@@ -111,6 +176,96 @@ def overlap(a, b):
     return min(a[2], b[2]) - max(a[0], b[0]) > 1e-6 and min(a[3], b[3]) - max(a[1], b[1]) > 1e-6
 
 
+def check_spares(report, spares, placed, cells, sizes, lef_dir):
+    members = {n: c for n, c in cells.items() if n.startswith(spares.prefix)}
+    faults = []
+    lines = []
+    missing = sorted(set(spares.regions) - set(placed.regions))
+    if missing:
+        faults.append(f"no placement region {' '.join(missing)}")
+
+    # Counts by the region box that holds each spare
+    found = {region: {"cells": 0, "flops": 0} for region in spares.regions}
+    strays = []
+    flavours = []
+    for name, component in sorted(members.items()):
+        box = box_of(component, sizes)
+        region = next((r for r in spares.regions if inside(box, placed.regions.get(r, []))), None)
+        if region is None:
+            strays.append(name)
+            continue
+        found[region]["cells"] += 1
+        found[region]["flops"] += SparePlan.base(component["master"]) in spares.flop_bases
+        if not component["master"].endswith(f"_ASAP7_75t_{spares.flavours[region]}"):
+            flavours.append(name)
+    off = []
+    for region, clusters in spares.regions.items():
+        cells_planned = clusters * spares.per_cluster
+        flops_planned = clusters * spares.flops_per_cluster
+        counts = found[region]
+        if counts["cells"] != cells_planned or counts["flops"] != flops_planned:
+            off.append(region)
+        lines.append(f"{region:<9} {clusters:>2} clusters {counts['cells']:>4} of {cells_planned:>4} cells "
+                     f"{counts['flops']:>3} of {flops_planned:>3} flops")
+    if off:
+        faults.append(f"counts off the plan in {' '.join(off)}")
+    if strays:
+        faults.append(f"{len(strays)} spares in no region of the plan, first {strays[0]}")
+    if flavours:
+        faults.append(f"{len(flavours)} spares of another flavour than their region's, first {flavours[0]}")
+
+    # Connections, from the nets that reach a spare
+    nets = nets_touching(placed.nets_text, spares.prefix)
+    if members and not nets:
+        faults.append("no net reaches a spare; the DEF has no NETS section or no connections")
+    pins = read_pins(lef_dir, {c["master"] for c in members.values()})
+    net_of = {connection: net for net, connections in nets.items() for connection in connections}
+    tie_nets = {}
+    for net, connections in nets.items():
+        drivers = [(inst, pin) for inst, pin in connections if inst in members
+                   and SparePlan.base(members[inst]["master"]) == spares.tie
+                   and pins.get(members[inst]["master"], {}).get(pin) == "OUTPUT"]
+        if len(drivers) == 1 and len(connections) > 1:
+            tie_nets[net] = drivers[0][0]
+        others = [f"{inst}/{pin}" for inst, pin in connections if inst not in members]
+        if drivers and others:
+            faults.append(f"spare tie net {net} reaches {len(others)} other pins, first {others[0]}")
+
+    untied, clocks, driving, strangers = [], [], [], []
+    for name, component in sorted(members.items()):
+        master = component["master"]
+        if master not in pins:
+            faults.append(f"no LEF pins for {master}")
+            continue
+        for pin, direction in sorted(pins[master].items()):
+            net = net_of.get((name, pin))
+            if direction == "INPUT" and net not in tie_nets:
+                untied.append(f"{name}/{pin} on {net or 'no net'}")
+                if SparePlan.base(master) in spares.flop_bases and pin == "CLK":
+                    clocks.append(f"{name}/CLK on {net or 'no net'}")
+            elif direction == "INPUT" and spares.cluster(tie_nets[net]) != spares.cluster(name):
+                strangers.append(f"{name}/{pin} from {tie_nets[net]}")
+            elif direction == "OUTPUT" and SparePlan.base(master) != spares.tie and net is not None \
+                    and len(nets[net]) > 1:
+                driving.append(f"{name}/{pin} drives {net}")
+    if untied:
+        faults.append(f"{len(untied)} spare inputs on no tie net, first {untied[0]}")
+    if clocks:
+        faults.append(f"{len(clocks)} spare flop clocks on no tie net, first {clocks[0]}")
+    if strangers:
+        faults.append(f"{len(strangers)} spare inputs tied by another cluster, first {strangers[0]}")
+    if driving:
+        faults.append(f"{len(driving)} spare outputs drive a net, first {driving[0]}")
+
+    total_flops = sum(counts["flops"] for counts in found.values())
+    report.item("spare cells", bool(members) and not faults,
+                f"{len(members)} cells, {total_flops} flops in {sum(spares.regions.values())} clusters, "
+                f"inputs and flop clocks on {len(tie_nets)} tie nets, outputs open"
+                if members and not faults else "; ".join(faults) or "no spare cells")
+    for line in lines:
+        print(f"      {'':<22} {line}")
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--def", dest="placed", required=True)
@@ -118,6 +273,8 @@ def main():
     parser.add_argument("--lef-dir", required=True)
     parser.add_argument("--limits", default="signoff/melrose_pxe.limits.toml")
     parser.add_argument("--chains", required=True)
+    parser.add_argument("--planned-cells", type=int, default=PLANNED_CELLS)
+    parser.add_argument("--spares", help="spare cell plan, whose cells are checked and counted")
     args = parser.parse_args()
 
     with open(FLOW_DIR / "floorplan.toml", "rb") as handle:
@@ -127,6 +284,7 @@ def main():
     sizes = read_sizes(args.lef_dir)
     placed = Def(args.placed)
     start = Def(args.floorplan_def)
+    spares = SparePlan(args.spares, sizes) if args.spares else None
     report = Report()
     mac = settings["macros"]
     x0, y0, x1, y1 = placed.die
@@ -144,10 +302,13 @@ def main():
                 if sizes[c["master"]][2] not in {"CORE WELLTAP", "BLOCK"})
     macros = sum(sizes[c["master"]][0] * sizes[c["master"]][1] for c in start.components.values()
                  if sizes[c["master"]][2] == "BLOCK")
-    utilization = (logic + macros) / core_area
+    # Spare cells join after the tree, but the outline was sized for them
+    spare_area = spares.area if spares else 0.0
+    utilization = (logic + spare_area + macros) / core_area
     goal = settings["outline"]["utilization"]
+    counted = "synthesized cells, spare cells and macros" if spares else "synthesized cells and macros"
     report.item("utilization", abs(utilization - goal) <= UTILIZATION_TOLERANCE,
-                f"synthesized cells and macros {utilization:.1%} of the core (target {goal:.0%}, "
+                f"{counted} {utilization:.1%} of the core (target {goal:.0%}, "
                 f"tolerance {UTILIZATION_TOLERANCE:.0%})")
 
     # Placed cells
@@ -155,9 +316,10 @@ def main():
     cells = {name: c for name, c in placed.components.items()
              if sizes[c["master"]][2] not in {"CORE WELLTAP", "CORE SPACER", "BLOCK"}}
     unplaced = [name for name, c in placed.components.items() if c["status"] == "UNPLACED"]
-    low, high = PLANNED_CELLS * (1 - CELLS_TOLERANCE), PLANNED_CELLS * (1 + CELLS_TOLERANCE)
+    planned = args.planned_cells
+    low, high = planned * (1 - CELLS_TOLERANCE), planned * (1 + CELLS_TOLERANCE)
     report.item("placed cells", not unplaced and low <= len(cells) <= high,
-                f"{len(cells)} cells, {len(unplaced)} unplaced (plan {PLANNED_CELLS}, "
+                f"{len(cells)} cells, {len(unplaced)} unplaced (plan {planned}, "
                 f"tolerance {CELLS_TOLERANCE:.0%})")
     placed_area = sum(sizes[c["master"]][0] * sizes[c["master"]][1] for c in placed.components.values()
                       if sizes[c["master"]][2] not in {"CORE WELLTAP", "CORE SPACER"})
@@ -234,6 +396,10 @@ def main():
                 f"no cell within {halo} um of a macro" if not intruders
                 else f"{len(intruders)} cells in a keep-out, first {intruders[0]}")
 
+    # Spare cells
+    if spares:
+        check_spares(report, spares, placed, cells, sizes, args.lef_dir)
+
     # Routing layers
     top = limits["routing"]["top_layer"]
     above = sorted(layer for layer in placed.layers if layer in LAYER_ORDER
@@ -264,8 +430,17 @@ def main():
         if chain["length"] != len(chain["flops"]):
             faults.append(f"chain {index} lists {len(chain['flops'])} of {chain['length']} flops")
     scan_flops = {n for n, c in cells.items() if c["master"].startswith("SDF")}
+    # Spare flops are tied off and stitched by no chain until a fix takes
+    # them, so they are left out of the flops to be chained
+    spare_flops = set()
+    if spares:
+        spare_flops = {n for n in scan_flops if n.startswith(spares.prefix)}
+        scan_flops -= spare_flops
+        chained_spares = [flop for flop in linked if flop.startswith(spares.prefix)]
+        if chained_spares:
+            faults.append(f"{len(chained_spares)} spare flops in chains, first {chained_spares[0]}")
     missing = sorted(scan_flops - set(linked))
-    foreign = sorted(set(linked) - scan_flops)
+    foreign = sorted(set(linked) - scan_flops - spare_flops)
     repeated = len(linked) - len(set(linked))
     synchronizers = [flop for flop in linked if SYNCHRONIZER.search(flop)]
     if missing:
@@ -278,7 +453,9 @@ def main():
         faults.append(f"{len(synchronizers)} synchronizer flops in chains, first {synchronizers[0]}")
     report.item("scan chains", bool(chains) and not faults,
                 f"{len(chains)} chains, {' '.join(str(chain['length']) for chain in chains)} flops, "
-                f"{len(scan_flops)} scan flops each once" if not faults else "; ".join(faults))
+                f"{len(scan_flops)} scan flops each once"
+                + (f", {len(spare_flops)} spare flops left out" if spares else "")
+                if not faults else "; ".join(faults))
 
     sys.exit(1 if report.failed else 0)
 
