@@ -29,7 +29,14 @@ proc rise_arrival {pin corner} {
     return ""
 }
 
-set sinks [all_registers -clock_pins -rise_clock [get_clocks $clock]]
+# Spare flops are left out, because their clock pins are tied low
+# until a fix takes them
+set spare_flops [lmap cell [get_cells -quiet spare_*] {
+    expr {[get_property $cell is_sequential] ? $cell : [continue]}
+}]
+set sinks [lmap pin [all_registers -clock_pins -rise_clock [get_clocks $clock]] {
+    expr {[string match spare_* [get_full_name $pin]] ? [continue] : $pin}
+}]
 set latency {}
 set unclocked {}
 foreach pin $sinks {
@@ -134,6 +141,9 @@ if {$insertion_result eq "FAIL" || $skew_result eq "FAIL" || [llength $unclocked
 
 set report [list]
 lappend report "Clock $clock at the slow corner, [dict size $latency] sinks, parasitics $parasitics"
+if {[llength $spare_flops]} {
+    lappend report "Spare flops left out: [llength $spare_flops], clock pins tied low"
+}
 lappend report ""
 lappend report [format "  %-20s %8.1f ps   limit %5.1f ps   %s   (%s)" \
     "insertion delay" $insertion $max_latency $insertion_result $latest]

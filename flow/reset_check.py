@@ -11,6 +11,44 @@ from pathlib import Path
 
 from gatelevel import Netlist, run_simulator, simulator_command, write_models
 
+SPARE_PREFIX = "spare_"
+SPARE_OUTPUTS = ("Y", "QN", "L")
+INSTANCE = re.compile(r"^\s*\w+\s+(\\?\S+)\s*\(.*?\);[ \t]*\n?", re.M | re.S)
+
+
+def without_idle_spares(netlist, path, work):
+    """A copy of the netlist without the spares whose outputs nothing reads."""
+    spares = {name for name in netlist.cells if name.startswith(SPARE_PREFIX)}
+    if not spares:
+        return path, 0, 0
+    # A spare is in use once a cell in use or a port reads it, so a tie
+    # stays with the spare gate that a fix took
+    idle = set(spares)
+    while True:
+        read = netlist.outputs | set(netlist.assigns.values())
+        for name, (_, pins) in netlist.cells.items():
+            if name not in idle:
+                read |= set(pins.values())
+        used = {name for name in idle if any(netlist.cells[name][1].get(pin) in read for pin in SPARE_OUTPUTS)}
+        if not used:
+            break
+        idle -= used
+    removed = []
+
+    def keep(found):
+        if found.group(1).lstrip("\\") not in idle:
+            return found.group(0)
+        removed.append(found.group(1))
+        return ""
+
+    text = INSTANCE.sub(keep, Path(path).read_text())
+    if len(removed) != len(idle):
+        sys.exit(f"reset_check: FAIL, {len(removed)} of {len(idle)} idle spares found in the netlist text")
+    copy = Path(work) / "netlist_without_spares.v"
+    copy.write_text(text)
+    flops = sum(1 for name in idle if netlist.cells[name][0].startswith("SDF"))
+    return copy, len(idle), flops
+
 
 def main():
     parser = argparse.ArgumentParser()
@@ -35,7 +73,14 @@ def main():
         missing = sorted(netlist.masters() - defined - macros)
         if missing:
             sys.exit(f"reset_check: FAIL, no model for {' '.join(missing[:10])}")
-        files = [models, *args.macro_models, args.netlist]
+
+        # Idle spares hold no state of the design and their flops never see
+        # a clock edge, so they are left out. A spare whose output is read
+        # stays in, and an unknown from it shows at the outputs.
+        simulated, idle, flops = without_idle_spares(netlist, args.netlist, work)
+        if idle:
+            print(f"reset_check: {idle} idle spare cells left out, {flops} of them flops")
+        files = [models, *args.macro_models, simulated]
     else:
         design = json.loads(Path(args.rtl).read_text())
         root = Path(args.rtl).parent

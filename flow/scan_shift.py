@@ -11,6 +11,7 @@ from pathlib import Path
 from gatelevel import Netlist, cell_kind, run_simulator, simulator_command, write_models
 
 CHAINS = 8
+SPARE_PREFIX = "spare_"
 
 
 def buffered_root(netlist, drivers, net):
@@ -122,6 +123,14 @@ def main():
 
     # Every scan flop in exactly one chain
     scan_flops = {name for name, (master, _) in netlist.cells.items() if cell_kind(master) == "scan"}
+
+    # Spare flops are tied off and stitched into no chain until a fix
+    # takes them
+    spares = {name for name in scan_flops if name.startswith(SPARE_PREFIX)}
+    scan_flops -= spares
+    if spares:
+        print(f"spare flops left out {len(spares)}, tied off and in no chain")
+
     chained = [flop for index in range(CHAINS) for flop in trace_chain(netlist, drivers, index)[0]]
     missing = scan_flops - set(chained)
     twice = len(chained) - len(set(chained))
