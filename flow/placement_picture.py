@@ -19,6 +19,7 @@ PALETTE = [0x1f77b4, 0x8c564b, 0x2ca02c, 0xff7f0e, 0x9467bd, 0xd62728,
            0xbcbd22, 0x17becf, 0xe377c2, 0x393b79, 0x637939, 0x843c39]
 NO_UNIT = 0x8a8a8a
 MACRO_FILL = 0xe4e4e4
+SPARE = 0xffd700
 INK = 0x000000
 PAPER = 0xffffff
 TINT = 0.22
@@ -376,22 +377,25 @@ def read_settings(path):
     return settings
 
 
-def read_trunk(path, prefix, sizes):
-    """Buffers named with the prefix and the routed wires of their nets"""
+def read_trunk(path, prefix, sizes, spare_prefix):
+    """Buffers named with the prefix, the routed wires of their nets, and
+    the spare cells"""
     def trunk_statement(section, words):
         if section == "COMPONENTS":
-            return words[1].startswith(prefix)
+            return words[1].startswith((prefix, spare_prefix))
         head = words[:words.index("+")] if "+" in words else words
         return any(head[index - 1] == "(" and word.startswith(prefix) for index, word in enumerate(head))
 
     final = read_def(path, ["COMPONENTS", "NETS"], keep=trunk_statement)
-    buffers = components(final, sizes)
+    found = components(final, sizes)
+    buffers = [cell for cell in found if cell[0].startswith(prefix)]
+    spares = [cell for cell in found if cell[0].startswith(spare_prefix)]
     if not buffers:
         fail(f"{path}: no instance named {prefix}*")
     wires = [segment for words in final["NETS"] for segment in route_segments(words, 1.0 / final["dbu"])]
     if not wires:
         fail(f"{path}: the nets of the {prefix}* buffers carry no routed wires")
-    return buffers, wires
+    return buffers, wires, spares
 
 
 def draw(args):
@@ -416,7 +420,7 @@ def draw(args):
         added = {name for name, master, _ in cells
                  if name not in start and not PHYSICAL_CLASSES & set(classes.get(master, []))}
     ports = pins(placed)
-    buffers, trunk = read_trunk(args.final_def, args.trunk_prefix, sizes)
+    buffers, trunk, spares = read_trunk(args.final_def, args.trunk_prefix, sizes, args.spare_prefix)
 
     # Scale and frame in um
     pixel = die.width() / (args.width - 2 * MARGIN_PX - LEGEND_PX)
@@ -438,6 +442,7 @@ def draw(args):
     buffer_layer = picture.layer(INK, PAPER, 1)
     pin_layers = {unit: picture.layer(colours[unit]) for unit in units}
     pin_ink_layer = picture.layer(INK)
+    spare_layer = picture.layer(SPARE)
     added_layer = picture.layer(INK)
     text_layer = picture.layer(INK)
 
@@ -468,6 +473,10 @@ def draw(args):
     for name, master, box in cells:
         if name in added:
             picture.box(added_layer, box.enlarged(1.5 * pixel, 1.5 * pixel))
+
+    # Spare cells of the final layout, enlarged as the ECO's cells are
+    for name, master, box in spares:
+        picture.box(spare_layer, box.enlarged(1.5 * pixel, 1.5 * pixel))
 
     # Macros with short names
     pairs = settings.get("macros", {}).get("pair", [])
@@ -594,6 +603,10 @@ def draw(args):
     y -= step
     swatch(buffer_layer, 17 - buffer_half / pixel, 10 - buffer_half / pixel)
     picture.text(text_layer, f"trunk buffer {len(buffers)}", text_x, y, SMALL_PX)
+    if spares:
+        y -= step
+        swatch(spare_layer, 12, 6)
+        picture.text(text_layer, f"spare cell {len(spares)}", text_x, y, SMALL_PX)
     if args.start_def:
         y -= step
         swatch(added_layer, 12, 6)
@@ -603,7 +616,7 @@ def draw(args):
     print(f"placement_picture: {args.output}, {args.width} x {height} px, "
           f"{sum(counts.values()) + loose} cells ({loose} of no unit, {physical} taps left out), "
           f"{len(macros)} macros, {len(ports)} pins, {len(buffers)} trunk buffers, "
-          f"{len(trunk)} trunk wire segments")
+          f"{len(trunk)} trunk wire segments" + (f", {len(spares)} spare cells" if spares else ""))
 
 
 def main():
@@ -613,6 +626,7 @@ def main():
     parser.add_argument("--lef", action="append", required=True)
     parser.add_argument("--floorplan", default=str(FLOW_DIR / "floorplan.toml"))
     parser.add_argument("--trunk-prefix", default="clock_trunk")
+    parser.add_argument("--spare-prefix", default="spare_")
     parser.add_argument("--design", default="melrose_pxe")
     parser.add_argument("--width", type=int, default=1200)
     parser.add_argument("--start-def", help="an ECO's start layout, whose added cells are drawn in black")
