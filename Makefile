@@ -10,12 +10,17 @@ include flow/settings.mk
 # A speed grade is the same design under settings of its own, built in
 # a folder of its own, for example make signoff GRADE=1200mhz. An ECO is
 # a patch on a routed layout, built likewise: ECO=eco1 on release 1.0's,
-# GRADE=1200mhz ECO=eco1 on the grade's.
+# GRADE=1200mhz ECO=eco1 on the grade's. A derivative is another build
+# of the design with its own sources and layout (DERIVATIVE=3lane).
+DERIVATIVE  ?=
 GRADE       ?=
 ECO         ?=
-ECOS         = eco1
-CONFIG_SUFFIX = $(if $(GRADE),_$(GRADE))$(if $(ECO),_$(ECO))
+ECOS         = $(if $(DERIVATIVE),,eco1)
+CONFIG_SUFFIX = $(if $(DERIVATIVE),_$(DERIVATIVE))$(if $(GRADE),_$(GRADE))$(if $(ECO),_$(ECO))
 CONFIG       = $(DESIGN)$(CONFIG_SUFFIX)
+ifneq ($(DERIVATIVE),)
+include flow/derivative_$(DERIVATIVE).mk
+endif
 ifneq ($(GRADE),)
 include flow/grade_$(GRADE).mk
 endif
@@ -24,7 +29,7 @@ include flow/eco_$(ECO).mk
 endif
 
 FLOW_HOME   ?= /opt/orfs/flow
-WORK_DIR     = $(CURDIR)/build$(if $(GRADE)$(ECO),/$(CONFIG))
+WORK_DIR     = $(CURDIR)/build$(if $(DERIVATIVE)$(GRADE)$(ECO),/$(CONFIG))
 BUILD_DIR    = $(WORK_DIR)/flow
 SYNTH_DIR    = $(CURDIR)/build/$(CONFIG)/synth
 LAYOUT_DIR   = $(WORK_DIR)/backend
@@ -55,6 +60,9 @@ include flow/handoff.mk
 ifneq ($(ECO),)
 include flow/eco.mk
 include tools/eco.mk
+endif
+ifneq ($(DERIVATIVE),)
+include flow/derivative.mk
 endif
 
 .PHONY: synth floorplan scan place flow equivalence checks pictures clean FORCE
@@ -87,12 +95,13 @@ $(STAMP_DIR)/floorplan: FORCE | $(SYNTH_DIR)/$(DESIGN).v
 	    $(PDN_M7_PITCH) $(PDN_MACRO_M5_PITCH) $(PDN_REPORT_M5_PITCH) $(PDN_REPORT_M6_PITCH) $(FLOORPLAN_SETTINGS) \
 	    $(DONT_USE_CELLS)" \
 	    $(SYNTH_DIR)/$(DESIGN).v $(FUNC_SDC) $(LIBRARIES) flow/floorplan.py flow/netlist_area.py \
-	    flow/floorplan.toml flow/floorplan.tcl flow/pdn.tcl $(OUTLINE_LEF)
+	    flow/floorplan.toml flow/floorplan.tcl flow/pdn.tcl $(OUTLINE_LEF) $(SPARES_PLAN)
 
 $(RESULTS_DIR)/2_floorplan.odb: $(STAMP_DIR)/floorplan
 	@mkdir -p $(RESULTS_DIR) $(REPORTS_DIR) $(LOG_DIR)
 	python3 flow/floorplan.py $(SYNTH_DIR)/$(DESIGN).v --lib-dir $(LIB_DIR) --lef-dir $(LEF_DIR) \
 	    $(if $(OUTLINE_LEF),--outline-lef $(OUTLINE_LEF)) $(addprefix --set ,$(FLOORPLAN_SETTINGS)) \
+	    $(if $(SPARES_PLAN),--spares $(SPARES_PLAN)) \
 	    -o $(PLAN) | tee $(REPORTS_DIR)/floorplan_regions.txt
 	NETLIST=$(SYNTH_DIR)/$(DESIGN).v $(PNR) flow/floorplan.tcl > $(LOG_DIR)/2_floorplan.log 2>&1 \
 	    || (tail -n 20 $(LOG_DIR)/2_floorplan.log; exit 1)
@@ -132,7 +141,8 @@ CHECK_FLOORPLAN_DEF ?= $(RESULTS_DIR)/2_floorplan.def
 
 checks: $(CHECK_LAYOUT_DB)
 	python3 flow/check_layout.py --def $(CHECK_LAYOUT_DEF) --floorplan-def $(CHECK_FLOORPLAN_DEF) \
-	    --lef-dir $(LEF_DIR) --chains $(RESULTS_DIR)/scan_chains.txt --limits signoff/$(CONFIG).limits.toml
+	    --lef-dir $(LEF_DIR) --chains $(RESULTS_DIR)/scan_chains.txt --limits signoff/$(CONFIG).limits.toml \
+	    $(CHECK_LAYOUT_OPTIONS)
 
 # --------------------------------------------------------------------
 # Pictures
@@ -158,15 +168,16 @@ SIGNOFF_FLAGS ?=
 
 CI_FUNCTION   ?= lock,design,bench,coverage,mutants
 CI_GRADES      = 1200mhz
+CI_DERIVATIVES = 3lane
 # A grade's ECOs, as ci-eco-<grade>-<eco>
 CI_GRADE_ECOS  = $(foreach grade,$(CI_GRADES),$(addprefix ci-eco-$(grade)-,$(ECOS)))
 
 .PHONY: ci ci-model ci-function ci-layout $(addprefix ci-grade-,$(CI_GRADES)) $(addprefix ci-eco-,$(ECOS)) \
-        $(CI_GRADE_ECOS)
+        $(CI_GRADE_ECOS) $(addprefix ci-derivative-,$(CI_DERIVATIVES))
 
 ci: ci-model
-	$(MAKE) -j5 ci-function ci-layout $(addprefix ci-grade-,$(CI_GRADES)) $(addprefix ci-eco-,$(ECOS)) \
-	    $(CI_GRADE_ECOS)
+	$(MAKE) -j6 ci-function ci-layout $(addprefix ci-grade-,$(CI_GRADES)) $(addprefix ci-eco-,$(ECOS)) \
+	    $(CI_GRADE_ECOS) $(addprefix ci-derivative-,$(CI_DERIVATIVES))
 
 ci-model:
 	python3 -m pytest -q -p no:cacheprovider tests/test_model.py
@@ -184,6 +195,9 @@ $(addprefix ci-eco-,$(ECOS)): ci-eco-%:
 
 $(CI_GRADE_ECOS): ci-eco-%:
 	$(MAKE) GRADE=$(firstword $(subst -, ,$*)) ECO=$(lastword $(subst -, ,$*)) ci-function ci-eco
+
+$(addprefix ci-derivative-,$(CI_DERIVATIVES)): ci-derivative-%:
+	$(MAKE) DERIVATIVE=$* ci-function ci-derivative
 
 ci-layout: flow
 	$(MAKE) equivalence checks

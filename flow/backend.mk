@@ -152,9 +152,10 @@ layout_stage_files := flow/stage_open.tcl flow/regions.tcl $(FUNC_SDC) $(LAYOUT_
 # Stages
 # --------------------------------------------------------------------
 
-.PHONY: cts groute route eco finish gds image congestion timing layout check_clock scan_shift reset_check
+.PHONY: cts spares groute route eco finish gds image congestion timing layout check_clock scan_shift reset_check
 
 cts:    $(LAYOUT_DIR)/cts.odb
+spares: $(LAYOUT_DIR)/spares.odb
 groute: $(LAYOUT_DIR)/groute.odb
 route:  $(LAYOUT_DIR)/route.odb
 eco:    $(LAYOUT_DIR)/eco.odb
@@ -174,8 +175,17 @@ layout_settings  = $(TOOL_VERSION) $(subst ",,$(layout_env))
 $(LAYOUT_STAMPS)/cts: FORCE | $(PLACED_DB)
 	@$(STAMP) $@ --values "$(layout_settings)" $(PLACED_DB:.odb=.def) flow/cts.tcl $(layout_stage_files)
 
-$(LAYOUT_STAMPS)/groute: FORCE | $(LAYOUT_DIR)/cts.odb
-	@$(STAMP) $@ --values "$(layout_settings)" $(LAYOUT_STAMPS)/cts flow/groute.tcl flow/clock_tree.tcl \
+# A configuration with a spare plan gets its spare cells after the tree
+# and the scan chains, and routes that layout
+SPARES_PLAN  ?=
+TREE_DB       = $(LAYOUT_DIR)/$(if $(SPARES_PLAN),spares,cts).odb
+TREE_STAMP    = $(LAYOUT_STAMPS)/$(if $(SPARES_PLAN),spares,cts)
+
+$(LAYOUT_STAMPS)/spares: FORCE | $(LAYOUT_DIR)/cts.odb
+	@$(STAMP) $@ --values "$(layout_settings)" $(LAYOUT_STAMPS)/cts $(SPARES_PLAN) flow/spares.tcl $(layout_stage_files)
+
+$(LAYOUT_STAMPS)/groute: FORCE | $(TREE_DB)
+	@$(STAMP) $@ --values "$(layout_settings)" $(TREE_STAMP) flow/groute.tcl flow/clock_tree.tcl \
 	    $(layout_stage_files)
 
 $(LAYOUT_STAMPS)/route: FORCE | $(LAYOUT_DIR)/groute.odb
@@ -205,8 +215,13 @@ $(LAYOUT_DIR)/cts.odb: $(LAYOUT_STAMPS)/cts
 	@echo "$@"; $(layout_env) STAGE_IN=$(PLACED_DB) STAGE_OUT=$@ $(PNR) flow/cts.tcl > $(LAYOUT_LOGS)/cts.log 2>&1 \
 	    || { tail -20 $(LAYOUT_LOGS)/cts.log; exit 1; }
 
+$(LAYOUT_DIR)/spares.odb: $(LAYOUT_STAMPS)/spares
+	@echo "$@"; $(layout_env) STAGE_IN=$(LAYOUT_DIR)/cts.odb STAGE_OUT=$@ SPARES_PLAN=$(SPARES_PLAN) \
+	    $(PNR) flow/spares.tcl > $(LAYOUT_LOGS)/spares.log 2>&1 || { tail -20 $(LAYOUT_LOGS)/spares.log; exit 1; }
+	@grep '^spares:' $(LAYOUT_LOGS)/spares.log
+
 $(LAYOUT_DIR)/groute.odb: $(LAYOUT_STAMPS)/groute
-	@echo "$@"; $(layout_env) STAGE_IN=$(LAYOUT_DIR)/cts.odb STAGE_OUT=$@ $(PNR) flow/groute.tcl > $(LAYOUT_LOGS)/groute.log 2>&1 \
+	@echo "$@"; $(layout_env) STAGE_IN=$(TREE_DB) STAGE_OUT=$@ $(PNR) flow/groute.tcl > $(LAYOUT_LOGS)/groute.log 2>&1 \
 	    || { tail -20 $(LAYOUT_LOGS)/groute.log; exit 1; }
 
 $(LAYOUT_DIR)/route.odb: $(LAYOUT_STAMPS)/route
