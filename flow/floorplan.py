@@ -7,6 +7,7 @@ import argparse
 import math
 import re
 import sys
+import tomllib
 from pathlib import Path
 
 from netlist_area import load_settings, summarize
@@ -30,6 +31,25 @@ def macro_size(lef_dir, name):
     text = (Path(lef_dir) / f"{name}.lef").read_text()
     found = re.search(r"SIZE\s+([0-9.]+)\s+BY\s+([0-9.]+)", text)
     return float(found.group(1)), float(found.group(2))
+
+
+def spare_area(plan_path, lef_dir):
+    """Area of the spare cells that each region's plan puts in it."""
+    with open(plan_path, "rb") as handle:
+        plan = tomllib.load(handle)
+    sizes = {}
+    for name in sorted(Path(lef_dir).glob("asap7sc7p5t_28_*_1x_*.lef")):
+        for macro, width, height in re.findall(
+                r"^MACRO (\S+)\s.*?SIZE\s+([0-9.]+)\s+BY\s+([0-9.]+)", name.read_text(), re.S | re.M):
+            sizes[macro] = float(width) * float(height)
+    cluster = plan["cluster"]
+    cells = [(cell, count) for cell, count in cluster["cells"]] + [(cluster["tie"], cluster["ties"])]
+    areas = {}
+    for unit, clusters in plan["regions"].items():
+        flavour = plan["flavour"].get(unit, plan["flavour"]["default"])
+        each = sum(sizes[f"{cell}_ASAP7_75t_{flavour}"] * count for cell, count in cells)
+        areas[unit] = clusters * each
+    return areas
 
 
 def read_outline_lef(path):
@@ -133,6 +153,12 @@ def plan(args):
     site, row = out["site_width"], out["row_height"]
     table, macros, _, absorbed = summarize(args.netlist, args.lib_dir, settings)
     area = {unit: row_["area"] for unit, row_ in table.items()}
+
+    # Spare cells count in their regions and in the starting utilization
+    if args.spares:
+        for unit, extra in spare_area(args.spares, args.lef_dir).items():
+            area[unit] = area.get(unit, 0.0) + extra
+            print(f"spares     {unit:<10} {extra:8.1f} um2")
     cell_area = sum(area.values())
 
     sram_w, sram_h = macro_size(args.lef_dir, mac["sram"])
@@ -240,7 +266,8 @@ def plan(args):
 
     # Report buffer in the south half against the east edge, pins west
     south_box = regions[east_south][0]
-    report_x = snap_down(core.x1 - report_w, site)
+    phase = mac["report_phase"]
+    report_x = snap_down(core.x1 - report_w - phase, mac["report_grid"]) + phase
     report_y = snap_up(south_box.y0 + mac["halo"], macro_grid)
     report_box = Box(report_x - mac["halo"], report_y - mac["halo"], core.x1, report_y + report_h + mac["halo"])
 
@@ -397,6 +424,7 @@ def main():
     parser.add_argument("--outline-lef", help="take the die and the pins from this LEF abstract")
     parser.add_argument("--set", action="append", default=[], metavar="SECTION.NAME=VALUE",
                         help="a value of floorplan.toml for this build")
+    parser.add_argument("--spares", help="spare cell plan, whose area joins the regions")
     parser.add_argument("-o", "--output", required=True)
     plan(parser.parse_args())
 
