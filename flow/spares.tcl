@@ -329,3 +329,4 @@ close $channel
 puts [join $lines \n]
 
 write_db $::env(STAGE_OUT)
+write_def [file rootname $::env(STAGE_OUT)].def

@@ -25,7 +25,10 @@ def main():
     for flop in SCAN_FLOP.finditer(text):
         name = flop.group(1).lstrip("\\")
         scan_input = SCAN_INPUT.search(flop.group(2))
-        if scan_input and (name == args.instance or not args.instance and "scan_in" not in scan_input.group(1)):
+        # Spare flops are in no chain, so cutting one would change nothing
+        first = not args.instance and "scan_in" not in scan_input.group(1) and not name.startswith("spare_") \
+            if scan_input else False
+        if scan_input and (name == args.instance or first):
             target = flop, scan_input, name
             break
     if not target:
