@@ -23,7 +23,11 @@ and the WNS and hold of runs r26 and r27 are the ECO stage's after its
 repair. Runs r30 (release 1.0, then ECO 1 as r30e) and r31 (the grade,
 then its ECO as r31e) are release runs of commit ``649c335``, and runs
 r32 and r33 those of release 1.3's release commit ``064d532``, which
-mends the CI target; the WNS and hold of run r18 are the flow's own timer after the
+mends the CI target. Runs r34 to r36 ran only the power check of release
+1.0, the grade and ECO 1 on their recorded layouts, to split each power
+figure into standard cells, the macros' own views and the macro power that
+the limits add, and run r29's report gives the grade ECO's split (run
+record of runs r34 to r36). The WNS and hold of run r18 are the flow's own timer after the
 repair stage, and no ECO run has a global route of its own, so overflow
 does not apply. Slack is at
 the SS corner for ``clk`` in mode ``func``, with the SDC's derates and
@@ -82,4 +86,7 @@ r32   064d532  release PASS    +64.0   0       +6.0     0         0         7,24
 r32e  064d532  release PASS    +64.0   0       +3.2     -         0         7,308 cells   48,963
 r33   064d532  release PASS    +27.1   0       +6.4     0         0         7,312 cells   49,270
 r33e  064d532  release PASS    +25.7   0       +2.8     -         0         7,387 cells   49,934
+r34   8ed2e8d  power only      -       -       -        -         -         -             -
+r35   8ed2e8d  power only      -       -       -        -         -         -             -
+r36   8ed2e8d  power only      -       -       -        -         -         -             -
 ====  =======  ==============  ======  ======  =======  ========  ========  ============  ======
