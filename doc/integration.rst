@@ -17,8 +17,10 @@ and supply pins, and the two copies share no state.
 
 The main figures of one copy are listed below. A measured figure comes from
 run r06, the whole sign-off of commit ``742f491`` from a clean checkout.
-Figures that touch the SRAMs or the report buffer rest on typical-only
-views and are estimates.
+The power split comes from run r34, which ran the power check again on the
+same layout and gave run r06's power to the last digit. Figures that touch
+the SRAMs or the report buffer rest on typical-only views and are
+estimates.
 
 =========================  ==============================================  ==================
 Item                       Value                                           Status
@@ -34,8 +36,13 @@ Macros                     six ``fakeram_256x64``, one
                            ``fakeregfile_128x64``
 Static IR drop             1.09% (7.65 mV) from the M7 pins, limit 2%      measured, limit
                                                                            shared with the SoC
-Power                      64.8 mW on the workload, 26 mW of it assumed    estimate
-                           for the macros
+Power                      64.75 mW on the workload (run r34), of which    estimate
+                           14.96 mW in the standard cells, 23.80 mW in
+                           the macros by their own views and 26.00 mW
+                           of assumed macro power (section 7)
+Power at 4 mW and 2 mW     40.96 mW, the standard cells of run r34 with    estimate
+                           the specification's 4 mW for each SRAM and
+                           2 mW for the report buffer (section 7)
 Throughput                 236,314 cycles an estimate for 816              measured, goal
                            subcarriers, 128 bins and eight paths           330,000
 =========================  ==============================================  ==================
@@ -247,12 +254,51 @@ block's grid drops from them to the cell rails, so the 2% is shared between
 the SoC and the block. The block's own drop from the M7 pins is 1.09%
 (7.65 mV, run r06), which leaves 0.91% (6.35 mV) for the SoC grid.
 
-For the drop analysis each ``fakeram_256x64`` is taken as 4 mW and the
-``fakeregfile_128x64`` as 2 mW, which is 26 mW a copy and 52 mW for two.
-These are assumed values and not characterized ones. On the workload run of
-the testbench the block draws 64.8 mW at the typical corner (run r06), of which
-1.0 mW is leakage. SLVT cells are limited to 35% of the cells to keep
-within the SoC's leakage budget.
+The sign-off takes each macro's power from its own Liberty view and adds
+the assumed macro power of the limits to it, which is the specification's
+4 mW for each ``fakeram_256x64`` and 2 mW for the ``fakeregfile_128x64``,
+or 4.52 mW and 2.26 mW in the two configurations at 833 ps. The own views
+are typical-only and the assumed figures are not characterized, so every
+figure that contains them is an estimate. In release 1.0 each SRAM is thus
+taken as 6.99 mW (2.99 mW from its view and 4 mW assumed) and the report
+buffer as 7.85 mW (5.85 mW and 2 mW), which is 49.80 mW a copy and
+99.60 mW for two (run r34). The drop analysis takes the same sum for each
+macro, so the static drop of every configuration is pessimistic against
+the specification's 4 mW and 2 mW a macro (4.52 mW and 2.26 mW for the
+grades at 833 ps). No drop was computed at the specification's figures
+alone.
+
+The power of each configuration on the workload run of the testbench, at
+the typical corner, is split below as the sign-off splits it. Runs r34 to
+r36 ran the power check alone on the layouts of runs r06, r15 and r20,
+and each gave its run's recorded power to the last digit. The grade ECO's
+figures are those of its whole sign-off, run r29.
+
+=====================================  ============  ============  ============  ============
+Power at TT, mW                        Release 1.0,  Grade,        ECO 1,        Grade's ECO,
+                                       run r34       run r35       run r36       run r29
+=====================================  ============  ============  ============  ============
+Clock tree                             3.55          3.84          3.56          3.87
+Sequential cells                       5.03          5.66          5.09          5.72
+Combinational cells                    6.38          7.53          6.38          7.54
+Standard cells                         14.96         17.03         15.04         17.13
+Each SRAM, own view                    2.99 to 3.00  3.36 to 3.38  2.99 to 3.00  3.36 to 3.38
+Report buffer, own view                5.85          6.59          5.85          6.59
+Macros, own views                      23.80         26.77         23.80         26.77
+Macros, assumed by the limits          26.00         29.38         26.00         29.38
+Power on the workload                  64.75         73.18         64.83         73.28
+Leakage                                1.04          1.05          1.04          1.05
+Power at the specification's macros    40.96         46.41         41.04         46.51
+=====================================  ============  ============  ============  ============
+
+The leakage is not a part of its own. Of each leakage figure, 0.90 mW lies
+in the macros' own views and the rest, 0.14 mW to 0.15 mW, in the standard
+cells. Parts are rounded one by one, so a sum can differ by 0.01 mW. The
+last row is an estimate, derived by adding the specification's macro power
+(4 mW for each SRAM and 2 mW for the report buffer, or 4.52 mW and 2.26 mW
+at 833 ps) to the standard cells of the same run and leaving the macros'
+own views out. SLVT cells are limited to 35% of the cells to keep within
+the SoC's leakage budget.
 
 8. Scan
 =======
@@ -370,24 +416,31 @@ Scan                              eight chains, seven on ``clk`` and one on ``pc
 The grade's own abstract is byte for byte release 1.0's. The items below
 differ.
 
-=====================  ==============================  ==============================  ==============
-Item                   Release 1.0 (run r06)           Grade (run r15)                 Status
-=====================  ==============================  ==============================  ==============
-``clk`` in mode func   941 ps                          833 ps                          constraint
-``clk`` insertion      310.8 ps at SS                  302.7 ps at SS                  measured
-``clk`` skew           58.4 ps at SS                   62.8 ps at SS                   measured
-Power on the workload  64.8 mW at TT                   73.2 mW at TT                   estimate
-Leakage at TT          1.04 mW                         1.05 mW                         measured
-SLVT share             8.6% of the routed cells        11.1% of the routed cells       measured
-Static drop            1.09% (7.65 mV), limit 2%       0.75% (5.26 mV), limit 1.09%    measured
-Macro power assumed    4 mW and 2 mW                   4.52 mW and 2.26 mW             assumed
-=====================  ==============================  ==============================  ==============
+===================================  ==============================  ==============================  ==============
+Item                                 Release 1.0 (run r06)           Grade (run r15)                 Status
+===================================  ==============================  ==============================  ==============
+``clk`` in mode func                 941 ps                          833 ps                          constraint
+``clk`` insertion                    310.8 ps at SS                  302.7 ps at SS                  measured
+``clk`` skew                         58.4 ps at SS                   62.8 ps at SS                   measured
+Power on the workload                64.75 mW at TT, run r34         73.18 mW at TT, run r35         estimate
+Standard cells                       14.96 mW, run r34               17.03 mW, run r35               measured
+Macros, own views                    23.80 mW, run r34               26.77 mW, run r35               estimate
+Macros, assumed by the limits        26.00 mW, run r34, 4 mW and     29.38 mW, run r35, 4.52 mW      assumed
+                                     2 mW a macro                    and 2.26 mW a macro
+Power at the specification's macros  40.96 mW, run r34               46.41 mW, run r35               estimate
+Leakage at TT                        1.04 mW, run r34                1.05 mW, run r35                estimate
+SLVT share                           8.6% of the routed cells        11.1% of the routed cells       measured
+Static drop                          1.09% (7.65 mV), limit 2%       0.75% (5.26 mV), limit 1.09%    measured
+===================================  ==============================  ==============================  ==============
 
 The grade draws 13% more current, as its clock runs 13% faster, so each
-copy takes 73.2 mW on the workload, 29.4 mW of it assumed for the macros. Its
-own drop of 0.75% stays within the 1.09% that section 7 gives the block,
-so the SoC grid keeps its 0.91% for either grade. The leakage is 1% above
-release 1.0's, since the SLVT cells rose from 8.6% to 11.1% of the cells.
+copy takes 73.18 mW on the workload (run r35). Of it 56.15 mW is in the
+macros, 26.77 mW from their own views and the 29.38 mW that the grade's
+limits add, and 17.03 mW in the standard cells. Its own drop of 0.75%,
+taken with that macro power, stays within the 1.09% that section 7 gives
+the block, so the SoC grid keeps its 0.91% for either grade. The leakage
+is 1% above release 1.0's (runs r35 and r34), all of the rise in the
+standard cells, since the SLVT cells rose from 8.6% to 11.1% of the cells.
 
 The grade's timing models are written from its layout and its 833 ps SDC
 in the same way as release 1.0's (section 2), and the view check holds
@@ -435,7 +488,9 @@ Cycle counts                      236,314 cycles for the throughput case
 ================================  ======================================================
 
 The items below differ. The figures of release 1.2 come from run r20,
-the ECO's whole sign-off on commit ``5c2a838``.
+the ECO's whole sign-off on commit ``5c2a838``, and its power split from
+run r36, the power check alone on the same layout, which gave run r20's
+power to the last digit.
 
 =========================  ==============================  ==============================  ==============
 Item                       Release 1.0 (run r06)           Release 1.2 (run r20)           Status
@@ -450,14 +505,21 @@ Scan chains                ``clk`` 1,067 or 1,068 flops,   ``clk`` 1,074 or 1,07
 ``clk`` skew               58.4 ps at SS                   59.9 ps at SS                   measured
 Setup, func, SS            +64.0 ps                        +64.0 ps                        measured
 Hold, every mode, FF       +6.0 ps                         +3.2 ps                         measured
-Power on the workload      64.8 mW at TT                   64.8 mW at TT                   estimate
-Leakage at TT              1.04 mW                         1.04 mW                         measured
+Power on the workload      64.75 mW at TT, run r34         64.83 mW at TT, run r36         estimate
+Standard cells             14.96 mW, run r34               15.04 mW, run r36               measured
+Macros, own views          23.80 mW, run r34               23.80 mW, run r36               estimate
+Macros, assumed            26.00 mW, run r34, 4 mW and     26.00 mW, run r36, 4 mW and     assumed
+                           2 mW a macro                    2 mW a macro
+Power at 4 mW and 2 mW     40.96 mW, run r34               41.04 mW, run r36               estimate
+Leakage at TT              1.04 mW, run r34                1.04 mW, run r36                estimate
 Static drop                1.09% (7.65 mV), limit 2%       1.09% (7.65 mV), limit 2%       measured
 =========================  ==============================  ==============================  ==============
 
 The test program must take the new chain lengths; the chains keep their
-ports and clocks, and no chain crosses a clock domain. The block's own
-drop stays at release 1.0's 1.09%, so the SoC grid keeps its 0.91%
+ports and clocks, and no chain crosses a clock domain. The ECO adds
+0.08 mW in the standard cells, and its macros draw what release 1.0's do
+(runs r36 and r34). The block's own drop stays at release 1.0's 1.09%,
+taken with the macro power of section 7, so the SoC grid keeps its 0.91%
 share of the 2% limit. The timing models and the stand-alone SDCs are
 the ECO's own, written from its layout as release 1.0's are (section 2),
 and the view check holds the models to flat timing within the same
@@ -520,28 +582,38 @@ Scan                              eight chains, seven on ``clk`` and one on ``pc
 ================================  ======================================================
 
 The items below differ. The grade ECO's figures come from run r29 on
-commit ``77347e2`` (equal to run r28's); the others from runs r06, r15
-and r20.
+commit ``77347e2`` (equal to run r28's), and the others from runs r06, r15
+and r20. The power split of those three comes from runs r34 to r36, which
+ran the power check alone on the same layouts and gave each recorded
+power to the last digit (section 7).
 
-=======================  ====================  ====================  ====================  ====================  ==========
-Item                     Release 1.0           Grade                 ECO 1                 Grade's ECO           Status
-=======================  ====================  ====================  ====================  ====================  ==========
-Setup, func, SS          +64.0 ps at 941 ps    +27.1 ps at 833 ps    +64.0 ps at 941 ps    +25.7 ps at 833 ps    measured
-Hold, every mode, FF     +6.0 ps               +6.4 ps               +3.2 ps               +2.8 ps               measured
-Scan chains, flops       ``clk`` 1,067-1,068,  ``clk`` 1,067-1,068,  ``clk`` 1,074-1,075,  ``clk`` 1,074-1,075,  measured
-                         ``pclk`` 208          ``pclk`` 208          ``pclk`` 216          ``pclk`` 216
-``clk`` insertion, SS    310.8 ps              302.7 ps              312.6 ps              302.8 ps              measured
-``clk`` skew, SS         58.4 ps               62.8 ps               59.9 ps               62.8 ps               measured
-Power on the workload    64.8 mW at TT         73.2 mW at TT         64.8 mW at TT         73.3 mW at TT         estimate
-Leakage at TT            1.04 mW               1.05 mW               1.04 mW               1.05 mW               measured
-Static drop              1.09% (7.65 mV)       0.75% (5.26 mV)       1.09% (7.65 mV)       0.76% (5.34 mV)       measured
-Macro power assumed      4 mW and 2 mW         4.52 mW and 2.26 mW   4 mW and 2 mW         4.52 mW and 2.26 mW   assumed
-Timing models            release 1.0's         the grade's           ECO 1's               the grade ECO's       built
-=======================  ====================  ====================  ====================  ====================  ==========
+====================================  ====================  ====================  ====================  ====================  ==========
+Item                                  Release 1.0           Grade                 ECO 1                 Grade's ECO           Status
+====================================  ====================  ====================  ====================  ====================  ==========
+Setup, func, SS                       +64.0 ps at 941 ps    +27.1 ps at 833 ps    +64.0 ps at 941 ps    +25.7 ps at 833 ps    measured
+Hold, every mode, FF                  +6.0 ps               +6.4 ps               +3.2 ps               +2.8 ps               measured
+Scan chains, flops                    ``clk`` 1,067-1,068,  ``clk`` 1,067-1,068,  ``clk`` 1,074-1,075,  ``clk`` 1,074-1,075,  measured
+                                      ``pclk`` 208          ``pclk`` 208          ``pclk`` 216          ``pclk`` 216
+``clk`` insertion, SS                 310.8 ps              302.7 ps              312.6 ps              302.8 ps              measured
+``clk`` skew, SS                      58.4 ps               62.8 ps               59.9 ps               62.8 ps               measured
+Power on the workload, TT             64.75 mW (r34)        73.18 mW (r35)        64.83 mW (r36)        73.28 mW (r29)        estimate
+Standard cells                        14.96 mW (r34)        17.03 mW (r35)        15.04 mW (r36)        17.13 mW (r29)        measured
+Macros, own views                     23.80 mW (r34)        26.77 mW (r35)        23.80 mW (r36)        26.77 mW (r29)        estimate
+Macros, assumed by the limits         26.00 mW (r34)        29.38 mW (r35)        26.00 mW (r36)        29.38 mW (r29)        assumed
+Assumed, each SRAM and the buffer     4 mW and 2 mW         4.52 mW and 2.26 mW   4 mW and 2 mW         4.52 mW and 2.26 mW   assumed
+Power at the specification's macros   40.96 mW (r34)        46.41 mW (r35)        41.04 mW (r36)        46.51 mW (r29)        estimate
+Leakage at TT                         1.04 mW (r34)         1.05 mW (r35)         1.04 mW (r36)         1.05 mW (r29)         estimate
+Static drop                           1.09% (7.65 mV)       0.75% (5.26 mV)       1.09% (7.65 mV)       0.76% (5.34 mV)       measured
+Timing models                         release 1.0's         the grade's           ECO 1's               the grade ECO's       built
+====================================  ====================  ====================  ====================  ====================  ==========
 
-The grade's ECO draws what the grade draws, 0.1 mW more on the workload,
-and its own drop of 0.76% stays within the 1.09% that section 7 gives the
-block, so the SoC grid keeps its 0.91% for every configuration. The SoC
+The grade's ECO draws what the grade draws, 0.10 mW more on the
+workload, all of it in the standard cells (runs r29 and r35). Its own
+drop of 0.76% stays within the 1.09% that section 7 gives the block, so
+the SoC grid keeps its 0.91% for every configuration. Every static drop
+above was taken with each macro at its own view plus the assumed power,
+so it is pessimistic against the specification's 4 mW and 2 mW a macro
+(4.52 mW and 2.26 mW for the grades). The SoC
 must close its side of the ``clk`` paths at 833 ps for either grade. The
 test program takes the ECO's chain lengths for both ECO configurations.
 

@@ -918,8 +918,10 @@ default arrays break the 45 nm V6 spacing.
 
 The pitch is set by the densest region in current. At placement the solver
 drew 28.4 mW over 2,054 um2 and the lanes 53.1 mW over 4,699 um2, so the
-worst current density is 1.97e-5 A/um2 at 0.7 V. With the kit's
-resistances that gives the drops below, from the M7 pins to the M1 rails.
+worst current density is 1.97e-5 A/um2 at 0.7 V. These two figures are
+estimates of the grid's derivation, and no run record keeps them. With the
+kit's resistances that gives the drops below, from the M7 pins to the M1
+rails.
 
 =========================  ==========
 Part                       Drop mV
@@ -936,11 +938,19 @@ Total                      7.8
 That is 1.1% of 0.7 V against the 2% limit. The solver's region later
 shrank to 1,840 um2, when the read mux that synthesis had named after it
 moved to the path file. Taken with the same 28.4 mW, the solver's density
-then gives 8.7 mV (1.24%), still within the limit. Each SRAM's 4 mW drops
-less than 0.5 mV through the straps above it. The whole sign-off of run
-r06 measured 7.65 mV (1.09%) on the workload, with 4 mW for each 256x64
-SRAM and 2 mW for the report buffer. The two levels' drops add, so the SoC
-grid may use the remaining 0.91%.
+then gives 8.7 mV (1.24%), still within the limit. The macros' power is
+assumed at 4 mW for each 256x64 SRAM and 2 mW for the report buffer, and
+at that power each SRAM drops less than 0.5 mV through the straps above
+it.
+
+The sign-off adds the assumed power to each macro's own power from its
+Liberty view, and its drop analysis takes the sum. The whole sign-off of
+run r06 measured 7.65 mV (1.09%) on the workload, with each 256x64 SRAM
+at 6.99 mW (2.99 mW from its own view and the assumed 4 mW) and the report
+buffer at 7.85 mW (5.85 mW and 2 mW), 49.80 mW for the macros in all, as
+run r34 split run r06's power on the same layout. The measured drop is
+therefore pessimistic against the assumed macro power alone. The two
+levels' drops add, so the SoC grid may use the remaining 0.91%.
 
 11.2 The 1.2 GHz grade
 ----------------------
@@ -953,7 +963,8 @@ section 11.1 assumed, but by the report buffer: run r06 dropped 7.65 mV
 there and at most 4.82 mV anywhere else. The buffer is 8.36 um wide,
 narrower than the 8.64 um pitch of each net's M7 straps, so exactly one
 M7 strap of each net crosses it, and its whole current (12.6 mA for the
-8.85 mW that the grade's sign-off gave it on the workload) reaches that
+8.85 mW that the grade's sign-off takes for it on the workload, 6.59 mW
+from its own view and the assumed 2.26 mW, run r35) reaches that
 strap through the V5 and V6 arrays at the six core M6 straps over it.
 Scaled by 1.13, the core reaches about 5.45 mV (0.78%), and the report
 buffer 8.6 mV (1.23%).
@@ -982,12 +993,14 @@ straps of each net instead of 6, and the report buffer drops 4.15 mV on
 VSS and 3.57 mV on VDD. The core keeps release 1.0's M5 and M6 pitches of
 5.4 um, and the SRAMs their 2.7 um M5 straps.
 
-The whole sign-off of the grade (run r15, 73.2 mW on the workload, with
-4.52 mW for each 256x64 SRAM and 2.26 mW for the report buffer) measured
-5.26 mV (0.75%) on VDD, at a clock buffer of the lanes' southeast corner,
-and 4.64 mV (0.66%) on VSS, against the grade's limit of 1.09%. The
-report buffer drops 3.57 mV and 4.15 mV there. The SoC grid keeps its
-0.91%.
+The whole sign-off of the grade (run r15, 73.18 mW on the workload) took
+each 256x64 SRAM at 7.88 mW and the report buffer at 8.85 mW, their own
+views' 3.36 mW and 6.59 mW plus the assumed 4.52 mW and 2.26 mW (run
+r35's split on the same layout). It measured 5.26 mV (0.75%) on VDD, at a
+clock buffer of the lanes' southeast corner, and 4.64 mV (0.66%) on VSS,
+against the grade's limit of 1.09%. The report buffer drops 3.57 mV and
+4.15 mV there. As in release 1.0, the drop is pessimistic against the
+assumed macro power alone. The SoC grid keeps its 0.91%.
 
 12. Clock and port budgets
 ==========================
@@ -1212,23 +1225,44 @@ found none that starts, passes or ends in the path file.
 ----------------------
 
 The grade's power on the workload run of the testbench, at the typical
-corner as the sign-off gives it, is compared below with release 1.0's
-(runs r15 and r06). The macros' share rests on assumed figures, so the
-totals are estimates.
+corner, is compared below with release 1.0's, split as the sign-off splits
+it. The power figures come from runs r35 and r34, which ran the power
+check alone on the layouts of runs r15 and r06 and gave their power to the
+last digit, and the SLVT share and cell counts from runs r15 and r06. The
+sign-off adds the assumed macro power (section 15.1) to each macro's power
+from its own Liberty view. The own views are typical-only and the assumed
+power is not characterized, so every figure that contains them is an
+estimate. Parts are rounded one by one, so a sum can differ by 0.01 mW.
 
-=====================================  ==============  ==============
-Figure                                 Release 1.0     Grade
-=====================================  ==============  ==============
-Power on the workload                  64.8 mW         73.2 mW
-Of it in the macros                    49.8 mW         56.2 mW
-Leakage                                1.04 mW         1.05 mW
-SLVT share of the routed cells         8.6%            11.1%
-Routed cells                           48,424          49,270
-=====================================  ==============  ==============
+=====================================  ====================  ====================
+Figure                                 Release 1.0, run r34  Grade, run r35
+=====================================  ====================  ====================
+Clock tree                             3.55 mW               3.84 mW
+Sequential cells                       5.03 mW               5.66 mW
+Combinational cells                    6.38 mW               7.53 mW
+Standard cells                         14.96 mW              17.03 mW
+Each 256x64 SRAM, own view             2.99 to 3.00 mW       3.36 to 3.38 mW
+Report buffer, own view                5.85 mW               6.59 mW
+Macros, own views                      23.80 mW              26.77 mW
+Macros, assumed                        26.00 mW              29.38 mW
+Power on the workload                  64.75 mW              73.18 mW
+Power at the assumed macro power       40.96 mW              46.41 mW
+Leakage                                1.04 mW               1.05 mW
+SLVT share of the routed cells         8.6%                  11.1%
+Routed cells                           48,424                49,270
+=====================================  ====================  ====================
 
-The power rises by 13%, as the clock does. The leakage rises by 1%,
-because the grade's SLVT share is only 2.5 points above release 1.0's,
-far inside the 35% that the SoC's leakage budget allows.
+The power rises by 13%, as the clock does, and the macros take 56.15 mW
+of the grade's 73.18 mW against 49.80 mW of release 1.0's 64.75 mW. The
+sign-off's drop analysis takes the same sum for each macro, so the drops
+of section 11 are pessimistic against the assumed macro power alone. The
+row at the assumed macro power is an estimate, derived by adding 4 mW for
+each SRAM and 2 mW for the report buffer (4.52 mW and 2.26 mW in the
+grade) to the standard cells of the same run and leaving the macros' own
+views out. Of each leakage figure, 0.90 mW lies in the macros' own views.
+The leakage rises by 1%, all of it in the standard cells, because the
+grade's SLVT share is only 2.5 points above release 1.0's, far inside the
+35% that the SoC's leakage budget allows.
 
 
 16. Functional ECO 1: earliest-path guard
@@ -1449,7 +1483,10 @@ pairs' copies and in the peak unit.
    doc/placement_eco1.png``)
 
 The main figures of the ECO's sign-off (run r20, commit ``5c2a838``) are
-listed below beside release 1.0's (run r06).
+listed below beside release 1.0's (run r06). The power split comes from
+runs r36 and r34, which ran the power check alone on the same layouts and
+gave their runs' power to the last digit. The integration notes give
+every part in section 7.
 
 =================================  ==================  ==================
 Figure                             Release 1.0         ECO 1
@@ -1463,7 +1500,19 @@ Start cells moved or resized       -                   0
 ``pclk`` chain                     208                 216
 ``clk`` insertion delay and skew   310.8 and 58.4 ps   312.6 and 59.9 ps
 Static drop                        1.09%               1.09%
+Power on the workload, TT          64.75 mW, r34       64.83 mW, r36
+Standard cells                     14.96 mW, r34       15.04 mW, r36
+Macros, own views                  23.80 mW, r34       23.80 mW, r36
+Macros, assumed                    26.00 mW, r34       26.00 mW, r36
+Power at the assumed macro power   40.96 mW, r34       41.04 mW, r36
 =================================  ==================  ==================
+
+The ECO adds 0.08 mW in the standard cells, and its macros draw what
+release 1.0's do. Both drops were taken with each macro at its own view
+plus the assumed power, so they are pessimistic against the assumed
+4 mW and 2 mW a macro alone. The last row is an estimate, the standard
+cells of the same run with 4 mW for each SRAM and 2 mW for the report
+buffer.
 
 The worst setup path is release 1.0's, in the solver. The worst hold path
 is the scan input of a new flop of the guard floor, which the stitching
@@ -1520,7 +1569,8 @@ start database and stay untouched, and the incremental route uses the
 flow's routing settings, which the grade shares with release 1.0. The
 configuration is signed off with ``signoff/melrose_pxe_1200mhz_eco1.toml``,
 which takes the grade's limits from a locked copy (833 ps, the 1.09% drop
-share, 4.52 mW and 2.26 mW of macro power). Its frozen table starts from the
+share, and 4.52 mW and 2.26 mW of assumed power added to each macro's
+own). Its frozen table starts from the
 grade's routed layout with ECO 1's keeps; its exceptions are the 84 cells
 that the patch removed, listed by name, and the 61 new registers. Its goals
 allow at most 850 added cells, set before the first layout run from the
@@ -1545,7 +1595,10 @@ isolating buffers along the peak unit's west edge, one beside each
    doc/layout_1200mhz_eco1.png``)
 
 The main figures of its sign-off (run r28, commit ``61f98ea``) are listed
-below beside the grade's (run r15).
+below beside the grade's (run r15). The power figures are those of run
+r29, which repeated the sign-off on the same layout, and of run r35, which
+ran the grade's power check alone and gave run r15's power to the last
+digit.
 
 =================================  ==================  ==================
 Figure                             Grade               Grade's ECO
@@ -1559,11 +1612,20 @@ Start cells moved or resized       -                   0
 ``pclk`` chain                     208                 216
 ``clk`` insertion delay and skew   302.7 and 62.8 ps   302.8 and 62.8 ps
 Static drop                        0.75%               0.76%
-Power on the workload, TT          73.2 mW             73.3 mW
+Power on the workload, TT          73.18 mW, r35       73.28 mW, r29
+Standard cells                     17.03 mW, r35       17.13 mW, r29
+Macros, own views                  26.77 mW, r35       26.77 mW, r29
+Macros, assumed                    29.38 mW, r35       29.38 mW, r29
+Power at the assumed macro power   46.41 mW, r35       46.51 mW, r29
 =================================  ==================  ==================
 
 The worst setup path is the grade's, in the solver; the guard's own
 compare keeps about +12 ps in the flow's timer. The worst hold path is the
 scan input of a new flop of the guard floor, as in ECO 1. The layout keeps
 the drop-in outline, pins and M7 straps of release 1.0's LEF, so all four
-configurations take the same slot.
+configurations take the same slot. The ECO adds 0.10 mW in the standard
+cells, and its macros draw what the grade's do. Both drops were taken
+with each macro at its own view plus the assumed power, so they are
+pessimistic against the assumed 4.52 mW and 2.26 mW a macro alone. The
+last row is an estimate, the standard cells of the same run with 4.52 mW
+for each SRAM and 2.26 mW for the report buffer.
