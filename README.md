@@ -45,7 +45,7 @@ them; antenna, levels and record not applicable, the record being
 written in that run), with every own check, both hand-off checks, the
 risk-path report and the drop-in check passed. The release runs r17, r21 to
 r24 and r30 to r33 rebuilt each layout with every record figure equal. The SRAM and report buffer views are
-typical-only models and their power is assumed, so timing, power and IR
+typical-only models and part of their power is assumed, so timing, power and IR
 figures that touch them are estimates.
 
 **Release 1.1** is commit `019b6d9`. It adds the grade to release 1.0,
@@ -114,7 +114,8 @@ in the same run.
 | DRC | no class beyond a stock block's | clean | clean | clean | clean |
 | LVS | no class beyond a stock block's | clean: metal and vias traced to the cells' pins; the kit has no device-level deck | clean, traced the same way | clean, traced the same way | clean, traced the same way |
 | ECO size (frozen, goals) | ECO 1 at most 700 cells added, the grade's at most 850, no start cell moved | - | - | 621 added, 0 moved or resized | 748 added (at most 850), 0 moved or resized |
-| Power on the workload, TT | | 64.8 mW, 1.04 mW of it leakage | 73.2 mW, 1.05 mW of it leakage | 64.8 mW, 1.04 mW of it leakage | 73.3 mW, 1.05 mW of it leakage |
+| Power on the workload, TT | | 64.75 mW (r34), of it 14.96 mW standard cells, 23.80 mW the macros' own views and 26.00 mW assumed macro power, 1.04 mW leakage | 73.18 mW (r35), of it 17.03 mW standard cells, 26.77 mW the macros' own views and 29.38 mW assumed macro power, 1.05 mW leakage | 64.83 mW (r36), of it 15.04 mW standard cells, 23.80 mW the macros' own views and 26.00 mW assumed macro power, 1.04 mW leakage | 73.28 mW (r29), of it 17.13 mW standard cells, 26.77 mW the macros' own views and 29.38 mW assumed macro power, 1.05 mW leakage |
+| Power at the specification's macro power alone, TT (estimate) | the run's standard cells plus 4 mW a 256x64 SRAM and 2 mW the report buffer (4.52 mW and 2.26 mW at 833 ps) | 40.96 mW (r34) | 46.41 mW (r35) | 41.04 mW (r36) | 46.51 mW (r29) |
 
 ## Closed and open
 
@@ -176,9 +177,12 @@ beside the driver, where ECO 1, built before, does neither; ECO 1 keeps
 its rules and layout.
 
 Open and unchecked, for all: the SRAM and report buffer models are
-typical-only, so their figures are estimates, and the macros' power is
-assumed (4 mW and 2 mW a macro for release 1.0 and ECO 1, 4.52 mW and
-2.26 mW for the grade and its ECO). The DRC deck ran on 42 of the die's 210 windows,
+typical-only, so their figures are estimates, and each macro's power is
+that of its own view plus an assumed 4 mW for an SRAM and 2 mW for the
+report buffer (4.52 mW and 2.26 mW for the grade and its ECO), 49.80 mW a
+copy at 941 ps (run r34) and 56.15 mW at 833 ps (run r35). The IR drop is
+taken with that sum, so it is pessimistic against the specification's
+macro power alone. The DRC deck ran on 42 of the die's 210 windows,
 as the sign-off command samples them. The crossing from the reset
 synchronizers' outputs into synchronous resets is listed with its reason
 and not verified by the tool. The RTL equivalence check rests 194
