@@ -33,7 +33,14 @@ SPARES_PLAN           = flow/spares_3lane.toml
 # they filled at the south end of the lanes-peak and peak-path file
 # channels, where the glue meets the sequencer, and the first global
 # routes overflowed on the horizontal edges there (runs r38, r39).
-FLOORPLAN_SETTINGS    = regions.channel=4.5 regions.south_height=10.8
+#
+# A south band 10.8 um tall took the sequencer's cells to 34% density,
+# and with it the horizontal tracks just above the band, which ended the
+# overflow there (run r42). The global routes still came within a track
+# or two of the capacity at the path file's west edge and in the APB
+# block (runs r42, r43), so the outline is sized for 53.5% instead of
+# 54%, inside the placement check's point of tolerance.
+FLOORPLAN_SETTINGS    = regions.channel=4.5 regions.south_height=10.8 outline.utilization=0.535
 
 # Release 1.0's report buffer dropped the block's whole 1.09% on the one
 # M7 strap pair that crosses it, and the derivative draws the same macro
