@@ -77,6 +77,21 @@ command = "NETLIST_SIM=tools/netlist_sim.sh python3 flow/reset_check.py --netlis
 says    = "reset_check: FAIL"
 needs   = ["build/melrose_pxe_3lane/final/melrose_pxe.v"]
 
+# Spare flops must stay off the clock tree and out of the chains
+[[fault]]
+name    = "spare_flop_clocked"
+build   = "python3 tests/faults/untie_spare.py build/melrose_pxe_3lane/final/melrose_pxe.def"
+command = "python3 flow/check_layout.py --def build/melrose_pxe_3lane/final/melrose_pxe.def --floorplan-def build/melrose_pxe_3lane/flow/results/2_floorplan.def --lef-dir $FLOW_HOME/platforms/asap7/lef --chains build/melrose_pxe_3lane/flow/results/scan_chains.txt --limits signoff/melrose_pxe_3lane.limits.toml --planned-cells 45000 --spares flow/spares_3lane.toml"
+says    = "FAIL  spare cells"
+needs   = ["build/melrose_pxe_3lane/final/melrose_pxe.def", "build/melrose_pxe_3lane/flow/results/2_floorplan.def", "build/melrose_pxe_3lane/flow/results/scan_chains.txt"]
+
+[[fault]]
+name    = "spare_flop_chained"
+build   = "python3 tests/faults/untie_spare.py build/melrose_pxe_3lane/final/melrose_pxe.def --chains build/melrose_pxe_3lane/flow/results/scan_chains.txt"
+command = "python3 flow/check_layout.py --def build/melrose_pxe_3lane/final/melrose_pxe.def --floorplan-def build/melrose_pxe_3lane/flow/results/2_floorplan.def --lef-dir $FLOW_HOME/platforms/asap7/lef --chains build/melrose_pxe_3lane/flow/results/scan_chains.txt --limits signoff/melrose_pxe_3lane.limits.toml --planned-cells 45000 --spares flow/spares_3lane.toml"
+says    = "FAIL  scan chains"
+needs   = ["build/melrose_pxe_3lane/final/melrose_pxe.def", "build/melrose_pxe_3lane/flow/results/2_floorplan.def", "build/melrose_pxe_3lane/flow/results/scan_chains.txt"]
+
 # The derivative must read its own ID (review item D5)
 [[fault]]
 patch = "tests/faults/d5_release12_id.patch"
