@@ -68,9 +68,12 @@ Power on the workload                    64.8 mW
 The limitations below hold for this release.
 
 * The kit has no layout or corner views for ``fakeram_256x64`` and
-  ``fakeregfile_128x64``. Their views are typical-only, their power is
-  assumed (4 mW and 2 mW), and their cells in the GDS are empty, so every
-  timing, power and IR figure that touches them is an estimate.
+  ``fakeregfile_128x64``. Their views are typical-only, and their cells in
+  the GDS are empty, so every timing, power and IR figure that touches
+  them is an estimate. The sign-off adds an assumed 4 mW for each SRAM and
+  2 mW for the report buffer to each macro's power from its own view, so
+  the macros count 49.8 mW of the 64.8 mW, and the IR drop rests on that
+  sum (split of run r34 in the integration notes, power section).
 * The DRC deck ran on 42 of the die's 210 windows, as the sign-off command
   samples them.
 * The kit has no LVS deck. LVS traced the GDS's metal and vias to the
@@ -168,7 +171,9 @@ below in place of release 1.0's.
 
 * The assumed macro power is 4.52 mW for each ``fakeram_256x64`` and
   2.26 mW for the ``fakeregfile_128x64``, release 1.0's figures scaled by
-  the clock, and still not characterized.
+  the clock, and still not characterized. The sign-off adds it to each
+  macro's power from its own view, so the macros count 56.2 mW of the
+  73.2 mW (run r35).
 * The RTL equivalence check rested 196 of 23,775 compare points on
   20,000 random cycles instead of a proof.
 * The grade's timing models are up to 11.8 ps pessimistic against flat
