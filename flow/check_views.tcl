@@ -22,15 +22,21 @@ foreach clock [all_clocks] {
     puts $table [join [list clock [get_name $clock] [format %.4f [expr {[$clock period] * 1e12}]]] \t]
 }
 
-# Inputs give their worst slack from an edge at the clock port
+# Inputs give their worst slack from an edge at the clock port, at a
+# register. A path through the APB read mux to an output port is the
+# model's combinational arc, not its setup or hold: in the derivative the
+# apb_psel to apb_pslverr path had less hold slack than any register.
 foreach pattern $::env(CHECK_INPUTS) {
     foreach port [get_ports $pattern] {
         foreach edge {rise fall} {
             foreach side {max min} {
-                set path [lindex [find_timing_paths -path_delay $side -${edge}_from $port -sort_by_slack] 0]
-                if {$path eq ""} continue
-                puts $table [join [list input [get_full_name $port] $edge $side \
-                    [format %.4f [expr {[$path slack] * 1e12}]] [get_name [get_property $path endpoint_clock]]] \t]
+                foreach path [find_timing_paths -path_delay $side -${edge}_from $port -sort_by_slack \
+                        -group_path_count 100 -endpoint_path_count 1] {
+                    if {[[get_property $path endpoint] is_top_level_port]} continue
+                    puts $table [join [list input [get_full_name $port] $edge $side \
+                        [format %.4f [expr {[$path slack] * 1e12}]] [get_name [get_property $path endpoint_clock]]] \t]
+                    break
+                }
             }
         }
     }
