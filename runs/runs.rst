@@ -27,7 +27,12 @@ mends the CI target. Runs r34 to r36 ran only the power check of release
 1.0, the grade and ECO 1 on their recorded layouts, to split each power
 figure into standard cells, the macros' own views and the macro power that
 the limits add, and run r29's report gives the grade ECO's split (run
-record of runs r34 to r36). The WNS and hold of run r18 are the flow's own timer after the
+record of runs r34 to r36). Runs r38 to r45 built the three-lane
+derivative (``melrose_pxe_3lane``, 941 ps) from its own synthesis: runs
+r38 to r43 were made from the working tree on the commit listed, with the
+settings that their record names, and their WNS is the clock tree
+stage's (placement's for runs r41 to r43, whose tree was not read), and
+run r45 is its first whole sign-off, which failed only the record. The WNS and hold of run r18 are the flow's own timer after the
 repair stage, and no ECO run has a global route of its own, so overflow
 does not apply. Slack is at
 the SS corner for ``clk`` in mode ``func``, with the SDC's derates and
@@ -89,4 +94,12 @@ r33e  064d532  release PASS    +25.7   0       +2.8     -         0         7,38
 r34   8ed2e8d  power only      -       -       -        -         -         -             -
 r35   8ed2e8d  power only      -       -       -        -         -         -             -
 r36   8ed2e8d  power only      -       -       -        -         -         -             -
+r38   8ed2e8d  global route    +45.8   0       +10.0    7         -         5,518 synth   39,080
+r39   8ed2e8d  global route    +31.8   0       +3.9     9         -         5,518 synth   39,111
+r40   8ed2e8d  global route    +30.7   0       +1.7     3         -         5,518 synth   39,066
+r41   8ed2e8d  global route    +37.0   0       -        10        -         5,518 synth   39,165
+r42   8ed2e8d  detailed route  +37.4   0       -        0         320 (M4)  5,518 synth   39,064
+r43   6ce2a9e  global route    +41.6   0       -        2         -         5,518 synth   38,934
+r44   47b3773  layout finished +26.4   0       +8.6     0         0         6,784 cells   44,991
+r45   3d14e1b  sign-off FAIL   +34.4   0       +7.1     0         0         6,784 cells   44,991
 ====  =======  ==============  ======  ======  =======  ========  ========  ============  ======
