@@ -31,8 +31,9 @@ record of runs r34 to r36). Runs r38 to r45 built the three-lane
 derivative (``melrose_pxe_3lane``, 941 ps) from its own synthesis: runs
 r38 to r43 were made from the working tree on the commit listed, with the
 settings that their record names, and their WNS is the clock tree
-stage's (placement's for runs r41 to r43, whose tree was not read), and
-run r45 is its first whole sign-off, which failed only the record. The WNS and hold of run r18 are the flow's own timer after the
+stage's (placement's for runs r41 to r43, whose tree was not read). Run
+r44's WNS and hold are the ECO stage's after its repair, and run r45 is
+its first whole sign-off, which failed only the record. The WNS and hold of run r18 are the flow's own timer after the
 repair stage, and no ECO run has a global route of its own, so overflow
 does not apply. Slack is at
 the SS corner for ``clk`` in mode ``func``, with the SDC's derates and
