@@ -60,7 +60,14 @@ Outline                                  149.094 um by 135.540 um
 Placed cells                             48,424
 Static IR drop                           1.09% (7.65 mV)
 Power on the workload                    64.8 mW
+Project faults caught                    8 of 8
 =======================================  =========================
+
+The locked testbench of twelve runs covers 98.8% of the frozen RTL's
+lines and 98.6% of its branches, and catches 27 of 30 mutants and 19 of
+the 20 control mutants. Release 1.0's layout was rebuilt with run r06's
+record figures in every later release run (runs r17, r21, r23, r30 and
+r32).
 
 4. Known limitations
 ====================
@@ -117,6 +124,12 @@ passed; not applicable: frozen, antenna, levels``. Each record check was
 equal to its configuration's record, every own check passed, and run
 r17's layout was byte for byte release 1.0's.
 
+The grade is synthesized at 833 ps within release 1.0's outline, and it
+takes a grid of its own over the report buffer to meet its 1.09% drop
+limit. The drop-in check holds its abstract to release 1.0's, and CI
+runs its function checks, flow to placement, equivalence, floorplan
+checks and early sign-off run.
+
 5.1 Contents
 ------------
 
@@ -161,7 +174,11 @@ Outline                                  149.094 um by 135.540 um
 Placed cells                             49,270
 Static IR drop                           0.75% (5.26 mV), limit 1.09%
 Power on the workload                    73.2 mW, 1.05 mW leakage
+Project faults caught                    5 of 5
 =======================================  =========================
+
+Every own check, both hand-off checks, the risk-path report and the
+drop-in check passed in run r15.
 
 5.3 Known limitations
 ---------------------
@@ -246,8 +263,13 @@ ended with ``SIGNOFF PASS melrose_pxe: 31 passed; not applicable: frozen,
 antenna, levels`` and run r24 with ``SIGNOFF PASS melrose_pxe_1200mhz: 31
 passed; not applicable: frozen, antenna, levels``, each record check
 equal to its configuration's record. Every own check, both hand-off
-checks, the risk-path report and the drop-in checks passed. The ECO's
-main figures, equal in runs r20, r21 and r23, are listed below.
+checks, the risk-path report and the drop-in checks passed. Runs r21
+and r23 rebuilt release 1.0's layout from clean checkouts with run r06's
+record figures and, byte for byte, its hand-off views, so the ECO left
+it unchanged. CI runs the ECO's function checks on the patched RTL, the
+patched model's tests, synthesis with its equivalence proof and the
+early sign-off run on its netlist. The ECO's main figures, equal in runs
+r20, r21 and r23, are listed below.
 
 =======================================  =========================
 Figure                                   Runs r20, r21, r23
@@ -275,9 +297,10 @@ addition or in place of release 1.0's figures.
   20,000 random cycles instead of a proof.
 * The ECO's hand-off SDCs count their port budgets from the register
   nearest, at every corner, to the one that the sign-off takes there,
-  where release 1.0's count from the register nearest the mean arrival;
-  they give the sign-off's port slacks within 4.1 ps, on the pessimistic
-  side.
+  since the new ``pclk`` flops left the mean ``pclk`` arrival between two
+  groups of leaves at FF. They give the sign-off's port slacks within
+  4.1 ps, on the pessimistic side (run r21). Release 1.0's SDCs count
+  from the register nearest the mean arrival and come within 4.3 ps.
 * The four surviving mutants are release 1.0's; none lies in the change.
 * The grade has no guard in this release; release 1.3 adds it as the
   grade's ECO (section 7).
@@ -296,9 +319,24 @@ slot; both ECO configurations have the guard. The release commit is
 SIGNOFF_FLAGS=--release`` (release 1.0, then ECO 1) in run r32, and with
 ``make signoff GRADE=1200mhz SIGNOFF_FLAGS=--release`` (the grade, then
 its ECO) in run r33, with nothing in ``tb/pending``. Runs r30 and r31 had
-passed the same way on commit ``649c335``, in which ``make ci`` skipped
-the grade's part without a word; commit ``064d532`` mends that and
-changes nothing else.
+passed the same way on commit ``649c335``. On commits ``61f98ea`` to
+``b6da88e``, ``649c335`` among them, ``make ci`` skipped the grade's part
+without a word. Commit ``064d532`` mends that and changes nothing else.
+On a clean clone of it, with ``CI=true`` and an empty ``HOME``, ``.ci/run``
+passed in 5 minutes on 15 cores with all five parts: the function
+checks, flow to placement, equivalence and early sign-off run of release
+1.0 and the grade, and for each ECO its lock, design and bench checks,
+the patched model's tests, resynthesis with its equivalence proof
+(EQUIVALENT) and the early sign-off run.
+
+Before the first layout run of the grade's ECO, the 171 start nets that
+the patch loads were timed on the grade's layout at 833 ps beside their
+cost in ECO 1. The worst estimate was +11.5 ps, so ECO 1's RTL patch was
+kept for the grade. The ECO stage takes its start files from the
+configuration that it patches. ``ECO=eco1`` therefore still patches
+release 1.0's layout and rebuilds ECO 1's layout and hand-off views
+unchanged. The pictures are named by configuration to keep one build
+from writing another's.
 
 7.1 Contents
 ------------
@@ -344,10 +382,12 @@ caught, and every own check, both hand-off checks, the risk-path report
 and the drop-in check passed. In the release runs on the release commit,
 run r33's ECO part ended with ``SIGNOFF PASS melrose_pxe_1200mhz_eco1: 32
 passed; not applicable: antenna, levels``, its record check equal to run
-r29, and release 1.0, ECO 1 and the grade passed with their record checks
-equal to runs r06, r20 and r15 (runs r32 and r33, as in runs r30 and
-r31); every own check, both
-hand-off checks, the risk-path report and the drop-in checks passed.
+r29, and release 1.0 (31 passed), ECO 1 (32 passed) and the grade (31
+passed) passed with their record checks equal to runs r06, r20 and r15
+(runs r32 and r33, as in runs r30 and r31). Every committed hand-off view
+was rebuilt byte for byte, and every own check, both hand-off checks,
+the risk-path report and the drop-in checks passed. Runs r32 and r33
+ran side by side on 15 cores and took 60 and 59 minutes.
 The grade ECO's main figures, equal in runs r28, r29, r31 and r33, are
 listed below.
 
