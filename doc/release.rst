@@ -423,3 +423,230 @@ with these in addition or in place of the grade's figures.
 * The RTL equivalence check rested 197 of 23,958 compare points on 20,000
   random cycles instead of a proof.
 * Its hand-off SDCs count their port budgets as ECO 1's do (section 6.3).
+
+8. Release 1.4
+==============
+
+Release 1.4 adds the three-lane derivative ``melrose_pxe_3lane``: release
+1.2's function, with the earliest-path guard (``EARLY_GUARD`` at 0x018),
+built with ``LANES`` = 3 and ``ID`` 0x50580003 from its own synthesis,
+in its own outline and with spare cells. Its reports are bit for bit
+release 1.2's, since they do not depend on the number of lanes, and the
+same cases pass. With three lanes the path file has five read and five
+write ports instead of six and six, the peak unit takes three lane
+results per issue, and each lane holds three reconstruction slots
+instead of two. The derivative is a new slot, so it has neither a
+drop-in check nor a [frozen] table. Release 1.0, the grade and both ECOs
+keep their RTL, constraints, layouts and hand-off views, and the
+floorplan's changes leave their places unchanged.
+
+The five configurations, the make options that select each one and the
+``ID`` that each reads are listed below.
+
+==============================  =======  =============================  ==========  =====
+Configuration                   Release  Make options                   ``ID``      Guard
+==============================  =======  =============================  ==========  =====
+``melrose_pxe``                 1.0      none                           0x50580001  no
+``melrose_pxe_1200mhz``         1.1      ``GRADE=1200mhz``              0x50580001  no
+``melrose_pxe_eco1``            1.2      ``ECO=eco1``                   0x50580002  yes
+``melrose_pxe_1200mhz_eco1``    1.3      ``GRADE=1200mhz ECO=eco1``     0x50580002  yes
+``melrose_pxe_3lane``           1.4      ``DERIVATIVE=3lane``           0x50580003  yes
+==============================  =======  =============================  ==========  =====
+
+8.1 Contents
+------------
+
+The release adds the files below to those of sections 2, 5.1, 6.1 and
+7.1.
+
+====================================================  ======================================================
+File                                                  Content
+====================================================  ======================================================
+``derivative/rtl_3lane.patch``                        ``LANES`` = 3 at the top and ``ID`` 0x50580003, applied
+                                                      after ECO 1's patches to a copy of the frozen tree in
+                                                      ``build/melrose_pxe_3lane/src``
+``derivative/tb_3lane.patch``                         the bench's expected reset ``ID``
+``designs/melrose_pxe_3lane.json``                    the derivative's design description, on the patched
+                                                      RTL at 941 ps
+``flow/derivative.mk``, ``flow/derivative_3lane.mk``  the patched sources and the CI part, and the
+                                                      derivative's settings by stage
+``flow/spares.tcl``, ``flow/spares_3lane.toml``       the spare cell stage and the spare plan
+``flow/floorplan.py``, ``flow/floorplan.toml``        a spare plan's cells counted in the outline and the
+                                                      regions, and the report buffer on release 1.0's phase
+``flow/check_layout.py``                              the spare checks of the placement check
+``flow/check_clock.tcl``, ``flow/scan_shift.py``,     spare cells left out of the clock, scan shift and
+``flow/reset_check.py``                               reset checks, with their count printed
+``flow/check_views.tcl``                              each input's setup and hold timed at its registers
+``signoff/melrose_pxe_3lane.toml``                    the derivative's sign-off configuration and its
+``signoff/melrose_pxe_3lane.limits.toml``             limits
+``tests/faults/untie_spare.py``                       the spare faults: a spare flop clocked from the tree,
+                                                      or put into a chain
+``tests/faults/d5_release12_id.patch``                the derivative's RTL fault, release 1.2's ``ID``
+``tests/faults/cut_scan_link.py``                     the scan link fault, which now skips spare flops
+``handoff/melrose_pxe_3lane/``                        LEF abstract, timing models at SS, TT and FF, and
+                                                      stand-alone SDCs of func, shift and capture
+GDS, netlist, SPEF                                    built by ``make DERIVATIVE=3lane handoff`` in
+                                                      ``build/melrose_pxe_3lane/handoff/``
+``doc/layout_3lane.png``,                             the derivative's routed layout and placement
+``doc/placement_3lane.png``
+``runs/signoff.csv``                                  sign-off record of runs r06, r15, r20, r29 and r46
+====================================================  ======================================================
+
+``make DERIVATIVE=3lane signoff`` builds the derivative in
+``build/melrose_pxe_3lane`` and runs its whole sign-off, the own checks,
+the hand-off checks and the risk-path report. CI runs its part
+``ci-derivative-3lane``: the function checks on its RTL, the flow through
+the spare stage, equivalence of its netlist, the placement and spare
+checks on the layout with its spares, and the early sign-off run.
+
+The derivative's floorplan differs from release 1.0's in the settings
+below, which runs r38 to r44 chose against the global route's overflow
+and the report buffer's drop (run record of runs r38 to r44, first
+layouts of the derivative).
+
+=======================================  ==============  ============================
+Setting                                  Release 1.0     Derivative
+=======================================  ==============  ============================
+Channels between the columns             3 um            4.5 um
+South band, least height                 8 um            10.8 um
+Starting utilization                     54%             53.5%
+Routability mode of placement            off             on
+Grid of its own over the report buffer   none            M5 at 1.08 um, M6 at 2.7 um
+Spare plan                               none            30 clusters
+=======================================  ==============  ============================
+
+The die is 146.124 um by 132.840 um (19,411 um2, goal 19,700 um2). Its
+232 signal pins lie with the SRS inputs on the west edge, the reports on
+the east edge, and APB, scan, clocks and resets on the south edge. The
+report buffer takes the grade's grid of its own, since it draws the same
+macro power as in release 1.0, whose grid dropped the whole 1.09% there.
+The floorplan counts a spare plan's cells in the outline and in each
+region, and it places the report buffer's west edge on a multiple of
+0.432 um plus 0.108 um, release 1.0's phase to the M5 tracks (commit
+``66a1297``). One quarter
+of an M5 track off that phase, detailed routing left 320 violations at
+the buffer's west pins (run r42).
+
+The spare stage runs after the clock tree and scan stitching and before
+global routing. It places 30 clusters of 16 cells, 480 cells and 90 scan
+flops of 66.05 um2 in all (1.07% of the placed cells), legalizes them
+alone and holds them firm and dont_touch. A cluster holds two each of
+``INVx2``, ``BUFx2``, ``NAND2x1`` and ``NOR2x1``, one each of
+``AOI21x1``, ``OAI21x1`` and ``XOR2x1``, three ``SDFHx1`` and two
+``TIELOx1``. One tie holds the gates' inputs low and the other the
+flops' D, SE, SI and clock, and every output is left open. The clusters
+are spread by region as listed below, half of them where every fix so
+far has landed.
+
+==========  ========  =====  =====  =======
+Region      Clusters  Cells  Flops  Flavour
+==========  ========  =====  =====  =======
+seq         6         96     18     LVT
+apb         3         48     9      RVT
+input       4         64     12     LVT
+peak        2         32     6      LVT
+lanes       6         96     18     LVT
+pathfile    4         64     12     LVT
+solver      3         48     9      LVT
+report      2         32     6      LVT
+==========  ========  =====  =====  =======
+
+Spare instances are named ``spare_<region>_<n>_<cell>_<i>``. The
+placement check counts spares and spare flops in each region against the
+plan, holds every spare input and flop clock to a tie net and every
+output open, and fails on a chain through a spare. The clock, scan shift
+and reset checks leave the spare instances out by query and print their
+count (90 flops, 480 cells). The scan link fault had picked the first
+scan flop of the netlist, a spare flop, and its cut went unseen; it now
+skips spare flops (commit ``6ce2a9e``).
+
+Two changes of this release touch every configuration's documents or
+checks:
+
+* The view check now times each input's setup and hold at its registers
+  only (commit ``a486a18``). In run r45 it had taken the path from
+  ``apb_psel`` to ``apb_pslverr``, through the APB read mux to an output
+  port, as that input's hold, and failed at SS with the model at
+  -89.84 ps against -85.30 ps of flat timing. The register path gives
+  -90.49 ps, within the tolerance.
+* The documents gave each macro's power as the assumed figure alone,
+  26 mW a copy at 941 ps, where the sign-off and the drop analysis take
+  each macro's own view plus that figure, 49.8 mW. Runs r34 to r36 split
+  every recorded power figure into standard cells, the macros' own views
+  and the assumed power (run record of runs r34 to r36, power split of
+  the four configurations), and the specification, the integration notes,
+  these notes and the README now give that split.
+
+8.2 Sign-off record
+-------------------
+
+Run r45 was the derivative's first whole sign-off, ``make signoff
+DERIVATIVE=3lane`` on the working tree at commit ``3d14e1b``, with run
+r44's layout. It ended with ``SIGNOFF FAIL`` on the record check alone,
+which had no row yet, with 30 checks passed and frozen, antenna and
+levels not applicable. Its seven project faults were caught. The
+placement check, the clock, scan shift and reset checks, the risk-path
+report and the hand-off SDC check passed, and the view check failed at
+``apb_psel``, which commit ``a486a18`` mends. The function
+checks alone passed on the same tree: the bench's 16 items, 98.8% of
+lines and 98.6% of branches covered, and 27 of 30 mutants and 20 of 20
+control mutants caught.
+
+Run r46 is the record run, ``make signoff DERIVATIVE=3lane
+SIGNOFF_FLAGS=--record`` on commit ``b6862b8``, with the layout
+unchanged, and its figures are the derivative's record. Its main figures
+are listed below, and the power split is that of run r45.
+
+=======================================  ================================
+Figure                                   Run r46
+=======================================  ================================
+Setup slack, func, SS                    +34.4 ps at 941 ps
+Hold slack, every mode, FF               +7.1 ps
+Estimate of 816 subcarriers, 8 paths     312,224 cycles
+Outline                                  146.124 um by 132.840 um
+Placed cells                             44,991, 480 spares among them
+Insertion delay, skew, SS                306.2 ps, 53.3 ps
+Static IR drop                           0.975% (6.83 mV), limit 1.09%
+Power on the workload                    62.3 mW, 1.03 mW leakage
+Project faults caught                    7 of 7
+=======================================  ================================
+
+8.3 Known limitations
+---------------------
+
+The limitations of section 4 hold for the derivative in kind. The list
+below gives the derivative's own figures where they are known, and the
+limitations that are its own.
+
+* The SRAM and report buffer views are typical-only, and the macros
+  count 49.82 mW of the 62.31 mW: 23.82 mW from their own views and
+  26.00 mW assumed (run r45). The drop analysis takes that sum for each
+  macro, so the derivative's drop is pessimistic against the
+  specification's macro power alone, which would give 38.50 mW in all.
+* DRC ran on the windows that the sign-off command samples, as for the
+  other configurations, and LVS traced metal and vias only.
+* A metal-only fix on the spare cells is not part of this release. It
+  needs a mode of its own in the ECO stage, which maps new logic onto
+  spare instances of the same function in the owning unit's region and
+  adds, removes and moves no instance. A spare that a fix takes keeps
+  its ``spare_`` name, so that stage must also tell the clock, scan and
+  reset checks which spares it used.
+* The view check compares the models' setup and hold arcs at registers
+  and not their combinational arcs, such as ``apb_psel`` to
+  ``apb_pslverr``. The largest gap it found is +14.42 ps, pessimistic,
+  at the ``apb_pwrite`` hold arc at SS, against a tolerance of 15 ps.
+* The APB block's spares are RVT, as its region's flavour in the plan,
+  while the block's own cells are LVT, since synthesis and repair bar
+  RVT. The fill uses RVT fillers there too.
+* Each spare tie cell drives about 20 pins (15 to 21 fF). Global
+  routing's tie repair leaves them, since they are dont_touch, and the
+  sign-off found no slew, capacitance or fanout violation.
+* OpenSTA's ``check_setup`` lists the 90 spare flops' clock pins as
+  unclocked. The sign-off's constrained check passes, since the pins are
+  constant.
+* The three surviving mutants are release 1.0's equivalent mutants
+  (verification plan, section 6).
+* At 312,224 cycles an estimate of 816 subcarriers, 128 bins and 8
+  paths, the derivative fits 17 ports in 5 ms, against about 22 for the
+  four-lane builds. It has an abstract of its own and does not fit
+  release 1.0's slot.
