@@ -41,6 +41,20 @@ melrose_pxe_1200mhz_eco1,setup_slack_ns,0.025657
 melrose_pxe_1200mhz_eco1,synth_cells,42818
 melrose_pxe_1200mhz_eco1,timed_endpoints,48204
 melrose_pxe_1200mhz_eco1,wire_length_um,395835
+melrose_pxe_3lane,bench_estimate_cycles,312224
+melrose_pxe_3lane,cell_area_um2,6783.71
+melrose_pxe_3lane,core_area_um2,18813.2
+melrose_pxe_3lane,die_area_um2,19411.1
+melrose_pxe_3lane,excepted_endpoints,1442
+melrose_pxe_3lane,exceptions,24
+melrose_pxe_3lane,hold_slack_ns,0.007125
+melrose_pxe_3lane,max_delays_ns,18.941
+melrose_pxe_3lane,period_ns,0.941
+melrose_pxe_3lane,power_mw,62.3125
+melrose_pxe_3lane,setup_slack_ns,0.034407
+melrose_pxe_3lane,synth_cells,37199
+melrose_pxe_3lane,timed_endpoints,46495
+melrose_pxe_3lane,wire_length_um,352774
 melrose_pxe_eco1,bench_estimate_cycles,236314
 melrose_pxe_eco1,cell_area_um2,7307.89
 melrose_pxe_eco1,core_area_um2,19598.1
