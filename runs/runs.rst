@@ -33,7 +33,8 @@ r38 to r43 were made from the working tree on the commit listed, with the
 settings that their record names, and their WNS is the clock tree
 stage's (placement's for runs r41 to r43, whose tree was not read). Run
 r44's WNS and hold are the ECO stage's after its repair, and run r45 is
-its first whole sign-off, which failed only the record. The WNS and hold of run r18 are the flow's own timer after the
+its first whole sign-off, which failed only the record. Run r46 repeated
+it with ``--record`` (run record of runs r45 and r46). The WNS and hold of run r18 are the flow's own timer after the
 repair stage, and no ECO run has a global route of its own, so overflow
 does not apply. Slack is at
 the SS corner for ``clk`` in mode ``func``, with the SDC's derates and
@@ -103,4 +104,5 @@ r42   8ed2e8d  detailed route  +37.4   0       -        0         320 (M4)  5,51
 r43   6ce2a9e  global route    +41.6   0       -        2         -         5,518 synth   38,934
 r44   47b3773  layout finished +26.4   0       +8.6     0         0         6,784 cells   44,991
 r45   3d14e1b  sign-off FAIL   +34.4   0       +7.1     0         0         6,784 cells   44,991
+r46   b6862b8  sign-off PASS   +34.4   0       +7.1     0         0         6,784 cells   44,991
 ====  =======  ==============  ======  ======  =======  ========  ========  ============  ======
