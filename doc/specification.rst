@@ -17,7 +17,8 @@ from its SRS comb subcarriers. It is hardened as one flat ASAP7 block,
 A faster grade of the same block, ``melrose_pxe_1200mhz``, is closed at
 833 ps (1.2 GHz) for the same slot (section 15). Functional ECO 1 adds an
 earliest-path guard to release 1.0 (section 16) and, in release 1.3, to
-the grade (section 17).
+the grade (section 17). Release 1.4 adds ``melrose_pxe_3lane``, a
+derivative with three lanes in an outline of its own (section 18).
 
 The input multiplier conjugate-multiplies each received subcarrier by its
 reference and writes the channel response H into the loading memory pair.
@@ -1094,6 +1095,14 @@ ports allow at most 379,464 cycles between the ends of successive estimates.
 With two lanes the search alone would take 65 passes an iteration, 432,640
 cycles, so ``LANES`` = 2 cannot serve fourteen ports.
 
+The three-lane derivative of section 18 measures the three-lane count. Its
+bench prints 312,224 cycles for the throughput case (run r46), and release
+1.0's prints 236,314 cycles with four lanes (run r06), in both cases 12
+cycles above the RTL's own count. That leaves 5.4% against the goal with
+three lanes, and the derivative's successive estimates end within the
+379,464 cycles. A 5 ms period then serves 17 ports of the throughput case
+with three lanes (5,312,500 / 312,224 = 17.0) and 22 with four (22.5).
+
 14. RTL freeze
 ==============
 
@@ -1629,3 +1638,396 @@ with each macro at its own view plus the assumed power, so they are
 pessimistic against the assumed 4.52 mW and 2.26 mW a macro alone. The
 last row is an estimate, the standard cells of the same run with 4.52 mW
 for each SRAM and 2.26 mW for the report buffer.
+
+18. Three-lane derivative
+=========================
+
+18.1 Configuration
+------------------
+
+Release 1.4 adds the derivative ``melrose_pxe_3lane``, which has release
+1.2's function with ``LANES`` = 3. It is laid out from its own synthesis in
+an outline of its own, and it is the first configuration whose base layers
+carry spare cells (section 18.5). It is built with ``make DERIVATIVE=3lane``
+into ``build/melrose_pxe_3lane``, from the settings of
+``flow/derivative_3lane.mk``, and signed off at 941 ps with
+``signoff/melrose_pxe_3lane.toml``, which includes the derivative's locked
+limits. Release 1.0, the grade and the two ECOs keep their builds, layouts,
+records and hand-off views.
+
+The sources are the locked RTL with ECO 1's patches from ``eco/`` and one
+patch more, ``derivative/rtl_3lane.patch``, which sets ``LANES`` to 3 at
+the top and ``BLOCK_ID`` in ``pxe_apb`` to 0x50580003. Make applies them to
+a copy under ``build/melrose_pxe_3lane/src``, and the design description
+``designs/melrose_pxe_3lane.json`` lists the patched copies. The testbench
+takes ECO 1's patch and ``derivative/tb_3lane.patch``, which changes only
+the expected reset value of ``ID``. Nothing in ``rtl/`` or ``tb/`` changes.
+
+The function is that of section 16.1, with ``EARLY_GUARD`` at 0x018 and the
+guard rule. The residual sums all paths before one saturating subtraction
+(section 4.8), and no other result depends on ``LANES``, so every report of
+the derivative is release 1.2's bit for bit, and the twelve bench runs pass
+on ECO 1's cases and expected words (run r46). The items that differ from
+release 1.2 are listed below.
+
+=================================  ========================  ==============================
+Item                               Release 1.2               Derivative
+=================================  ========================  ==============================
+``LANES``                          4                         3
+Reconstruction slots of a lane     2                         3, each a phase step, a phase
+                                                             and a gain
+Path file ports                    6 read and 6 write        5 read and 5 write
+Peak unit issue after a pass       four lane results in 8    three lane results in 6
+                                   cycles                    cycles
+Search passes an iteration         33                        44
+Clock gates                        119                       118
+Throughput case                    236,314 cycles, run r20   312,224 cycles, run r46
+``ID`` at 0x000                    0x50580002                0x50580003
+=================================  ========================  ==============================
+
+The path file has ``LANES`` + 2 read and write ports (section 7), and a lane
+holds ceil(7 / ``LANES``) slots (section 6.5). The cycles of each state
+follow the table of section 6.4 with ``LANES`` = 3, and section 13 gives
+the budget.
+
+18.2 Synthesis and outline
+--------------------------
+
+The derivative's first synthesis at 941 ps (run r38) gave the cells below by
+unit.
+
+==========  ======  =========
+Unit        Cells   Area um2
+==========  ======  =========
+input       2,791   420.0
+membank     1,185   201.6
+lanes       14,392  1,974.7
+peak        3,725   547.6
+pathfile    2,908   692.9
+solver      7,137   964.5
+seq         2,673   401.2
+report      775     116.4
+apb         867     150.1
+top         746     48.7
+total       37,199  5,517.7
+==========  ======  =========
+
+The netlist holds 7,451 flops and 118 clock gates. The three lanes take
+1,974.7 um2, 658 um2 a lane, against the estimate of about 642 um2 for a
+lane of three slots, which was scaled from release 1.0's four lanes of
+606 um2 (6,075 um2 of synthesized cells in all). With the 30 spare clusters
+of section 18.5 (66.05 um2) the starting cells come to 5,583.7 um2, against
+the estimate of about 5,660 um2, which counts the guard, the third slot and
+the spares.
+
+The outline follows from the starting cells and the macros at the starting
+utilization, at a width to height of 1.1, as in section 10. The synthesized
+cells and spares take 5,583.7 um2 and the seven macros 4,494.3 um2. At
+53.5% the core is 10,078.0 / 0.535 = 18,837 um2, which on the row and site
+grid gives a core of 143.964 um by 130.680 um (18,813 um2, at 53.6%). A
+margin of 1.08 um (four rows) on every side gives the die of 146.124 um by
+132.840 um, 19,411 um2 at a width to height of 1.100 (run r46). That is
+797 um2 (3.9%) less than release 1.2's 20,208 um2. The die-area goal of the
+derivative's limits is at most 19,700 um2, set from the estimate of about
+19,400 um2 at 54%, and it holds up to about 5,800 um2 of starting cells.
+
+The plan sets 54%, and the placement check holds the starting utilization
+to it within one point. Runs r38 to r43 used 54%, with a die of 145.530 um
+by 132.300 um (19,254 um2). Run r43's global route overflowed by one track
+on two edges, at the path file's west edge and in the APB block, both
+places that earlier runs had within a track of their capacity. From run r44
+on, the outline is therefore sized for 53.5%, which gives every region
+about 1% more room (run record of runs r38 to r44).
+
+18.3 Floorplan
+--------------
+
+The floorplan script lays out the derivative from its own synthesis as it
+does release 1.0 (section 10). The six SRAMs stand in a band along the north
+edge, pairs H0, residual and H1 from west to east, and the residual pair's
+pin channel (x 63.2 to 73.2 um) lies over the east edge of the lanes. The
+columns follow the data flow from west to east. The report buffer stands
+against the east edge in the south half of the east column, with its pins
+facing west, and its west edge lies on a multiple of 0.432 um plus
+0.108 um, the phase that release 1.0 and the grade have on the site and M5
+track grids. A quarter of an M5 track off that phase, detailed routing left
+320 violations on its west pins (run r42).
+
+The settings that differ from release 1.0's are listed below. Each is set
+in ``flow/derivative_3lane.mk``.
+
+============================  ===================  ===================  ==================
+Setting                       Release 1.0          Derivative           Reason
+============================  ===================  ===================  ==================
+Starting utilization          54%                  53.5%                section 18.2
+Channels between the columns  3 um                 4.5 um               runs r38 to r40
+South band, least height      8 um                 10.8 um              run r42
+Global placement              timing-driven        timing- and          run r38, as in the
+                                                   routability-driven   grade
+Grid over the report buffer   macro M5 at 2.7 um,  M5 at 1.08 um,       section 18.4
+                              core M6 at 5.4 um    M6 at 2.7 um
+Spare cells                   none                 30 clusters          section 18.5
+============================  ===================  ===================  ==================
+
+The cells of no unit (the engine's and the top's own gates, port and scan
+buffers and placement repairs) lie in the channels between the columns. At
+3 um they filled the channels' south ends, where they meet the sequencer,
+and the first global route overflowed on 7 gcell edges there and at the
+path file's west edge (run r38). The 4.5 um channels cut the overflow to 3
+edges (run r40). The taller south band took the sequencer's cells from 50%
+to 34% of their region, which freed the horizontal tracks above the band
+and ended the overflow (run r42).
+
+Each unit has an exclusive region sized from its synthesized cells and its
+spare cells. The regions are listed below with their boxes in um from the
+die's southwest corner. The solver's region is L-shaped around the report
+buffer and takes two boxes.
+
+==========  =========  ========  =======  ======================================
+Region      Cells um2  Free um2  Density  Box, x0 y0 x1 y1 um
+==========  =========  ========  =======  ======================================
+input       428.8      784.4     54.7%    1.080 11.880 11.880 84.510
+lanes       1,987.9    3,627.9   54.8%    16.362 11.880 66.312 84.510
+peak        552.0      1,008.0   54.8%    70.794 11.880 84.672 84.510
+pathfile    701.7      1,282.5   54.7%    89.154 11.880 106.812 84.510
+solver      971.1      1,743.0   55.7%    111.294 49.680 145.044 84.510 and
+                                          111.294 11.880 126.306 49.680
+report      120.8      372.8     32.4%    126.306 11.880 145.044 49.680
+apb         156.7      285.8     54.8%    118.584 1.080 145.044 11.880
+seq         414.4      1,220.6   34.0%    1.080 1.080 114.102 11.880
+membank     201.6      1,470.0   13.7%    strip under the SRAM band and the
+                                          three pair channels
+==========  =========  ========  =======  ======================================
+
+Every region stays under the 65% local density of the plan. Repair, tree,
+hold and spare cells raise the routed utilization to 60.4%, with 44,991
+placed cells against the plan's 45,000 (run r46).
+
+The 232 signal pins keep release 1.0's edges and order, spaced for the
+shorter edges, and are listed below by group. The north edge has no signal
+pin. The LEF abstract has 234 pins, with ``VDD`` and ``VSS``.
+
+=====  ========================================  =====  ====================================
+Edge   Pins                                      Count  Place
+=====  ========================================  =====  ====================================
+West   ``srs_*``                                 63     at the input region's height
+East   ``rpt_*``                                 66     at the report region's height
+South  ``clk``, ``rst_n``                        2      ``clk`` within 5 um of the southwest
+                                                        corner
+South  ``scan_*``, ``test_mode``                 18
+South  ``apb_*``, ``presetn``, ``pclk``          83
+=====  ========================================  =====  ====================================
+
+18.4 Power grid
+---------------
+
+The grid is release 1.0's (section 11.1) in the derivative's outline, with
+the grade's grid over the report buffer (section 11.2). The rails are on M1
+and M2. The core straps run on M5 (0.12 um wide at a 5.4 um pitch), M6
+(0.288 um at 5.4 um) and M7 (0.544 um at 8.64 um), and over the SRAMs M5
+straps at a 2.7 um pitch cross the macros' supply pins. The M7 straps are
+the block's supply pins, 17 of each net across the die's width. Over the
+report buffer, M5 straps at 1.08 um and M6 straps at 2.7 um replace the
+core's.
+
+The derivative keeps release 1.0's share of the drop limit, 1.09%, so that
+the SoC grid keeps its 0.91% for every configuration. The grid is derived
+from the derivative's current at two places:
+
+* Core. The standard cells draw 12.50 mW on the workload (run r46) against
+  release 1.0's 14.96 mW (run r34), in a core 4% smaller, so the core's
+  current density is lower than release 1.0's. Release 1.0's core dropped
+  at most 4.82 mV (0.69%) with the same 5.4 um M5 and M6 pitches, and the
+  core keeps them.
+* Report buffer. The buffer draws what it draws in release 1.0, about
+  7.85 mW as the sign-off counts it (about 5.85 mW from its own view and
+  the assumed 2 mW). There release 1.0's grid dropped 7.65 mV (1.09%), the
+  whole share, so the buffer takes the grade's grid of its own, under which
+  the grade's buffer dropped 3.57 mV on VDD and 4.15 mV on VSS.
+
+The sign-off's drop analysis, static and with ideal supplies on the 17 M7
+pin shapes of each net, gave the drops below (run r46).
+
+=====  =======  ======  ====================================================
+Net    Drop     Share   Worst place
+=====  =======  ======  ====================================================
+VDD    4.67 mV  0.667%  ``clock_macro2754`` at (19.4, 130.4) um, a macro
+                        clock buffer under the SRAM band
+VSS    6.83 mV  0.975%  ``clock_macro2761`` at (135.2, 44.8) um, beside the
+                        report buffer
+=====  =======  ======  ====================================================
+
+Both are within the limit of 1.09%. As in the other configurations, the
+analysis takes each macro at its own view plus the assumed power, so the
+drops are pessimistic against the assumed 4 mW and 2 mW a macro alone.
+
+18.5 Spare cells
+----------------
+
+The spare cells are placed where fixes have landed rather than by area, so
+that a later small fix finds gates and flops of the function it needs in the
+region of the unit that it changes. The plan, ``flow/spares_3lane.toml``,
+gives 30 clusters. The cells of one cluster are listed below, 16 cells and
+2.20 um2.
+
+=============  =====
+Cell           Count
+=============  =====
+``INVx2``      2
+``BUFx2``      2
+``NAND2x1``    2
+``NOR2x1``     2
+``AOI21x1``    1
+``OAI21x1``    1
+``XOR2x1``     1
+``SDFHx1``     3
+``TIELOx1``    2
+=============  =====
+
+One tie cell holds every input of the gates low, and the other the D, SE,
+SI and CLK pins of the three scan flops. Outputs are left open. The
+clusters are listed below by region. Half of them, 15 clusters and 240
+cells, lie in the sequencer, APB, input and peak regions, where every fix
+so far has landed, and the rest over the lanes, path file, solver and
+report regions.
+
+==========  ========  =====  =====  =======
+Region      Clusters  Cells  Flops  Flavour
+==========  ========  =====  =====  =======
+seq         6         96     18     LVT
+apb         3         48     9      RVT
+input       4         64     12     LVT
+peak        2         32     6      LVT
+lanes       6         96     18     LVT
+pathfile    4         64     12     LVT
+solver      3         48     9      LVT
+report      2         32     6      LVT
+Total       30        480    90
+==========  ========  =====  =====  =======
+
+That is 480 cells, 90 of them scan flops, and 66.05 um2, or 1.07% of the
+44,991 placed cells (run r46). The spares count as cells in the starting
+utilization and in the regions' densities of section 18.3.
+
+The spare stage (``flow/spares.tcl``) runs after the clock tree and the
+scan stitching and before global routing. It spreads each region's clusters
+over the region's boxes, ties the inputs, legalizes the spares alone and
+holds them firm and dont-touch, so that neither the tree, the stitching nor
+the repairs take them. The names are ``spare_<region>_<n>_<cell>_<i>`` for
+the cells, ``spare_<region>_<n>_tie0`` and ``_tie1`` for the tie cells, and
+``spare_<region>_<n>_low0`` and ``_low1`` for the tie nets.
+
+The clock, scan shift and reset checks leave out the ``spare_`` instances
+by query, because their clock pins are tied low, they lie in no chain and
+they hold no state of the design, and each check prints the count (90
+flops, 480 cells). The placement check counts the spares and spare flops of
+each region against the plan, holds every spare input to a spare tie net
+and every spare flop's clock to a tie net, requires open outputs, and fails
+on a chain through a spare. In run r46 all 480 cells stood in their regions
+on 60 tie nets.
+
+Three points are known. The APB block's spares are RVT, the flavour that
+the plan gives that region, while the block's own cells are LVT, because
+synthesis and repair bar RVT. A fix there on the spares is therefore slower
+than the cells it joins, and the fill there is RVT as well. Each tie cell
+drives about 20 pins (15 to 21 fF). The tie repair of global routing warns
+about them and leaves them, since they are dont-touch, and the sign-off
+found no slew, capacitance or fanout violation. A plain unclocked-register
+check of the timer lists the 90 spare flops' clock pins, while the
+sign-off's constrained check passes, because those pins are constant.
+
+18.6 Later metal-only fixes
+---------------------------
+
+Release 1.4 makes no fix on the spares, and its ECO stage is not
+metal-only. ECO 1's stage places new cells on free sites, adds isolating
+buffers, removes dead cells and renews the fill (section 16.4), so a fix
+made through it changes the base layers. A later metal-only fix needs its
+own mode of the ECO stage, with the rules below.
+
+* Each new gate or flop maps onto a ``spare_`` instance of the same
+  function in the region of the unit that owns it, found by query.
+* No instance is added, removed or moved, and the fill is kept.
+* The inputs of cells that the fix frees are tied.
+* The frozen table keeps the base layers, every instance with its master
+  and place, spares and fill included.
+
+A spare that a fix takes keeps its ``spare_`` name, and the clock, scan
+shift and reset checks leave out ``spare_`` instances by that name. The
+same job must therefore tell the checks which spares it used. A fix larger
+than its region's spares stays a full-layer ECO like ECO 1. The metal-only
+stage has been neither written nor run in this release, and it is left to
+the job that makes the first metal-only fix (design review, section 5,
+item D3).
+
+18.7 Layout and figures
+-----------------------
+
+The pictures below show the derivative's placement by unit, with the spare
+cells of the final layout in gold and the clock trunk in black, and its
+routed layout. Both come from run r44's layout, which runs r45 and r46
+signed off. The clusters lie in every region, half of them in the
+sequencer's band and the input, peak and APB regions.
+
+.. figure:: placement_3lane.png
+
+   Placement of the derivative, with the spare cells in gold (``make
+   DERIVATIVE=3lane doc/placement_3lane.png``)
+
+.. figure:: layout_3lane.png
+
+   Routed layout of the derivative (``make DERIVATIVE=3lane
+   doc/layout_3lane.png``)
+
+The main figures of the derivative's sign-off (run r46, on commit
+``b6862b8``) are listed below beside release 1.2's (run r20). The power
+split of release 1.2 comes from run r36, which ran the power check alone on
+the same layout and gave run r20's power to the last digit. The integration
+notes give every part in section 7.
+
+=================================  ======================  ======================
+Figure                             Release 1.2             Derivative
+=================================  ======================  ======================
+``LANES``                          4                       3
+Die                                149.094 x 135.540 um    146.124 x 132.840 um
+Die area                           20,208 um2              19,411 um2
+Synthesized cells                  42,671                  37,199
+Placed cells                       48,963                  44,991
+Cell area                          7,308 um2               6,784 um2
+SLVT share                         8.6%                    8.5%
+Setup, func, SS                    +64.0 ps                +34.4 ps
+Hold, every mode, FF               +3.2 ps                 +7.1 ps
+Timing exceptions                  24, 1,470 endpoints     24, 1,442 endpoints
+``clk`` chains                     1,074 or 1,075          1,031 or 1,032
+``pclk`` chain                     216                     216
+``clk`` insertion delay and skew   312.6 and 59.9 ps       306.2 and 53.3 ps
+Wire length                        354,563 um              352,774 um
+Static drop                        1.09% (7.65 mV)         0.98% (6.83 mV)
+Throughput case                    236,314 cycles          312,224 cycles
+Power on the workload, TT          64.83 mW, r36           62.31 mW, r46
+Standard cells                     15.04 mW, r36           12.50 mW, r46
+Macros, own views                  23.80 mW, r36           23.82 mW, r46
+Macros, assumed                    26.00 mW, r36           26.00 mW, r46
+Power at the assumed macro power   41.04 mW, r36           38.50 mW, r46
+=================================  ======================  ======================
+
+The derivative passed the whole sign-off in run r46, with the frozen,
+antenna and level checks not applicable. It has a slot of its own, so it
+has no drop-in check and no frozen table. Its first whole sign-off, run r45
+on the same layout, failed only the record check, since the configuration
+had no row yet, and gave the same figures.
+
+The worst setup path is in the solver, as in release 1.2. The worst hold
+path is the scan input of ``u_engine.g_lane[0].u_lane.last1``, which the
+stitching put after a slot gain flop of lane 1. The constraints are release 1.0's, and none of their exceptions
+starts, passes or ends in the path file (risk-path report, runs r45 and
+r46). The clock check counted 7,235 sinks at SS and a mean latency of
+283.0 ps, with every macro clock pin within 18.9 ps of the mean and at
+least 19.1 ps of hold at the 524 macro inputs at FF.
+
+The derivative draws 2.54 mW less than release 1.2 in the standard cells,
+and its macros draw what release 1.2's do, within 0.02 mW. Both drops were
+taken with each macro at its own view plus the assumed power, so they are
+pessimistic against the assumed 4 mW and 2 mW a macro alone. The last row
+is an estimate, the standard cells of the same run with 4 mW for each SRAM
+and 2 mW for the report buffer.
