@@ -271,29 +271,30 @@ alone.
 The power of each configuration on the workload run of the testbench, at
 the typical corner, is split below as the sign-off splits it. Runs r34 to
 r36 ran the power check alone on the layouts of runs r06, r15 and r20,
-and each gave its run's recorded power to the last digit. The grade ECO's
-figures are those of its whole sign-off, run r29.
+and each gave its run's recorded power to the last digit. The figures of
+the grade's ECO and of the three-lane derivative are those of their whole
+sign-offs, runs r29 and r46.
 
-=====================================  ============  ============  ============  ============
-Power at TT, mW                        Release 1.0,  Grade,        ECO 1,        Grade's ECO,
-                                       run r34       run r35       run r36       run r29
-=====================================  ============  ============  ============  ============
-Clock tree                             3.55          3.84          3.56          3.87
-Sequential cells                       5.03          5.66          5.09          5.72
-Combinational cells                    6.38          7.53          6.38          7.54
-Standard cells                         14.96         17.03         15.04         17.13
-Each SRAM, own view                    2.99 to 3.00  3.36 to 3.38  2.99 to 3.00  3.36 to 3.38
-Report buffer, own view                5.85          6.59          5.85          6.59
-Macros, own views                      23.80         26.77         23.80         26.77
-Macros, assumed by the limits          26.00         29.38         26.00         29.38
-Power on the workload                  64.75         73.18         64.83         73.28
-Leakage                                1.04          1.05          1.04          1.05
-Power at the specification's macros    40.96         46.41         41.04         46.51
-=====================================  ============  ============  ============  ============
+=====================================  ============  ============  ============  ============  ============
+Power at TT, mW                        Release 1.0,  Grade,        ECO 1,        Grade's ECO,  Derivative,
+                                       run r34       run r35       run r36       run r29       run r46
+=====================================  ============  ============  ============  ============  ============
+Clock tree                             3.55          3.84          3.56          3.87          3.10
+Sequential cells                       5.03          5.66          5.09          5.72          4.47
+Combinational cells                    6.38          7.53          6.38          7.54          4.92
+Standard cells                         14.96         17.03         15.04         17.13         12.50
+Each SRAM, own view                    2.99 to 3.00  3.36 to 3.38  2.99 to 3.00  3.36 to 3.38  about 3.0
+Report buffer, own view                5.85          6.59          5.85          6.59          about 5.85
+Macros, own views                      23.80         26.77         23.80         26.77         23.82
+Macros, assumed by the limits          26.00         29.38         26.00         29.38         26.00
+Power on the workload                  64.75         73.18         64.83         73.28         62.31
+Leakage                                1.04          1.05          1.04          1.05          1.03
+Power at the specification's macros    40.96         46.41         41.04         46.51         38.50
+=====================================  ============  ============  ============  ============  ============
 
-The leakage is not a part of its own. Of each leakage figure, 0.90 mW lies
-in the macros' own views and the rest, 0.14 mW to 0.15 mW, in the standard
-cells. Parts are rounded one by one, so a sum can differ by 0.01 mW. The
+The leakage is not a part of its own. Of each leakage figure, about
+0.90 mW lies in the macros' own views and the rest, 0.13 mW to 0.15 mW, in
+the standard cells. Parts are rounded one by one, so a sum can differ by 0.01 mW. The
 last row is an estimate, derived by adding the specification's macro power
 (4 mW for each SRAM and 2 mW for the report buffer, or 4.52 mW and 2.26 mW
 at 833 ps) to the standard cells of the same run and leaving the macros'
@@ -561,6 +562,9 @@ Configuration                   ``clk``      Guard     ``ID``       Views
 ``melrose_pxe_1200mhz_eco1``    833 ps       yes       0x50580002   ``handoff/melrose_pxe_1200mhz_eco1/``
 ==============================  ===========  ========  ===========  ============================
 
+The three-lane derivative of release 1.4 has an outline of its own and
+does not take this slot. Section 14 lists it with all five configurations.
+
 Software sees the same two changes as in release 1.2 (section 12): ``ID``
 reads 0x50580002, and ``EARLY_GUARD`` at 0x018 holds G, reset 0. Software
 written for release 1.2 runs unchanged on the grade's ECO, and with G at
@@ -626,3 +630,155 @@ the pessimistic side (run r29). The
 view check holds the timing models to flat timing within the same
 tolerances; the largest gap is 11.6 ps pessimistic at the ``rpt_ready``
 hold arc at SS.
+
+14. Release 1.4: the three-lane derivative
+==========================================
+
+Release 1.4 adds ``melrose_pxe_3lane``, release 1.2's block with three
+lanes instead of four, laid out from its own synthesis in a smaller outline
+(specification, section 18). Its views are in
+``handoff/melrose_pxe_3lane/``, and ``make DERIVATIVE=3lane handoff``
+builds them with the GDS, netlist and SPEF into
+``build/melrose_pxe_3lane/handoff``. The cell name in every view is
+``melrose_pxe``. Its outline, pins and supply straps differ from those of
+the four earlier configurations, so the derivative takes a slot of its own
+in the SoC floorplan. Its figures come from run r46, the derivative's whole
+sign-off on commit ``b6862b8``.
+
+Software sees release 1.2's registers and reports with one change, an
+``ID`` of 0x50580003. ``EARLY_GUARD`` at 0x018 holds the guard G as in
+release 1.2 (section 12), and every report is release 1.2's bit for bit.
+The ``ID`` values of all five configurations are listed below. Software
+tells the three-lane engine, with its lower throughput, from the four-lane
+ones by this value.
+
+============================  =======  =========  =======  =====  ==========  =====================================
+Configuration                 Release  ``LANES``  ``clk``  Guard  ``ID``      Views
+============================  =======  =========  =======  =====  ==========  =====================================
+``melrose_pxe``               1.0      4          941 ps   no     0x50580001  ``handoff/``
+``melrose_pxe_1200mhz``       1.1      4          833 ps   no     0x50580001  ``handoff/melrose_pxe_1200mhz/``
+``melrose_pxe_eco1``          1.2      4          941 ps   yes    0x50580002  ``handoff/melrose_pxe_eco1/``
+``melrose_pxe_1200mhz_eco1``  1.3      4          833 ps   yes    0x50580002  ``handoff/melrose_pxe_1200mhz_eco1/``
+``melrose_pxe_3lane``         1.4      3          941 ps   yes    0x50580003  ``handoff/melrose_pxe_3lane/``
+============================  =======  =========  =======  =====  ==========  =====================================
+
+The derivative's LEF abstract gives an outline of 146.124 um by 132.840 um
+(19,411 um2), at a width to height of 1.1, against release 1.0's
+149.094 um by 135.540 um (20,208 um2). Its 232 signal pins keep the edges
+and order of section 6, spaced for the shorter edges, and are listed below
+by group. The place of each pin is read from that abstract.
+
+=====  ========================================  =====  ====================================
+Edge   Pins                                      Count  Place
+=====  ========================================  =====  ====================================
+West   ``srs_*``                                 63     at the input region's height
+East   ``rpt_*``                                 66     at the report region's height
+South  ``clk``, ``rst_n``                        2      ``clk`` within 5 um of the southwest
+                                                        corner
+South  ``scan_*``, ``test_mode``                 18
+South  ``apb_*``, ``presetn``, ``pclk``          83
+North  no signal pins
+=====  ========================================  =====  ====================================
+
+Signals and power use M1 to M7, so routing of the SoC over the block is
+limited to M8 and M9, as for the other configurations. The supply pins
+``VDD`` and ``VSS`` are 17 M7 straps each, 0.544 um wide at an 8.64 um
+pitch, running north to south over the whole height of the derivative's
+outline.
+
+The throughput case (816 subcarriers, 128 bins and eight paths) takes
+312,224 cycles an estimate (run r46) against 236,314 cycles for the
+four-lane configurations, inside the goal of 330,000 cycles, and the
+derivative's successive estimates end within the 379,464 cycles that
+fourteen ports allow (specification, section 13). A 5 ms period of
+5,312,500 cycles therefore serves 17 ports of that case, against 22 with
+four lanes.
+
+The derivative draws 62.31 mW on the workload at TT (run r46). Of it
+12.50 mW is in the standard cells, 23.82 mW in the macros by their own
+views and 26.00 mW is the assumed macro power of its limits, the
+specification's 4 mW for each SRAM and 2 mW for the report buffer. At the
+specification's macro power alone it would draw about 38.50 mW. Section 7
+gives the split beside the other configurations'. The static drop from the
+M7 pins is 0.975% (6.83 mV) on VSS and 0.667% (4.67 mV) on VDD, within the
+1.09% that section 7 gives the block, so the SoC grid keeps its 0.91%. The
+drop analysis takes the sum of the own view and the assumed power for each
+macro, about 7.0 mW for each SRAM and 7.85 mW for the report buffer, so the
+drop is pessimistic against the specification's 4 mW and 2 mW.
+
+The derivative carries 480 spare cells in 30 clusters, 90 of them scan
+flops (specification, section 18.5). Every spare input and every spare
+flop's clock is tied low and every output is open, so the spares add no
+function, no clock tree sink and no scan cell. They lie in no chain, and
+the test program takes the derivative's chain lengths given below. A later
+fix on the spares would change only the metal layers, but release 1.4
+makes none, and the stage for such a fix has not been written.
+
+The items below are equal to release 1.2's.
+
+================================  ======================================================
+Item                              Equal to release 1.2
+================================  ======================================================
+Function and registers            the guard, every register and every report bit for bit,
+                                  apart from the ``ID`` value
+Port budgets                      SRS 375 ps, reports 470 ps, APB 3.6 ns outside, in
+                                  absolute time
+Clocks                            ``clk`` at 941 ps, ``pclk`` at 8 ns, shift and capture at
+                                  10 ns
+Resets and programming            sections 4 and 9
+Scan                              eight chains, seven on ``clk`` and one on ``pclk``
+Pin groups                        the same edges and order, ``clk`` at the southwest corner
+Drop share                        1.09% for the block and 0.91% for the SoC grid
+================================  ======================================================
+
+The items below differ. The figures of release 1.2 come from run r20 and
+its power split from run r36 (section 12).
+
+=========================  ==============================  ==============================  ==============
+Item                       Release 1.2 (run r20)           Derivative (run r46)            Status
+=========================  ==============================  ==============================  ==============
+``ID``                     0x50580002                      0x50580003                      register
+``LANES``                  4                               3                               parameter
+Outline                    149.094 um by 135.540 um        146.124 um by 132.840 um        measured
+                           (20,208 um2)                    (19,411 um2)
+Pins and M7 straps         release 1.0's places            the derivative's places         abstract
+Throughput case            236,314 cycles                  312,224 cycles                  measured, goal
+                                                                                           330,000
+Ports in 5 ms              22                              17                              derived
+Cells                      48,963                          44,991, of which 480 spare      measured
+Scan chains                ``clk`` 1,074 or 1,075 flops,   ``clk`` 1,031 or 1,032 flops,   measured
+                           ``pclk`` 216                    ``pclk`` 216
+``clk`` insertion          312.6 ps at SS                  306.2 ps at SS                  measured
+``clk`` skew               59.9 ps at SS                   53.3 ps at SS                   measured
+Setup, func, SS            +64.0 ps                        +34.4 ps                        measured
+Hold, every mode, FF       +3.2 ps                         +7.1 ps                         measured
+Power on the workload      64.83 mW at TT, run r36         62.31 mW at TT                  estimate
+Standard cells             15.04 mW, run r36               12.50 mW                        measured
+Macros, own views          23.80 mW, run r36               23.82 mW                        estimate
+Macros, assumed            26.00 mW, run r36, 4 mW and     26.00 mW, 4 mW and 2 mW a       assumed
+                           2 mW a macro                    macro
+Power at 4 mW and 2 mW     41.04 mW, run r36               38.50 mW                        estimate
+Leakage at TT              1.04 mW, run r36                1.03 mW                         estimate
+Static drop                1.09% (7.65 mV), limit 2%       0.975% (6.83 mV), limit 1.09%   measured
+Timing models              ECO 1's                         the derivative's                built
+=========================  ==============================  ==============================  ==============
+
+The timing models and stand-alone SDCs are written from the derivative's
+layout as release 1.0's are (section 2), and the sign-off's rebuilt check
+holds the seven committed views equal to a fresh build. The SDCs give the
+sign-off's port slacks within 1.22 ps in every mode and at every corner.
+The view check holds the LEF to the DEF (234 pins and the outline) and the
+models to flat timing within the tolerances of section 2. The largest gap
+is 14.42 ps pessimistic, at the ``apb_pwrite`` hold arc at SS.
+
+In run r45 the view check failed at the ``apb_psel`` hold arc at SS, where
+the Liberty model read -89.84 ps and flat timing -85.30 ps. The check had
+taken the path from ``apb_psel`` through the read mux to ``apb_pslverr``, a
+combinational path to an output port, as the input's hold. In the four
+earlier configurations that path had more slack than every register path,
+so the check had not met it. Since commit ``a486a18`` the check times each
+input's setup and hold at registers alone, and the model's ``apb_psel``
+hold arc then lies within 0.65 ps of flat timing, on the pessimistic side
+(run record of runs r45 and r46). The check does not compare the models'
+combinational arcs, from the APB inputs to ``apb_prdata`` and
+``apb_pslverr``, with flat timing, so those arcs are not checked.
