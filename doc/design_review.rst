@@ -323,3 +323,106 @@ r29 and in the release runs r32 and r33 of release 1.3's release commit
      - the committed pictures of each configuration, unchanged after the
        grade ECO's build wrote ``doc/placement_1200mhz_eco1.png``; ``make
        -n`` of the picture targets of all four configurations
+
+5. Review of the three-lane derivative
+======================================
+
+Release 1.4 adds the three-lane derivative with spare cells in its base
+layers (specification, section 18). Its plan was checked in one search for
+faults across its function, outline, spare cells and budgets, against the
+requirements and the project's figures. The macro area, the core and die at
+54% and 1.1:1, the SRAM band in the narrower core, the regions at 65%
+density, the pins on each edge, the split of the drop into 1.09% and 0.91%,
+the cycle budget against 330,000 cycles and the 379,464-cycle spacing, and
+the path file's five read and five write ports were computed again and
+found sound. The five faults below were shown, and the plan, the flow and
+the derivative's sign-off configuration carry the fixes of D1, D2, D4 and
+D5. D3 is not fixed in this release. The sign-off checks in the last
+column passed in the derivative's first whole sign-off, run r45, and in its
+record run r46.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 30 19
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - D1
+     - The first size estimate scaled release 1.0's synthesis by the lane
+       count alone. It left out the guard of ECO 1 and the third
+       reconstruction slot of each lane, so the die-area goal, which is
+       locked once set, would have held the outline to an area that the
+       synthesized cells could outgrow.
+     - medium
+     - The estimate counts the guard, the third slot and the spares, about
+       642 um2 a lane and about 5,660 um2 of starting cells. The goal
+       allows at most 19,700 um2 of die, which holds up to about
+       5,800 um2 of starting cells at 54%, and the placement check keeps
+       the 54% rule within one point.
+     - the first synthesis, run r38 (658 um2 a lane, 5,583.7 um2 of
+       starting cells with the spares); the sign-off's die-area goal in
+       run r46 (19,411 um2)
+   * - D2
+     - Spares spread by area, with one flop a cluster, put few spares and
+       flops in the sequencer, APB, input and peak regions, where ECO 1
+       made every change. A 4-bit register needs four flops, and a spare
+       flop without scan cannot join a chain.
+     - medium
+     - Half of the clusters go to the sequencer, APB, input and peak
+       regions, each cluster holds three scan flops with scan enable and
+       scan input tied low, and the spares take the flavour that the plan
+       gives each region, RVT in the APB block and LVT elsewhere. The APB
+       block's own cells are LVT, so its spares are slower than the cells
+       around them (specification, section 18.5).
+     - the placement check's counts of spares and spare flops by region
+       against the plan in runs r45 and r46 (480 cells and 90 flops, of
+       them 240 cells and 45 flops in the four regions)
+   * - D3
+     - ECO 1's stage places new cells on free sites, adds isolating
+       buffers, removes dead cells and renews the fill. A fix made through
+       it on the derivative changes the base layers while spare gates of
+       the same function stand nearby, and a frozen table that lists the
+       removed cells as exceptions would pass it.
+     - medium
+     - The metal-only mode that a later fix needs is specified
+       (specification, section 18.6): new logic maps onto ``spare_``
+       instances of the same function in the owning unit's region, no
+       instance is added, removed or moved, the fill is kept, freed
+       inputs are tied and the frozen table keeps the base layers. The
+       stage itself is not part of release 1.4.
+     - not covered in this release. The metal-only stage has been neither
+       written nor run, and the job that makes the first metal-only fix
+       must build it and show the base layers kept in its frozen table
+   * - D4
+     - Spare flops with their clock pins tied low have no clock arrival,
+       so the clock check cannot give a figure and fails. The scan check,
+       which holds every flop to a chain, fails on them too. With
+       stitching and spare insertion in no stated order, the stitcher
+       could take a spare flop into a chain that then stops shifting at
+       it.
+     - medium
+     - The spares are inserted after the clock tree and the stitching and
+       held dont-touch. The clock, scan shift and reset checks leave out
+       ``spare_`` instances by query and print how many, and the
+       placement check holds every spare flop's clock to a tie net and
+       fails on a chain through a spare.
+     - the own checks on the derivative's layout in runs r45 and r46
+       (90 spare flops left out of the clock, scan shift and reset
+       checks, 480 spare cells on 60 tie nets); the project faults
+       ``spare_flop_clocked`` and ``spare_flop_chained``, each caught by
+       the placement check
+   * - D5
+     - Release 1.2 serves about 22 ports of the throughput case in 5 ms
+       and the derivative 17, and both would read ``ID`` 0x50580002. A
+       driver that assigns ports or sets an estimate's time-out from the
+       ``ID`` would overload the derivative or time out on its estimates.
+     - low
+     - The derivative reads ``ID`` 0x50580003, set by its RTL patch, and
+       its bench patch expects that value.
+     - bench run apb on the derivative's RTL and on its synthesized and
+       final netlists in run r46; the project fault
+       ``d5_release12_id.patch`` (``ID`` 0x50580002), which the apb run
+       catches
