@@ -421,3 +421,127 @@ the RTL fault by the bench run rst_clk (``case guard symbol 2 word 1:
 expected 4c8fe6843b1a012b got 0c8fe6843b1a012b``). Coverage (98.8% of
 lines, 98.6% of branches) and mutants (27 of 30 and 19 of 20, the
 survivors release 1.0's) equal ECO 1's, since the RTL is the same.
+
+10. Release 1.4 (the three-lane derivative)
+===========================================
+
+10.1 Testbench
+--------------
+
+The derivative, ``melrose_pxe_3lane``, runs ECO 1's testbench, model and
+cases with one bench patch more, ``derivative/tb_3lane.patch``, which
+changes only the expected reset value of ``ID`` to 0x50580003. Its reports
+do not depend on ``LANES``, so ECO 1's cases and expected words serve as
+they are, and the cycle bound of section 1.2 already takes the larger of
+the three- and four-lane figures. Its design description,
+``designs/melrose_pxe_3lane.json``, lists the patched RTL and bench under
+``build/melrose_pxe_3lane/src`` with ``clk`` at 941 ps, and its twelve runs
+are ECO 1's, reading the cases of that folder.
+
+Continuous integration runs the lock, design and bench checks on the
+derivative's RTL, the flow up to the spare cells, the equivalence proof of
+the synthesized netlist, the placement and spare checks on the layout with
+its spares, and the early sign-off run on that layout (``make
+ci-derivative-3lane``). Coverage, mutants and the bench on the synthesized
+and final netlists run in the whole sign-off.
+
+10.2 Results
+------------
+
+The results of the derivative's whole sign-off (run r46) are listed below.
+The function checks run alone on the working tree before run r45 gave the
+same bench, coverage and mutant figures.
+
+==================================  ==============================================================
+Check                               Result, run r46
+==================================  ==============================================================
+Bench on the RTL                    twelve runs pass, and the workload's estimates end within
+                                    379,464 cycles of each other
+``FIGURE estimate_cycles``          312,224 cycles, at most 330,000
+Bench on the synthesized netlist    twelve runs pass, each from four start states (three random
+                                    seeds and all ones)
+Bench on the final netlist          the same
+Coverage                            98.8% of lines (1,130 of 1,144) and 98.6% of branches (484 of
+                                    491), at least 90% each
+Mutants                             27 of 30 (90%, at least 85%), control mutants 20 of 20 (100%,
+                                    at least 70%)
+Final netlist to synthesized        7,451 registers, 100 outputs and 596 macro inputs proved equal,
+                                    with ``scan_en`` and ``test_mode`` at 0
+Final netlist to RTL                proved but for 139 of 23,049 compare points, which 64 random
+                                    runs of 20,000 cycles found equal
+Project faults                      7 of 7 caught (section 10.4)
+==================================  ==============================================================
+
+The equivalence checker also proved the synthesized netlist equivalent to
+the patched RTL (``make equivalence DERIVATIVE=3lane``). The three
+surviving mutants are release 1.0's mutants without effect of section 6:
+``active`` of lane 0 stuck at 1, bit 5 of the status sender's settle count
+decrement, and the reload of a skid word in ``pxe_report``. The fourth
+mutant of section 6, in ``CORRELATE_SETUP``, is not among them.
+
+10.3 Spare checks
+-----------------
+
+The own checks on the derivative's layout treat the spare cells as listed
+below. Each passed in runs r45 and r46.
+
+==================  ============================================  ============================================
+Check               Rule for the spares                           Result
+==================  ============================================  ============================================
+Placement check     spares and spare flops of each region         480 cells and 90 flops in 30 clusters, as
+                    counted against the plan, every spare input   planned in each region, on 60 tie nets
+                    and flop clock on a tie net, outputs open,
+                    no chain through a spare
+Clock check         ``spare_`` flops left out by query            90 left out with their clock pins tied
+                                                                  low, 7,235 sinks measured
+Scan shift check    ``spare_`` flops left out                     90 left out and in no chain, 7,437 scan
+                                                                  flops shifted in eight chains
+Reset check         idle ``spare_`` cells left out                480 cells left out, 90 of them flops,
+                                                                  every control output known in all six
+                                                                  phases
+==================  ============================================  ============================================
+
+10.4 Faults
+-----------
+
+The derivative's sign-off configuration plants the seven faults below, and
+run r46 caught all seven. The first four are release 1.0's own-check faults
+on the derivative's build, the next two damage the spare cells, and the
+last gives the derivative release 1.2's ``ID``.
+
+========================  ================================================  ==========================
+Fault                     Damage                                            Caught by
+========================  ================================================  ==========================
+pathfile_flop_outside     one path file flop moved out of its region in     placement check, path file
+                          the final DEF                                     flops
+macro_clock_off_balance   clock wire of one SRAM 50 times as long in the    clock check
+                          final SPEF
+scan_link_cut             scan input of one flop tied to 0, spare flops     scan shift check
+                          skipped
+control_reset_dropped     reset of the register before ``rpt_valid``        four-state reset check
+                          removed in the final netlist
+spare_flop_clocked        clock pin of one spare flop moved onto a          placement check, spare
+                          functional clock net in the final DEF             cells
+spare_flop_chained        one spare flop put into chain 0                   placement check, scan
+                                                                            chains
+d5_release12_id           ``ID`` 0x50580002 in the patched APB block        bench run apb
+========================  ================================================  ==========================
+
+The spare faults are made by ``tests/faults/untie_spare.py`` and the ``ID``
+fault by ``tests/faults/d5_release12_id.patch``, on which the apb run
+failed with ``APB read of 000: expected 50580003 got 50580002``.
+
+The following points were found or left open.
+
+* The scan-link fault ties the scan input of the first scan flop in the
+  netlist. In the derivative that was a spare flop, which lies in no chain,
+  so the cut went unseen. The fault now skips ``spare_`` flops (commit
+  ``6ce2a9e``).
+* No fault unties a spare gate's input or connects a spare output, so the
+  placement check's rules for them are shown only by the passing layouts.
+* The four RTL faults of section 7 and the two faults of ECO 1's change
+  (section 8.5) are not planted in the derivative.
+* The metal-only ECO stage has not been written, so no check or fault
+  covers a fix on the spares (design review, section 5, item D3).
+* The view check does not compare the timing models' combinational arcs
+  with flat timing (integration notes, section 14).
