@@ -1744,9 +1744,17 @@ about 1% more room (run record of runs r38 to r44).
 
 The floorplan script lays out the derivative from its own synthesis as it
 does release 1.0 (section 10). The six SRAMs stand in a band along the north
-edge, pairs H0, residual and H1 from west to east, and the residual pair's
-pin channel (x 63.2 to 73.2 um) lies over the east edge of the lanes. The
-columns follow the data flow from west to east. The report buffer stands
+edge, pairs H0, residual and H1 from west to east. The three pairs take
+134.3 um of the core's 144.0 um, so the residual pair can move only
+between x 46.5 um and 56.2 um, and it stands at its westmost place. Its
+pin channel (x 63.2 to 73.2 um) then lies over the east edge of the lanes
+(x 16.4 to 66.3 um), 3.1 um of it over the lanes' region and the rest over
+the channel to the peak unit, not over the middle of the column as in
+release 1.0. A lanes column stretched to reach past the channel would hold
+its cells at 46%, and the other columns would rise to between 63% and 65%,
+where runs r38 to r43 had overflowed at 53% to 55%. That floorplan was
+computed and not laid out. The columns follow the data flow from west to
+east. The report buffer stands
 against the east edge in the south half of the east column, with its pins
 facing west, and its west edge lies on a multiple of 0.432 um plus
 0.108 um, the phase that release 1.0 and the grade have on the site and M5
