@@ -635,9 +635,15 @@ limitations that are its own.
   and not their combinational arcs, such as ``apb_psel`` to
   ``apb_pslverr``. The largest gap it found is +14.42 ps, pessimistic,
   at the ``apb_pwrite`` hold arc at SS, against a tolerance of 15 ps.
-* The APB block's spares are RVT, as its region's flavour in the plan,
-  while the block's own cells are LVT, since synthesis and repair bar
-  RVT. The fill uses RVT fillers there too.
+* The APB block's spares are RVT, the threshold flavour that the spare
+  rules give the APB region, while the block's own cells are LVT, since
+  synthesis and repair bar RVT. The fill uses RVT fillers there too.
+* The residual pair's pin channel lies over the lanes' east edge (3.1 um
+  of its 10 um over the lanes' region), not over the middle of the
+  column, because the three SRAM pairs take 134.3 um of the core's
+  144.0 um and leave the residual pair no room further west
+  (specification, section 18.3). The reads to the lanes met timing with
+  the rest (run r46).
 * Each spare tie cell drives about 20 pins (15 to 21 fF). Global
   routing's tie repair leaves them, since they are dont_touch, and the
   sign-off found no slew, capacitance or fanout violation.
