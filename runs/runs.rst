@@ -34,7 +34,10 @@ settings that their record names, and their WNS is the clock tree
 stage's (placement's for runs r41 to r43, whose tree was not read). Run
 r44's WNS and hold are the ECO stage's after its repair, and run r45 is
 its first whole sign-off, which failed only the record. Run r46 repeated
-it with ``--record`` (run record of runs r45 and r46). The WNS and hold of run r18 are the flow's own timer after the
+it with ``--record`` (run record of runs r45 and r46). Runs r47 (release
+1.0, then ECO 1 as r47e), r48 (the grade, then its ECO as r48e) and r49
+(the derivative) are the release runs of release 1.4's release commit
+``cc8d21c``. The WNS and hold of run r18 are the flow's own timer after the
 repair stage, and no ECO run has a global route of its own, so overflow
 does not apply. Slack is at
 the SS corner for ``clk`` in mode ``func``, with the SDC's derates and
@@ -105,4 +108,9 @@ r43   6ce2a9e  global route    +41.6   0       -        2         -         5,51
 r44   47b3773  layout finished +26.4   0       +8.6     0         0         6,784 cells   44,991
 r45   3d14e1b  sign-off FAIL   +34.4   0       +7.1     0         0         6,784 cells   44,991
 r46   b6862b8  sign-off PASS   +34.4   0       +7.1     0         0         6,784 cells   44,991
+r47   cc8d21c  release PASS    +64.0   0       +6.0     0         0         7,242 cells   48,424
+r47e  cc8d21c  release PASS    +64.0   0       +3.2     -         0         7,308 cells   48,963
+r48   cc8d21c  release PASS    +27.1   0       +6.4     0         0         7,312 cells   49,270
+r48e  cc8d21c  release PASS    +25.7   0       +2.8     -         0         7,387 cells   49,934
+r49   cc8d21c  release PASS    +34.4   0       +7.1     0         0         6,784 cells   44,991
 ====  =======  ==============  ======  ======  =======  ========  ========  ============  ======
