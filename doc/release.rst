@@ -440,6 +440,11 @@ drop-in check nor a [frozen] table. Release 1.0, the grade and both ECOs
 keep their RTL, constraints, layouts and hand-off views, and the
 floorplan's changes leave their places unchanged.
 
+Release 1.4 is commit ``cc8d21c``. Its release runs from clean checkouts
+with nothing pending ended in **SIGNOFF PASS** for all five
+configurations, each record check equal and each committed view rebuilt
+byte for byte (runs r47 to r49, section 8.2).
+
 The five configurations, the make options that select each one and the
 ``ID`` that each reads are listed below.
 
@@ -610,6 +615,26 @@ Static IR drop                           0.975% (6.83 mV), limit 1.09%
 Power on the workload                    62.3 mW, 1.03 mW leakage
 Project faults caught                    7 of 7
 =======================================  ================================
+
+The release commit ``cc8d21c`` was built from three clean checkouts with
+the release bars, side by side (run record of runs r47 to r49). The
+results are listed below.
+
+==========================================  ======  =================================  =======
+Command                                     Run     Verdict                            Minutes
+==========================================  ======  =================================  =======
+``make signoff SIGNOFF_FLAGS=--release``    r47     release 1.0: PASS, 31 checks       58
+                                            r47e    ECO 1: PASS, 32 checks
+``make signoff GRADE=1200mhz``              r48     grade: PASS, 31 checks             57
+``SIGNOFF_FLAGS=--release``                 r48e    grade's ECO: PASS, 32 checks
+``make signoff DERIVATIVE=3lane``           r49     derivative: PASS, 31 checks        29
+``SIGNOFF_FLAGS=--release``
+==========================================  ======  =================================  =======
+
+Every record check was equal to the recorded runs r06, r20, r15, r29 and
+r46, and every own check, hand-off check, risk-path report and drop-in
+check passed. The final DEFs of release 1.0, the grade and the derivative
+equal the working builds' byte for byte.
 
 8.3 Known limitations
 ---------------------

@@ -36,7 +36,7 @@ marked own check come from the project's scripts in the same run.
 
 | Target | Specification | Release 1.0 (r06) | 1.2 GHz grade (r15) | ECO 1 (r20) | Grade's ECO (r29) | Derivative (r46) |
 |---|---|---|---|---|---|---|
-| Compute clock at SS, 0.63 V, 100 C | 941 ps, 833 ps for the grade and its ECO | setup +64.0 ps (SS), +217.3 ps (TT), +259.0 ps (FF) | setup +27.1 ps (SS), +127.7 ps (TT), +166.7 ps (FF) | setup +64.0 ps (SS), +211.1 ps (TT), +258.6 ps (FF) | setup +25.7 ps (SS), +127.4 ps (TT), +166.7 ps (FF) | setup +34.4 ps (SS) |
+| Compute clock at SS, 0.63 V, 100 C | 941 ps, 833 ps for the grade and its ECO | setup +64.0 ps (SS), +217.3 ps (TT), +259.0 ps (FF) | setup +27.1 ps (SS), +127.7 ps (TT), +166.7 ps (FF) | setup +64.0 ps (SS), +211.1 ps (TT), +258.6 ps (FF) | setup +25.7 ps (SS), +127.4 ps (TT), +166.7 ps (FF) | setup +34.4 ps (SS), +195.0 ps (TT), +241.8 ps (FF) |
 | Hold, every corner and mode | no violation | +6.0 ps worst (FF) | +6.4 ps worst (FF) | +3.2 ps worst (FF) | +2.8 ps worst (FF) | +7.1 ps worst (FF) |
 | Scan shift at 100 MHz | no violation | setup +606.1 ps at SS | setup +486.0 ps at SS | setup +471.3 ps at SS | setup +378.8 ps at SS | no violation |
 | Scan capture at 100 MHz | no violation | setup +568.8 ps at SS, hold +6.0 ps at FF | setup +486.0 ps at SS, hold +6.4 ps at FF | setup +471.3 ps at SS, hold +3.2 ps at FF | setup +378.8 ps at SS, hold +2.8 ps at FF | no violation |
@@ -62,13 +62,14 @@ marked own check come from the project's scripts in the same run.
 
 ## Closed and open
 
-Release 1.0, the grade, ECO 1 and the grade's ECO are signed off. Their
-release runs r17, r21 to r24 and r30 to r33 ended in SIGNOFF PASS from
-clean checkouts, rebuilt each layout with every record figure equal, and
-passed every own check, hand-off check, risk-path report and drop-in
-check. The derivative passed its whole sign-off in run r45 except the
-record, and its record run r46 and its release run are listed in the
-release notes.
+All five configurations are signed off. Release 1.4, commit `cc8d21c`,
+was built from clean checkouts with the release bars: runs r47 (release
+1.0, then ECO 1), r48 (the grade, then its ECO) and r49 (the derivative)
+ended in SIGNOFF PASS for each configuration with every record check
+equal to runs r06, r20, r15, r29 and r46, rebuilt every committed view
+byte for byte, and passed every own check, hand-off check, risk-path
+report and drop-in check. The earlier release runs r17, r21 to r24 and
+r30 to r33 did the same for releases 1.1 to 1.3.
 
 The [release notes](doc/release.rst) list each release's contents, its
 sign-off record and its known limitations in full. The main limitations
