@@ -338,8 +338,9 @@ the path file's five read and five write ports were computed again and
 found sound. The five faults below were shown, and the plan, the flow and
 the derivative's sign-off configuration carry the fixes of D1, D2, D4 and
 D5. D3 is not fixed in this release. The sign-off checks in the last
-column passed in the derivative's first whole sign-off, run r45, and in its
-record run r46.
+column passed in the derivative's first whole sign-off, run r45, in its
+record run r46, and in run r49, the release run of release 1.4's commit
+``cc8d21c``.
 
 .. list-table::
    :header-rows: 1

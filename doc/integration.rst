@@ -643,7 +643,9 @@ builds them with the GDS, netlist and SPEF into
 ``melrose_pxe``. Its outline, pins and supply straps differ from those of
 the four earlier configurations, so the derivative takes a slot of its own
 in the SoC floorplan. Its figures come from run r46, the derivative's whole
-sign-off on commit ``b6862b8``.
+sign-off on commit ``b6862b8``. Release 1.4 is commit ``cc8d21c``, whose
+release run r49 rebuilt the derivative and its views from a clean
+checkout with every record figure equal.
 
 Software sees release 1.2's registers and reports with one change, an
 ``ID`` of 0x50580003. ``EARLY_GUARD`` at 0x018 holds the guard G as in

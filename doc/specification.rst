@@ -1653,7 +1653,9 @@ into ``build/melrose_pxe_3lane``, from the settings of
 ``flow/derivative_3lane.mk``, and signed off at 941 ps with
 ``signoff/melrose_pxe_3lane.toml``, which includes the derivative's locked
 limits. Release 1.0, the grade and the two ECOs keep their builds, layouts,
-records and hand-off views.
+records and hand-off views. Release 1.4 is commit ``cc8d21c``, and its
+release run r49 rebuilt the derivative from a clean checkout with every
+record figure equal to run r46's (release notes, section 8.2).
 
 The sources are the locked RTL with ECO 1's patches from ``eco/`` and one
 patch more, ``derivative/rtl_3lane.patch``, which sets ``LANES`` to 3 at
