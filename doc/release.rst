@@ -634,7 +634,9 @@ Command                                     Run     Verdict                     
 Every record check was equal to the recorded runs r06, r20, r15, r29 and
 r46, and every own check, hand-off check, risk-path report and drop-in
 check passed. The final DEFs of release 1.0, the grade and the derivative
-equal the working builds' byte for byte.
+equal the working builds' byte for byte. CI, with its part for the
+derivative, took 4 minutes 50 seconds on commit ``36f70bf`` from a clean
+clone, all six parts passing.
 
 8.3 Known limitations
 ---------------------
