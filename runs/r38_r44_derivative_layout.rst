@@ -43,7 +43,16 @@ At 54% of cells, spares and macros (4,494.3 um2) and 1.1:1 the die came to
 145.530 um by 132.300 um (19,253.6 um2), inside the 19,700 um2 goal.
 Placement met the period by +43.6 ps and the clock tree left +45.8 ps of
 setup and +10.0 ps of hold. The global route then overflowed on 7 gcell
-edges. The tightest area (86.6, 9.1) um was at 109% of what detailed
+edges:
+
+::
+
+    violation type: Horizontal congestion
+        comment: capacity:13 usage:15 congestion:2
+        bbox = (66.1200, 11.9700) - (66.6900, 12.5400) on Layer -
+    groute: 7 gcell edges over the adjusted capacity
+
+ The tightest area (86.6, 9.1) um was at 109% of what detailed
 routing can fill, and the edges over capacity lay at the lanes' southeast
 corner (x 66 um, y 8 to 14 um), just above the sequencer's band, and at
 the path file's west edge.
@@ -77,7 +86,16 @@ just above the band were freed. The global route ended with no edge over
 capacity, its tightest area at 101% to 102%. Detailed routing then left 320
 violations, all on the report buffer's west pins at x 136.1 um (184 M4
 spacing, 78 M4 shorts, 51 end-of-line keep-outs), and the ECO stage's
-extraction refused the layout (78 nets touching another net's metal).
+extraction refused the layout (78 nets touching another net's metal):
+
+::
+
+    Violations left: 184 Metal Spacing on M4, 78 Short on M4, 51 Lef58EolKeepOut on M4, ...
+    violation type: Lef58EolKeepOut
+        srcs: net:u_report._0157_ net:VDD
+        bbox = (136.1280, 13.4400) - (136.1530, 13.4400) on Layer M4
+    [ERROR RCX-0577] 78 faults of the layout; no parasitics are kept.
+
 
 The buffer's west edge was at 136.080 um, a quarter of an M5 track off the
 phase at which release 1.0 and the grade had it (139.644 um, a multiple of
