@@ -86,15 +86,14 @@ just above the band were freed. The global route ended with no edge over
 capacity, its tightest area at 101% to 102%. Detailed routing then left 320
 violations, all on the report buffer's west pins at x 136.1 um (184 M4
 spacing, 78 M4 shorts, 51 end-of-line keep-outs), and the ECO stage's
-extraction refused the layout (78 nets touching another net's metal):
+extraction refused the layout (78 nets touching another net's metal).
+One entry of the router's violation report reads:
 
 ::
 
-    Violations left: 184 Metal Spacing on M4, 78 Short on M4, 51 Lef58EolKeepOut on M4, ...
     violation type: Lef58EolKeepOut
         srcs: net:u_report._0157_ net:VDD
         bbox = (136.1280, 13.4400) - (136.1530, 13.4400) on Layer M4
-    [ERROR RCX-0577] 78 faults of the layout; no parasitics are kept.
 
 
 The buffer's west edge was at 136.080 um, a quarter of an M5 track off the
