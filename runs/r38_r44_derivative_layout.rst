@@ -52,7 +52,7 @@ edges:
         bbox = (66.1200, 11.9700) - (66.6900, 12.5400) on Layer -
     groute: 7 gcell edges over the adjusted capacity
 
- The tightest area (86.6, 9.1) um was at 109% of what detailed
+The tightest area (86.6, 9.1) um was at 109% of what detailed
 routing can fill, and the edges over capacity lay at the lanes' southeast
 corner (x 66 um, y 8 to 14 um), just above the sequencer's band, and at
 the path file's west edge.

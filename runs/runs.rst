@@ -105,7 +105,7 @@ r40   8ed2e8d  global route    +30.7   0       +1.7     3         -         5,51
 r41   8ed2e8d  global route    +37.0   0       -        10        -         5,518 synth   39,165
 r42   8ed2e8d  detailed route  +37.4   0       -        0         320 (M4)  5,518 synth   39,064
 r43   6ce2a9e  global route    +41.6   0       -        2         -         5,518 synth   38,934
-r44   47b3773  layout finished +26.4   0       +8.6     0         0         6,784 cells   44,991
+r44   47b3773  layout done     +26.4   0       +8.6     0         0         6,784 cells   44,991
 r45   3d14e1b  sign-off FAIL   +34.4   0       +7.1     0         0         6,784 cells   44,991
 r46   b6862b8  sign-off PASS   +34.4   0       +7.1     0         0         6,784 cells   44,991
 r47   cc8d21c  release PASS    +64.0   0       +6.0     0         0         7,242 cells   48,424
