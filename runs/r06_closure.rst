@@ -36,8 +36,9 @@ hand-off check and the risk-path report passed:
    check_handoff_sdc: pass
    Liberty SS: 232 pins, 752 arcs against flat timing, largest gap +12.61 ps at rpt_ready hold_rising fall
    check_views: pass
-   PASSED: 0 errors The routed DEF is
-byte for byte the one of the working build that the changes below were
+   PASSED: 0 errors
+
+The routed DEF is byte for byte the one of the working build that the changes below were
 judged on (run r06a, commit ``a6260bf``, whose whole sign-off failed only
 the capture crossing fixed below and the record).
 

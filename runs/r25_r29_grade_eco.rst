@@ -2,9 +2,9 @@
 .. r25_r29_grade_eco.rst    The guard ECO in the 1.2 GHz grade
 .. ====================================================================
 
-=================================================
+===================================================
 Runs r25 to r29: the guard ECO in the 1.2 GHz grade
-=================================================
+===================================================
 
 Runs r25 to r29 built and signed off ``melrose_pxe_1200mhz_eco1``: ECO 1's
 change, the earliest-path guard, made by ECO 1's scripted stage on the
