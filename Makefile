@@ -11,11 +11,13 @@ include flow/settings.mk
 # a folder of its own, for example make signoff GRADE=1200mhz. An ECO is
 # a patch on a routed layout, built likewise: ECO=eco1 on release 1.0's,
 # GRADE=1200mhz ECO=eco1 on the grade's. A derivative is another build
-# of the design with its own sources and layout (DERIVATIVE=3lane).
+# of the design with its own sources and layout (DERIVATIVE=3lane), and
+# its ECOs are metal-only ones on its routed layout (DERIVATIVE=3lane
+# ECO=eco2).
 DERIVATIVE  ?=
 GRADE       ?=
 ECO         ?=
-ECOS         = $(if $(DERIVATIVE),,eco1)
+ECOS         = $(if $(DERIVATIVE),eco2,eco1)
 CONFIG_SUFFIX = $(if $(DERIVATIVE),_$(DERIVATIVE))$(if $(GRADE),_$(GRADE))$(if $(ECO),_$(ECO))
 CONFIG       = $(DESIGN)$(CONFIG_SUFFIX)
 ifneq ($(DERIVATIVE),)
@@ -60,9 +62,14 @@ include flow/handoff.mk
 ifneq ($(ECO),)
 include flow/eco.mk
 include tools/eco.mk
+ifeq ($(ECO_MODE),metal)
+include flow/eco_metal.mk
+endif
 endif
 ifneq ($(DERIVATIVE),)
+ifeq ($(ECO),)
 include flow/derivative.mk
+endif
 endif
 
 .PHONY: synth floorplan scan place flow equivalence checks pictures clean FORCE
@@ -171,13 +178,15 @@ CI_GRADES      = 1200mhz
 CI_DERIVATIVES = 3lane
 # A grade's ECOs, as ci-eco-<grade>-<eco>
 CI_GRADE_ECOS  = $(foreach grade,$(CI_GRADES),$(addprefix ci-eco-$(grade)-,$(ECOS)))
+# A derivative's ECOs, as ci-eco-<derivative>-<eco>
+CI_DERIVATIVE_ECOS = $(addprefix ci-eco-3lane-,eco2)
 
 .PHONY: ci ci-model ci-function ci-layout $(addprefix ci-grade-,$(CI_GRADES)) $(addprefix ci-eco-,$(ECOS)) \
-        $(CI_GRADE_ECOS) $(addprefix ci-derivative-,$(CI_DERIVATIVES))
+        $(CI_GRADE_ECOS) $(addprefix ci-derivative-,$(CI_DERIVATIVES)) $(CI_DERIVATIVE_ECOS)
 
 ci: ci-model
 	$(MAKE) -j6 ci-function ci-layout $(addprefix ci-grade-,$(CI_GRADES)) $(addprefix ci-eco-,$(ECOS)) \
-	    $(CI_GRADE_ECOS) $(addprefix ci-derivative-,$(CI_DERIVATIVES))
+	    $(CI_GRADE_ECOS) $(addprefix ci-derivative-,$(CI_DERIVATIVES)) $(CI_DERIVATIVE_ECOS)
 
 ci-model:
 	python3 -m pytest -q -p no:cacheprovider tests/test_model.py
@@ -195,6 +204,9 @@ $(addprefix ci-eco-,$(ECOS)): ci-eco-%:
 
 $(CI_GRADE_ECOS): ci-eco-%:
 	$(MAKE) GRADE=$(firstword $(subst -, ,$*)) ECO=$(lastword $(subst -, ,$*)) ci-function ci-eco
+
+$(CI_DERIVATIVE_ECOS): ci-eco-3lane-%:
+	$(MAKE) DERIVATIVE=3lane ECO=$* ci-function ci-eco
 
 $(addprefix ci-derivative-,$(CI_DERIVATIVES)): ci-derivative-%:
 	$(MAKE) DERIVATIVE=$* ci-function ci-derivative

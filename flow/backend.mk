@@ -200,8 +200,13 @@ $(LAYOUT_STAMPS)/eco: FORCE | $(ROUTED_DB)
 	@$(STAMP) $@ --values "$(layout_settings)" $(ROUTED_STAMP) flow/eco.tcl flow/clock_tree.tcl \
 	    $(SHIFT_SDC) $(CAPTURE_SDC) $(layout_stage_files)
 
-$(LAYOUT_STAMPS)/finish: FORCE | $(LAYOUT_DIR)/eco.odb
-	@$(STAMP) $@ --values "$(layout_settings)" $(LAYOUT_STAMPS)/eco flow/finish.tcl $(layout_stage_files)
+# A metal-only ECO hands finishing its own stage's layout, which nothing
+# may repair
+FINISH_DB    ?= $(LAYOUT_DIR)/eco.odb
+FINISH_STAMP ?= $(LAYOUT_STAMPS)/eco
+
+$(LAYOUT_STAMPS)/finish: FORCE | $(FINISH_DB)
+	@$(STAMP) $@ --values "$(layout_settings)" $(FINISH_STAMP) flow/finish.tcl $(layout_stage_files)
 
 $(LAYOUT_STAMPS)/gds: FORCE | $(FINAL_DIR)/$(DESIGN).def
 	@$(STAMP) $@ --values "$(LAYOUT_LEFS) $(LAYOUT_GDS) $(GDS_ALLOW_EMPTY)" $(FINAL_DIR)/$(DESIGN).def flow/gds.py
@@ -234,7 +239,7 @@ $(LAYOUT_DIR)/eco.odb: $(LAYOUT_STAMPS)/eco
 	@grep '^eco:' $(LAYOUT_LOGS)/eco.log; cat $(LAYOUT_REPORTS)/eco_slack.txt
 
 $(FINAL_DIR)/$(DESIGN).def: $(LAYOUT_STAMPS)/finish
-	@echo "$@"; $(layout_env) STAGE_IN=$(LAYOUT_DIR)/eco.odb $(PNR) flow/finish.tcl > $(LAYOUT_LOGS)/finish.log 2>&1 \
+	@echo "$@"; $(layout_env) STAGE_IN=$(FINISH_DB) $(PNR) flow/finish.tcl > $(LAYOUT_LOGS)/finish.log 2>&1 \
 	    || { tail -20 $(LAYOUT_LOGS)/finish.log; exit 1; }
 
 $(FINAL_DIR)/$(DESIGN).gds: $(LAYOUT_STAMPS)/gds

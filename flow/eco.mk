@@ -19,12 +19,13 @@ eco_patch:  $(LAYOUT_DIR)/patch.odb
 # --------------------------------------------------------------------
 
 # The ECO patches the configuration named by the same settings without
-# ECO: release 1.0, or the grade named by GRADE. Its synthesized netlist
-# is the reference for the changed compare points; its routed database,
-# final netlist and scan chains are what the patch edits, and its
-# floorplan holds the regions that the new cells go into.
-ECO_BASE            = $(DESIGN)$(if $(GRADE),_$(GRADE))
-ECO_BASE_FLOW       = $(CURDIR)/build$(if $(GRADE),/$(ECO_BASE))/flow
+# ECO: release 1.0, the grade named by GRADE or the derivative named by
+# DERIVATIVE. Its synthesized netlist is the reference for the changed
+# compare points; its routed database, final netlist and scan chains are
+# what the patch edits, and its floorplan holds the regions that the new
+# cells go into.
+ECO_BASE            = $(DESIGN)$(if $(DERIVATIVE),_$(DERIVATIVE))$(if $(GRADE),_$(GRADE))
+ECO_BASE_FLOW       = $(CURDIR)/build$(if $(DERIVATIVE)$(GRADE),/$(ECO_BASE))/flow
 ECO_START_SYNTH     = $(CURDIR)/build/$(ECO_BASE)/synth/$(DESIGN).v
 ECO_START_DB        = $(CURDIR)/build/$(ECO_BASE)/final/$(DESIGN).odb
 ECO_START_NETLIST   = $(CURDIR)/build/$(ECO_BASE)/final/$(DESIGN).v
