@@ -105,13 +105,16 @@ def read_pins(lef_dir, masters):
     return pins
 
 
-def nets_touching(nets_text, prefix):
-    """Connections of each net that reaches an instance with the prefix."""
+def nets_touching(nets_text, prefix, names=()):
+    """Connections of each net that reaches an instance with the prefix,
+    or one of the instances named."""
     nets = {}
     for name, body in re.findall(r"^\s*-\s+(\S+)(.*?);\s*$", nets_text, re.S | re.M):
-        if prefix not in body:
+        if prefix not in body and not names:
             continue
         head = body.split("+", 1)[0]
+        if prefix not in body and not any(n in head.replace("\\", "") for n in names):
+            continue
         nets[name.replace("\\", "")] = [(inst.replace("\\", ""), pin)
                                           for inst, pin in re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", head)]
     return nets
@@ -151,6 +154,42 @@ class SparePlan:
         return found.group(1) if found else name
 
 
+class EcoList:
+    FIELDS = {"used": ("name", "master", "region", "gate", "tie"),
+              "freed": ("name", "master", "tie"),
+              "tie_high": ("net", "inverter")}
+
+    def __init__(self, path):
+        try:
+            with open(path, "rb") as handle:
+                entries = tomllib.load(handle)
+        except (OSError, tomllib.TOMLDecodeError) as error:
+            sys.exit(f"check_layout: cannot read the ECO list {path}: {error}")
+        self.problems = [f"ECO list has an unknown key {key}" for key in sorted(set(entries) - set(self.FIELDS))]
+        tables = {}
+        for table, fields in self.FIELDS.items():
+            tables[table] = []
+            value = entries.get(table, [])
+            if not isinstance(value, list):
+                self.problems.append(f"ECO list key {table} is not an array of tables")
+                continue
+            for index, entry in enumerate(value):
+                lacking = [field for field in fields
+                           if not isinstance(entry, dict) or not isinstance(entry.get(field), str)]
+                if lacking:
+                    self.problems.append(f"ECO list {table} entry {index + 1} lacks {' '.join(lacking)}")
+                    continue
+                tables[table].append({field: entry[field].replace("\\", "") for field in fields})
+        self.used = {entry["name"]: entry for entry in tables["used"]}
+        self.freed = {entry["name"]: entry for entry in tables["freed"]}
+        self.tie_high = {entry["net"]: entry["inverter"] for entry in tables["tie_high"]}
+        named = [entry["name"] for entry in tables["used"] + tables["freed"]]
+        named += [entry["net"] for entry in tables["tie_high"]]
+        repeated = sorted({name for name in named if named.count(name) > 1})
+        if repeated:
+            self.problems.append(f"ECO list names {len(repeated)} entries twice, first {repeated[0]}")
+
+
 class Report:
     def __init__(self):
         self.failed = 0
@@ -176,7 +215,7 @@ def overlap(a, b):
     return min(a[2], b[2]) - max(a[0], b[0]) > 1e-6 and min(a[3], b[3]) - max(a[1], b[1]) > 1e-6
 
 
-def check_spares(report, spares, placed, cells, sizes, lef_dir):
+def check_spares(report, spares, placed, cells, sizes, lef_dir, eco=None):
     members = {n: c for n, c in cells.items() if n.startswith(spares.prefix)}
     faults = []
     lines = []
@@ -184,10 +223,30 @@ def check_spares(report, spares, placed, cells, sizes, lef_dir):
     if missing:
         faults.append(f"no placement region {' '.join(missing)}")
 
+    # Entries of the ECO list against the DEF
+    used, freed, tie_high = {}, {}, {}
+    if eco:
+        faults += eco.problems
+        absent = [name for name in list(eco.used) + list(eco.freed) if name not in placed.components]
+        foreign = [name for name in eco.used if name in placed.components and name not in members]
+        if absent:
+            faults.append(f"ECO list names {len(absent)} instances not in the DEF, first {absent[0]}")
+        if foreign:
+            faults.append(f"ECO list uses {len(foreign)} cells that are no spare, first {foreign[0]}")
+        used = {name: entry for name, entry in eco.used.items() if name in members}
+        freed = {name: entry for name, entry in eco.freed.items() if name in placed.components}
+        tie_high = eco.tie_high
+        renamed = [f"{name} listed as {entry['master']}, placed as {placed.components[name]['master']}"
+                   for name, entry in list(used.items()) + list(freed.items())
+                   if entry["master"] != placed.components[name]["master"]]
+        if renamed:
+            faults.append(f"{len(renamed)} ECO list masters differ from the DEF, first {renamed[0]}")
+
     # Counts by the region box that holds each spare
-    found = {region: {"cells": 0, "flops": 0} for region in spares.regions}
+    found = {region: {"cells": 0, "flops": 0, "used": 0} for region in spares.regions}
     strays = []
     flavours = []
+    moved = []
     for name, component in sorted(members.items()):
         box = box_of(component, sizes)
         region = next((r for r in spares.regions if inside(box, placed.regions.get(r, []))), None)
@@ -198,6 +257,10 @@ def check_spares(report, spares, placed, cells, sizes, lef_dir):
         found[region]["flops"] += SparePlan.base(component["master"]) in spares.flop_bases
         if not component["master"].endswith(f"_ASAP7_75t_{spares.flavours[region]}"):
             flavours.append(name)
+        if name in used:
+            found[region]["used"] += 1
+            if used[name]["region"] != region:
+                moved.append(f"{name} listed in {used[name]['region']}, placed in {region}")
     off = []
     for region, clusters in spares.regions.items():
         cells_planned = clusters * spares.per_cluster
@@ -205,37 +268,49 @@ def check_spares(report, spares, placed, cells, sizes, lef_dir):
         counts = found[region]
         if counts["cells"] != cells_planned or counts["flops"] != flops_planned:
             off.append(region)
-        lines.append(f"{region:<9} {clusters:>2} clusters {counts['cells']:>4} of {cells_planned:>4} cells "
-                     f"{counts['flops']:>3} of {flops_planned:>3} flops")
+        line = (f"{region:<9} {clusters:>2} clusters {counts['cells']:>4} of {cells_planned:>4} cells "
+                f"{counts['flops']:>3} of {flops_planned:>3} flops")
+        if eco:
+            line += f" {counts['cells'] - counts['used']:>4} unused {counts['used']:>3} used"
+        lines.append(line)
     if off:
         faults.append(f"counts off the plan in {' '.join(off)}")
     if strays:
         faults.append(f"{len(strays)} spares in no region of the plan, first {strays[0]}")
     if flavours:
         faults.append(f"{len(flavours)} spares of another flavour than their region's, first {flavours[0]}")
+    if moved:
+        faults.append(f"{len(moved)} used spares in another region than listed, first {moved[0]}")
 
-    # Connections, from the nets that reach a spare
-    nets = nets_touching(placed.nets_text, spares.prefix)
+    # Connections, from the nets that reach a spare or a freed cell
+    nets = nets_touching(placed.nets_text, spares.prefix, set(freed))
     if members and not nets:
         faults.append("no net reaches a spare; the DEF has no NETS section or no connections")
-    pins = read_pins(lef_dir, {c["master"] for c in members.values()})
+    pins = read_pins(lef_dir, {c["master"] for c in members.values()}
+                     | {placed.components[name]["master"] for name in freed})
     net_of = {connection: net for net, connections in nets.items() for connection in connections}
     tie_nets = {}
+    tie_sources = {}
     for net, connections in nets.items():
         drivers = [(inst, pin) for inst, pin in connections if inst in members
                    and SparePlan.base(members[inst]["master"]) == spares.tie
                    and pins.get(members[inst]["master"], {}).get(pin) == "OUTPUT"]
+        if len(drivers) == 1:
+            tie_sources[net] = drivers[0][0]
         if len(drivers) == 1 and len(connections) > 1:
             tie_nets[net] = drivers[0][0]
-        others = [f"{inst}/{pin}" for inst, pin in connections if inst not in members]
+        others = [f"{inst}/{pin}" for inst, pin in connections if inst not in members and inst not in freed]
         if drivers and others:
             faults.append(f"spare tie net {net} reaches {len(others)} other pins, first {others[0]}")
 
+    # Unused spares, tied as in the derivative
     untied, clocks, driving, strangers = [], [], [], []
     for name, component in sorted(members.items()):
         master = component["master"]
         if master not in pins:
             faults.append(f"no LEF pins for {master}")
+            continue
+        if name in used:
             continue
         for pin, direction in sorted(pins[master].items()):
             net = net_of.get((name, pin))
@@ -248,6 +323,67 @@ def check_spares(report, spares, placed, cells, sizes, lef_dir):
             elif direction == "OUTPUT" and SparePlan.base(master) != spares.tie and net is not None \
                     and len(nets[net]) > 1:
                 driving.append(f"{name}/{pin} drives {net}")
+
+    # Used spares, in the logic except a tie-high inverter's input
+    inverters = set(tie_high.values())
+    left_tied, floating, idle, unsourced = [], [], [], []
+    for name, entry in sorted(used.items()):
+        master = members[name]["master"]
+        if master not in pins:
+            continue
+        source = tie_sources.get(entry["tie"])
+        if source is None or spares.cluster(source) != spares.cluster(name):
+            unsourced.append(f"{name} from {entry['tie']}")
+        outputs = []
+        for pin, direction in sorted(pins[master].items()):
+            net = net_of.get((name, pin))
+            if direction == "OUTPUT":
+                outputs.append(net)
+            elif direction != "INPUT":
+                continue
+            elif net is None:
+                floating.append(f"{name}/{pin}")
+            elif name in inverters and net not in tie_nets:
+                untied.append(f"{name}/{pin} on {net}")
+            elif name in inverters and spares.cluster(tie_nets[net]) != spares.cluster(name):
+                strangers.append(f"{name}/{pin} from {tie_nets[net]}")
+            elif name not in inverters and net in tie_sources:
+                left_tied.append(f"{name}/{pin} on {net}")
+        if not any(net is not None and len(nets[net]) > 1 for net in outputs):
+            idle.append(name)
+
+    # Tie-high nets and their inverters
+    for net, inverter in sorted(tie_high.items()):
+        component = placed.components.get(inverter)
+        if inverter not in eco.used:
+            faults.append(f"tie-high inverter {inverter} of {net} is not listed as used")
+        elif component is None or inverter not in members:
+            continue
+        elif not SparePlan.base(component["master"]).startswith("INV"):
+            faults.append(f"tie-high net {net} is driven by {inverter}, a {component['master']}")
+        elif net not in [net_of.get((inverter, pin)) for pin, direction in pins.get(component["master"], {}).items()
+                         if direction == "OUTPUT"]:
+            faults.append(f"tie-high inverter {inverter} does not drive {net}")
+
+    # Freed cells, inputs on a tie net and output without a load
+    loose, loaded, misplaced = [], [], []
+    for name, entry in sorted(freed.items()):
+        master = placed.components[name]["master"]
+        if master not in pins:
+            faults.append(f"no LEF pins for {master}")
+            continue
+        inputs = []
+        for pin, direction in sorted(pins[master].items()):
+            net = net_of.get((name, pin))
+            if direction == "INPUT":
+                inputs.append(net)
+                if net not in tie_nets and net not in tie_high:
+                    loose.append(f"{name}/{pin} on {net or 'no net'}")
+            elif direction == "OUTPUT" and net is not None and len(nets[net]) > 1:
+                loaded.append(f"{name}/{pin} drives {net}")
+        if entry["tie"] not in inputs:
+            misplaced.append(f"{name} not on {entry['tie']}")
+
     if untied:
         faults.append(f"{len(untied)} spare inputs on no tie net, first {untied[0]}")
     if clocks:
@@ -256,12 +392,33 @@ def check_spares(report, spares, placed, cells, sizes, lef_dir):
         faults.append(f"{len(strangers)} spare inputs tied by another cluster, first {strangers[0]}")
     if driving:
         faults.append(f"{len(driving)} spare outputs drive a net, first {driving[0]}")
+    if left_tied:
+        faults.append(f"{len(left_tied)} used spare inputs still on a tie net, first {left_tied[0]}")
+    if floating:
+        faults.append(f"{len(floating)} used spare inputs on no net, first {floating[0]}")
+    if idle:
+        faults.append(f"{len(idle)} used spares drive no net, first {idle[0]}")
+    if unsourced:
+        faults.append(f"{len(unsourced)} used spares listed from no tie net of their cluster, first {unsourced[0]}")
+    if loose:
+        faults.append(f"{len(loose)} freed cell inputs on no tie net, first {loose[0]}")
+    if loaded:
+        faults.append(f"{len(loaded)} freed cells still drive a load, first {loaded[0]}")
+    if misplaced:
+        faults.append(f"{len(misplaced)} freed cells off their listed tie net, first {misplaced[0]}")
 
     total_flops = sum(counts["flops"] for counts in found.values())
+    summary = f"{len(members)} cells, {total_flops} flops in {sum(spares.regions.values())} clusters, " \
+              f"inputs and flop clocks on {len(tie_nets)} tie nets, outputs open"
+    if eco:
+        by_region = " ".join(f"{region} {counts['used']}" for region, counts in found.items() if counts["used"])
+        summary = f"{len(members)} cells, {total_flops} flops in {sum(spares.regions.values())} clusters; " \
+                  f"{len(used)} used ({by_region or 'none'}), {len(tie_high)} tie-high " \
+                  f"{'net' if len(tie_high) == 1 else 'nets'}, {len(freed)} freed " \
+                  f"{'cell' if len(freed) == 1 else 'cells'} tied; unused inputs and flop clocks on " \
+                  f"{len(tie_nets)} tie nets, outputs open"
     report.item("spare cells", bool(members) and not faults,
-                f"{len(members)} cells, {total_flops} flops in {sum(spares.regions.values())} clusters, "
-                f"inputs and flop clocks on {len(tie_nets)} tie nets, outputs open"
-                if members and not faults else "; ".join(faults) or "no spare cells")
+                summary if members and not faults else "; ".join(faults) or "no spare cells")
     for line in lines:
         print(f"      {'':<22} {line}")
 
@@ -275,7 +432,10 @@ def main():
     parser.add_argument("--chains", required=True)
     parser.add_argument("--planned-cells", type=int, default=PLANNED_CELLS)
     parser.add_argument("--spares", help="spare cell plan, whose cells are checked and counted")
+    parser.add_argument("--eco-list", help="used spares and freed cells of a metal-only ECO")
     args = parser.parse_args()
+    if args.eco_list and not args.spares:
+        parser.error("--eco-list needs --spares")
 
     with open(FLOW_DIR / "floorplan.toml", "rb") as handle:
         settings = tomllib.load(handle)
@@ -398,7 +558,8 @@ def main():
 
     # Spare cells
     if spares:
-        check_spares(report, spares, placed, cells, sizes, args.lef_dir)
+        eco = EcoList(args.eco_list) if args.eco_list else None
+        check_spares(report, spares, placed, cells, sizes, args.lef_dir, eco)
 
     # Routing layers
     top = limits["routing"]["top_layer"]
