@@ -229,7 +229,8 @@ signoff: layout
 	$(MAKE) -j3 handoff
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)/$(CONFIG) $(SIGNOFF_FLAGS) || status=1; \
-	for check in checks check_clock scan_shift reset_check check_handoff risk_paths $(if $(GRADE)$(ECO),check_dropin); do \
+	for check in checks check_clock scan_shift reset_check check_handoff risk_paths $(if $(GRADE)$(ECO),check_dropin) \
+	        $(if $(filter metal,$(ECO_MODE)),check_masks eco_cones_final); do \
 	    $(MAKE) $$check || status=1; \
 	done; \
 	$(if $(ECO),,for eco in $(ECOS); do $(MAKE) signoff ECO=$$eco SIGNOFF_FLAGS="$(SIGNOFF_FLAGS)" || status=1; done;) \

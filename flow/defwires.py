@@ -107,7 +107,7 @@ class Def:
         section = self.text[self.text.index("\nCOMPONENTS "):self.text.index("\nEND COMPONENTS")]
         for found in re.finditer(r"^\s*- (\S+) (\S+)(.*?);", section, re.M):
             place = re.search(r"\+ (PLACED|FIXED|FIRM|COVER) \( (-?\d+) (-?\d+) \) (\w+)", found.group(3))
-            self.components[found.group(1)] = (found.group(2), int(place.group(2)), int(place.group(3)),
+            self.components[unescape(found.group(1))] = (found.group(2), int(place.group(2)), int(place.group(3)),
                                                place.group(4)) if place else (found.group(2), None, None, None)
 
     def pin_shapes(self, lef, inst, pin):

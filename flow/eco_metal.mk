@@ -66,3 +66,18 @@ eco_cones_start eco_cones_final: eco_cones_%:
 	    ECO_CONES_REPORT=$(LAYOUT_REPORTS)/eco_cones_$*.txt \
 	    $(PNR) flow/eco_cones.tcl > $(LAYOUT_LOGS)/eco_cones_$*.log 2>&1 || { tail -20 $(LAYOUT_LOGS)/eco_cones_$*.log; exit 1; }
 	@grep '^eco_cones:' $(LAYOUT_LOGS)/eco_cones_$*.log
+
+# --------------------------------------------------------------------
+# Masks
+# --------------------------------------------------------------------
+
+# The layers that the fix must keep, compared with the start's: no shape
+# added or removed on V4 to M7, and on M1 only V1 via pads that lie inside
+# the cell pins they land on
+.PHONY: check_masks
+
+ECO_KEPT_LAYERS = M1,V4,M5,V5,M6,V6,M7
+
+check_masks: $(FINAL_DIR)/$(DESIGN).def
+	python3 flow/check_masks.py --start $(ECO_START_DEF) --final $< $(addprefix --lef ,$(LAYOUT_LEFS)) \
+	    --layers $(ECO_KEPT_LAYERS)

@@ -12,7 +12,7 @@ import sys
 import tomllib
 from pathlib import Path
 
-from defwires import Def, Lef, Net, element_shapes, overlaps, rules_of
+from defwires import Def, Lef, Net, element_shapes, overlaps, rules_of, unescape
 
 SPARE = re.compile(r"^spare_([a-z]+)_(\d+)_")
 ALLOWED_WIRES = {"M2", "M3", "M4"}
@@ -46,10 +46,10 @@ class Layout:
                     self.ties[net.name] = inst
 
     def master(self, inst):
-        return self.design.components[inst][0]
+        return self.design.components[unescape(inst)][0]
 
     def centre(self, inst):
-        master, x, y, orient = self.design.components[inst]
+        master, x, y, orient = self.design.components[unescape(inst)]
         width, height, _ = self.lef.macros[master]
         if orient in ("E", "W", "FE", "FW"):
             width, height = height, width
