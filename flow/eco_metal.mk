@@ -81,3 +81,24 @@ ECO_KEPT_LAYERS = M1,V4,M5,V5,M6,V6,M7
 check_masks: $(FINAL_DIR)/$(DESIGN).def
 	python3 flow/check_masks.py --start $(ECO_START_DEF) --final $< $(addprefix --lef ,$(LAYOUT_LEFS)) \
 	    --layers $(ECO_KEPT_LAYERS)
+
+# --------------------------------------------------------------------
+# Picture
+# --------------------------------------------------------------------
+
+# The changed area as routed: the fix's new wires by layer, the kept
+# wires of the nets it touched in grey, used spares, freed cells and the
+# cells whose pins moved. Named by configuration, like the layout's.
+.PHONY: eco_picture
+
+ECO_AREA_PICTURE = $(LAYOUT_REPORTS)/eco_area.png
+ECO_AREA_DOC     = doc/eco_area$(CONFIG_SUFFIX).png
+
+eco_picture: $(ECO_AREA_DOC)
+
+$(ECO_AREA_PICTURE): $(FINAL_DIR)/$(DESIGN).def $(ECO_METAL_PLAN) flow/eco_picture.py flow/defwires.py
+	$(PYTHON_EXE) flow/eco_picture.py --start-def $(ECO_START_DEF) --final-def $(FINAL_DIR)/$(DESIGN).def \
+	    --plan $(ECO_METAL_PLAN) $(addprefix --lef ,$(LAYOUT_LEFS)) -o $@
+
+$(ECO_AREA_DOC): $(ECO_AREA_PICTURE)
+	convert $< -resize 900x -colors 32 PNG8:$@
