@@ -103,33 +103,37 @@ states: ``apb_pready`` is high in every access phase from the second ``pclk``
 edge after ``presetn`` rises, so an access that starts right at the release
 can see one or two wait states. ``apb_pslverr`` is high in the access phase of an access to
 an address not listed below (including ``apb_paddr[1:0]`` not zero), of a
-write to a read-only register, or of a write of an out-of-range value (all
-32 written bits count, so 0x100 is out of range for BINS). An
-access that ends in error changes no register, and a read that ends in error
-returns zero. Unused bits read as zero.
+write of an out-of-range value (all 32 written bits count, so 0x100 is out
+of range for BINS), and, in every configuration but ECO 2, of a write to a
+read-only register. An access that ends in error changes no register, and
+a read that ends in error returns zero. Unused bits read as zero.
+
+The registers are listed below. RO marks a read-only register. A write to
+one ends in error in release 1.0, the 1.2 GHz grade, ECO 1, the grade's
+ECO 1 and the derivative. In ECO 2 it completes without an error and
+changes nothing (section 4.1).
 
 ==========  ================  ======  ===========  =====================================================
 Address     Name              Access  Reset        Content
 ==========  ================  ======  ===========  =====================================================
-0x000       ``ID``            RO      by release   block identifier, 0x50580001 in releases 1.0 and 1.1
-                                                   and the 1.2 GHz grade, 0x50580002 in release 1.2
+0x000       ``ID``            RO      section 4.1  block identifier, one value for each configuration
 0x004       ``WINDOW``        RW      0x0000       [15:0] window start W, 1/64 sample
 0x008       ``STEP``          RW      0x000080     [23:0] unit step u
 0x00C       ``THRESHOLD``     RW      0x00001000   [31:0] stop threshold, compared with floor(P / 16)
 0x010       ``BINS``          RW      128          [7:0] delay bins B, 1 to 128, else error
 0x014       ``PATHS``         RW      8            [3:0] path limit, 1 to 8, else error
 0x018       ``EARLY_GUARD``   RW      0            [3:0] earliest-path guard G, 0 to 15, else error,
-                                                   release 1.2 (ECO 1) only
+                                                   in the configurations with the guard (section 4.1)
 0x020       ``STATUS``        RO      0            [0] ``clk`` side holds a configuration, [1] estimate
                                                    running, [2] loaded symbol waiting
 0x024       ``ESTIMATES``     RO      0            [15:0] estimates completed since ``rst_n``, wrapping
 0x028       ``DROPPED``       RO      0            [15:0] symbols dropped since ``rst_n``, wrapping
 ==========  ================  ======  ===========  =====================================================
 
-``EARLY_GUARD`` exists only in release 1.2, the configuration
-``melrose_pxe_eco1``. In release 1.0, release 1.1 and the 1.2 GHz grade,
-0x018 is an unmapped address, and an access there ends in error. G acts only
-on the earliest flag of the report word (section 5).
+``EARLY_GUARD`` exists in ECO 1, the grade's ECO 1, the derivative and
+ECO 2. In release 1.0 and the 1.2 GHz grade, 0x018 is an unmapped address,
+and an access there ends in error. G acts only on the earliest flag of the
+report word (section 5).
 
 A write to a configuration register takes effect on the ``pclk`` side at
 once, and reads return it from the next access. The whole configuration is
@@ -142,6 +146,36 @@ or after the fifth ``pclk`` edge after ``presetn`` rises reads a snapshot. A con
 access phase has reached the ``clk`` side at most 10 ``pclk`` periods later,
 when the ``clk`` side is out of reset, and is used from the next symbol
 whose first transfer comes after that.
+
+4.1 Configurations
+------------------
+
+Six configurations are built from the same tree. They differ at the
+registers only in the value of ``ID``, in whether ``EARLY_GUARD`` exists,
+and in the response to a write to a read-only register (``ID``, STATUS,
+ESTIMATES and DROPPED), as listed below. Configurations that read the
+same ``ID`` have the same registers and reports, so software can take the
+rules that apply from ``ID``.
+
+============================  =======  ===================  ==========  ===============  ==============================
+Configuration                 Release  Name                 ``ID``      ``EARLY_GUARD``  Write to a read-only register
+============================  =======  ===================  ==========  ===============  ==============================
+``melrose_pxe``               1.0      release 1.0          0x50580001  no               ends in error
+``melrose_pxe_1200mhz``       1.1      1.2 GHz grade        0x50580001  no               ends in error
+``melrose_pxe_eco1``          1.2      ECO 1                0x50580002  yes              ends in error
+``melrose_pxe_1200mhz_eco1``  1.3      grade's ECO 1        0x50580002  yes              ends in error
+``melrose_pxe_3lane``         1.4      derivative           0x50580003  yes              ends in error
+``melrose_pxe_3lane_eco2``    1.5      ECO 2                0x50580004  yes              completes without an error
+                                                                                         and changes nothing
+============================  =======  ===================  ==========  ===============  ==============================
+
+In ECO 2 a write to a read-only register is a complete access with
+``apb_pslverr`` low. It changes no register, counter or snapshot, and sends
+no configuration to the ``clk`` side, at any time, the first ``pclk`` cycle
+after either reset included. A misaligned write next to a read-only
+register, such as one at 0x001 or 0x022, addresses no register and ends in
+error in every configuration, as does a write to an unmapped address and
+one of an out-of-range value. Reads differ only in ``ID`` and at 0x018.
 
 5. Report word
 ==============
@@ -165,15 +199,16 @@ The word of an empty report has the last flag set, the tag, the sequence
 number, and zero in every other field.
 
 The earliest flag is set in one word of each report with paths. In release
-1.0, release 1.1 and the 1.2 GHz grade it marks the path of smallest delay,
-and the lowest path number among equal delays. In release 1.2 it marks the
-path of smallest delay among the paths that qualify under the guard G, with
-the same rule for equal delays. G is the value of ``EARLY_GUARD`` that the
-symbol took at its first transfer (section 4). Path 1 always qualifies. A
-later path qualifies when G is 0, or when its power C is at least
-floor(C_1 / 2**G), where C_1 is the power of path 1. C is the power of the
-strongest bin in the search that found the path, a 36-bit value inside the
-block (specification, section 16.1). With G = 0 the flag is that of release
+1.0 and the 1.2 GHz grade it marks the path of smallest delay, and the
+lowest path number among equal delays. In the configurations with
+``EARLY_GUARD`` (section 4.1) it marks the path of smallest delay among the
+paths that qualify under the guard G, with the same rule for equal delays.
+G is the value of ``EARLY_GUARD`` that the symbol took at its first
+transfer (section 4). Path 1 always qualifies. A later path qualifies when
+G is 0, or when its power C is at least floor(C_1 / 2**G), where C_1 is
+the power of path 1. C is the power of the strongest bin in the search
+that found the path, a 36-bit value inside the block (specification,
+section 16.1). With G = 0 the flag is that of release
 1.0, and with any G it never marks a delay larger than that of path 1.
 
 6. Requests that meet
@@ -199,17 +234,24 @@ Two writes close together                                        the last value 
                                                                  uses the new G if it arrived before its first transfer
 ``EARLY_GUARD`` write of 16 or more                              ends in error, and G keeps its value (all 32 written bits
                                                                  count)
-APB write while the ``clk`` side is in reset                     completes without error; sent when the ``clk`` side asks
+Write to ``ID``, STATUS, ESTIMATES or DROPPED                    ends in error and changes nothing, except in ECO 2, where
+                                                                 it completes without an error, changes nothing and sends
+                                                                 no configuration (section 4.1)
+Misaligned write next to a read-only register (0x001, 0x022)     ends in error in every configuration, ECO 2 included
+Configuration write while the ``clk`` side is in reset           completes without error; sent when the ``clk`` side asks
 Access in the first ``pclk`` cycle after ``presetn`` alone ends  completes with up to two wait states (section 4), and a
                                                                  read returns the reset values, so ``EARLY_GUARD`` reads 0.
                                                                  The running estimate and a loaded symbol keep the G of
-                                                                 their copies, and the reset configuration is sent once
+                                                                 their copies, and the reset configuration is sent once.
+                                                                 A write to a read-only register follows section 4.1:
+                                                                 an error, or in ECO 2 no error and no change
 Access in the first ``pclk`` cycle after ``rst_n`` alone ends    completes without a wait state, because the ``pclk`` side
                                                                  was not reset, and ``EARLY_GUARD`` reads the value last
                                                                  written. A write completes without error and is sent when
                                                                  the ``clk`` side asks for the configuration after its
                                                                  reset. The first symbol estimated after the reset uses the
-                                                                 G that the ``clk`` side then receives
+                                                                 G that the ``clk`` side then receives. A write to a
+                                                                 read-only register follows section 4.1
 STATUS read while a snapshot arrives                             returns the value held in the access phase, old or new
 Report buffer full                                               the sequencer waits; no word is lost
 Symbol ends while an estimate runs and a pair waits              ``srs_ready`` falls in the next cycle, section 2
