@@ -3,6 +3,7 @@
 # ====================================================================
 
 import argparse
+import fnmatch
 import os
 import re
 import subprocess
@@ -377,8 +378,9 @@ def expected_arc(kind, flat, period):
     return flat
 
 
-def check_corner(corner, library, clocks, rows, load_of, problems):
+def check_corner(corner, library, clocks, rows, load_of, problems, waivers=None):
     templates, pins = library
+    waivers = waivers if waivers is not None else {}
     checked, worst = 0, (0.0, "")
     for (port, edge, side), (flat, clock) in sorted(rows.items()):
         output = pins.get(port, {}).get("direction") == "output"
@@ -399,8 +401,21 @@ def check_corner(corner, library, clocks, rows, load_of, problems):
         checked += 1
         if abs(gap) > abs(worst[0]):
             worst = (gap, f"{port} {kind} {edge}")
-        if abs(gap) > allowed:
+        waiver = waivers.get((corner, port, kind, edge, side))
+        if abs(gap) > allowed and waiver is not None and pessimistic and abs(gap) <= waiver[0]:
+            waiver[1] = True
+            print(f"  waived: {corner}: {port} {kind} {edge} {side}: Liberty {value:.2f} ps, flat {expected:.2f} ps, "
+                  f"pessimistic by {abs(gap):.2f} ps of at most {waiver[0]:.2f} ps waived")
+        elif abs(gap) > allowed:
             problems.append(f"{corner}: {port} {kind} {edge} {side}: Liberty {value:.2f} ps, flat {expected:.2f} ps")
+    # Every register arc of the model must have its flat path, or it
+    # goes unchecked
+    measured = [port for port in sorted(pins)
+                if any(fnmatch.fnmatchcase(port, pattern) for pattern in SETUP_HOLD_PORTS + OUTPUT_PORTS)]
+    for port in measured:
+        for kind, edge, side in sorted(liberty_arcs(templates, pins, port, load_of(port) or 0.0)):
+            if kind in ("setup_rising", "hold_rising", "clock_to_output") and (port, edge, side) not in rows:
+                problems.append(f"{corner}: {port} {kind} {edge} {side} has no register path in flat timing")
     return checked, worst
 
 
@@ -425,12 +440,21 @@ def main():
     parser.add_argument("--timer", default="openroad")
     parser.add_argument("--jobs", type=int, default=3)
     parser.add_argument("--work", required=True)
+    parser.add_argument("--waive", action="append", default=[],
+                        help="CORNER:PORT:KIND:EDGE:SIDE:PS, a pessimistic gap up to PS ps allowed on that arc; "
+                             "a waiver that no arc needs fails the check")
     args = parser.parse_args()
     args.libs = dict(args.libs)
     views = dict(args.view_lib or [])
     work = Path(args.work)
     work.mkdir(parents=True, exist_ok=True)
     problems = []
+    waivers = {}
+    for text in args.waive:
+        fields = text.rsplit(":", 5)
+        if len(fields) != 6:
+            sys.exit(f"check_views: a waiver needs CORNER:PORT:KIND:EDGE:SIDE:PS, not {text}")
+        waivers[tuple(fields[:5])] = [float(fields[5]), False]
 
     try:
         # Flat timing, started first since it takes longest
@@ -470,12 +494,16 @@ def main():
             clocks, rows = sessions[corner].result()
             if not rows:
                 raise CheckError(f"flat timing at {corner} found no port paths")
-            checked, worst = check_corner(corner, library, clocks, rows, load_of, problems)
+            checked, worst = check_corner(corner, library, clocks, rows, load_of, problems, waivers)
             print(f"Liberty {corner}: {len(pins)} pins, {checked} arcs against flat timing, "
                   f"largest gap {worst[0]:+.2f} ps at {worst[1]}")
         pool.shutdown()
     except (CheckError, OSError, ValueError, KeyError, IndexError, subprocess.TimeoutExpired) as error:
         problems.append(f"check could not run: {error!r}")
+
+    for key, (limit, used) in sorted(waivers.items()):
+        if not used:
+            problems.append(f"waiver {':'.join(key)} of {limit} ps matches no arc beyond the tolerance")
 
     for problem in problems[:40]:
         print("  " + problem)

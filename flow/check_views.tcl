@@ -26,34 +26,39 @@ foreach clock [all_clocks] {
 # register. A path through the APB read mux to an output port is the
 # model's combinational arc, not its setup or hold: in the derivative the
 # apb_psel to apb_pslverr path had less hold slack than any register.
+# Outputs give their latest and earliest arrival after that edge from a
+# register. Both searches are held to registers, since in ECO 2 the
+# hundred worst paths to some APB outputs all started at input ports,
+# and a search that skipped them afterwards found no register path.
+set registers [all_registers]
 foreach pattern $::env(CHECK_INPUTS) {
     foreach port [get_ports $pattern] {
         foreach edge {rise fall} {
             foreach side {max min} {
-                foreach path [find_timing_paths -path_delay $side -${edge}_from $port -sort_by_slack \
-                        -group_path_count 100 -endpoint_path_count 1] {
-                    if {[[get_property $path endpoint] is_top_level_port]} continue
+                foreach path [find_timing_paths -path_delay $side -${edge}_from $port -to $registers \
+                        -sort_by_slack -group_path_count 1 -endpoint_path_count 1] {
                     puts $table [join [list input [get_full_name $port] $edge $side \
                         [format %.4f [expr {[$path slack] * 1e12}]] [get_name [get_property $path endpoint_clock]]] \t]
-                    break
                 }
             }
         }
     }
 }
-# Outputs give their latest and earliest arrival after that edge from a
-# register. Paths from input ports through the APB read mux are skipped.
+# Paths from the inputs are the model's combinational arcs, and a search
+# from every register was too slow, so the inputs are cut off here
+set_false_path -from [all_inputs -no_clocks]
 foreach pattern $::env(CHECK_OUTPUTS) {
     foreach port [get_ports $pattern] {
         foreach edge {rise fall} {
             foreach side {max min} {
-                foreach path [find_timing_paths -path_delay $side -${edge}_to $port -sort_by_slack \
-                        -group_path_count 100 -endpoint_path_count 100] {
-                    if {[[get_property $path startpoint] is_top_level_port]} continue
+                foreach path [find_timing_paths -path_delay $side -${edge}_to $port \
+                        -sort_by_slack -group_path_count 1 -endpoint_path_count 1] {
+                    if {[[get_property $path startpoint] is_top_level_port]} {
+                        error "check_views: the path to $port starts at an input port"
+                    }
                     puts $table [join [list output [get_full_name $port] $edge $side \
                         [format %.4f [expr {[$path data_arrival_time] * 1e12}]] \
                         [get_name [get_property $path startpoint_clock]]] \t]
-                    break
                 }
             }
         }

@@ -69,6 +69,16 @@ CHECK_LAYOUT_OPTIONS  = --planned-cells 45000 --spares $(SPARES_PLAN)
 CHECK_LAYOUT_DB       = $(FINAL_DIR)/$(DESIGN).def
 CHECK_LAYOUT_DEF      = $(FINAL_DIR)/$(DESIGN).def
 
+# The view check searched only the hundred worst paths of each port and
+# skipped those that started at an input, which left the earliest
+# clock-to-output arcs of apb_prdata unchecked. With the search held to
+# registers (release 1.5), the derivative's frozen views give the
+# earliest clock-to-output of apb_prdata[1] at SS 15.37 ps before flat
+# timing, 0.37 ps beyond the 15 ps bound, on the side that is safe for
+# the SoC's hold checks. ECO 2 keeps that path and gives 15.40 ps. That
+# one arc is waived up to 15.5 ps, and no other.
+CHECK_VIEWS_WAIVE     = SS:apb_prdata[1]:clock_to_output:rise:min:15.5
+
 # --------------------------------------------------------------------
 # Continuous integration
 # --------------------------------------------------------------------
