@@ -14,8 +14,16 @@
 
 # apb_pslverr becomes the old error with !(apb_pwrite && read_only)
 # joined at its end. _1320_/Y is the old error, the input of the port's
-# final buffer output154; input47/Y is apb_pwrite behind its input
-# buffer; _1113_/Y is read_only (ID, STATUS, ESTIMATES or DROPPED).
+# final buffer output154; _1113_/Y is read_only (ID, STATUS, ESTIMATES or
+# DROPPED). apb_pwrite is taken again from its inverse _1118_/Y, since
+# its input buffer input47 is a weak hold buffer: with the long branch to
+# the APB spares on its own net, the port's hold arc in the timing model
+# came out 22 ps more pessimistic than flat timing (run r51).
+[[gate]]
+name     = "write"
+function = "INV"
+inputs   = { A = "_1118_/Y" }
+
 [[gate]]
 name     = "error_inverse"
 function = "INV"
@@ -24,7 +32,7 @@ inputs   = { A = "_1320_/Y" }
 [[gate]]
 name     = "error"
 function = "AOI21"
-inputs   = { A1 = "input47/Y", A2 = "_1113_/Y", B = "error_inverse" }
+inputs   = { A1 = "write", A2 = "_1113_/Y", B = "error_inverse" }
 
 [[move]]
 pin = "output154/A"

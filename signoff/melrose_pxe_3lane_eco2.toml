@@ -40,7 +40,7 @@ keep   = ["ports", "pins", "pin_order", "outline", "base_layers", "clock_tree"]
 layers = ["M1", "V4", "M5", "V5", "M6", "V6", "M7"]
 except = [
     # Nets whose V1 vias the fix added or took away (layer/M1)
-    "_0806_", "_0819_", "_0830_", "_0836_", "net121", "net132", "net143", "net154",
+    "_0806_", "_0813_", "_0818_", "_0819_", "_0830_", "_0836_", "net121", "net132", "net143", "net154",
     "spare_apb_0_low0", "spare_apb_1_low0", "eco2_*",
 ]
 reason = "the fix may change V1, and a V1 via carries an M1 landing pad; the spares' outputs are open, so every spare taken needs new V1 vias. Each added or removed via's M1 pad lies inside the cell pin it lands on, so the M1 mask is unchanged, which flow/check_masks.py checks on the final layout"
@@ -49,10 +49,10 @@ reason = "the fix may change V1, and a V1 via carries an M1 landing pad; the spa
 # Size of the ECO
 # --------------------------------------------------------------------
 
-# Set before the first routed run from the stage's dry run (make
-# DERIVATIVE=3lane ECO=eco2 eco_metal_plan): six spares and two freed
-# cells, and 18 nets to route or cut, which are the change list's 16
-# nets, the two tie nets whose spares were taken (one of which also
+# Set from the stage's dry run of the change list before its routed run
+# (make DERIVATIVE=3lane ECO=eco2 eco_metal_plan): seven spares and two
+# freed cells, and 19 nets to route or cut, which are the change list's
+# 17 nets, the two tie nets whose spares were taken (one of which also
 # takes the freed cells' inputs) and the two nets that lose a freed
 # cell's input, already among the list's
 [[goal]]
@@ -73,7 +73,7 @@ max    = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max    = 18
+max    = 19
 
 # --------------------------------------------------------------------
 # Hand-off views, committed and rebuilt by make handoff
