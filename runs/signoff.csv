@@ -55,6 +55,20 @@ melrose_pxe_3lane,setup_slack_ns,0.034407
 melrose_pxe_3lane,synth_cells,37199
 melrose_pxe_3lane,timed_endpoints,46495
 melrose_pxe_3lane,wire_length_um,352774
+melrose_pxe_3lane_eco2,bench_estimate_cycles,312224
+melrose_pxe_3lane_eco2,cell_area_um2,6783.71
+melrose_pxe_3lane_eco2,core_area_um2,18813.2
+melrose_pxe_3lane_eco2,die_area_um2,19411.1
+melrose_pxe_3lane_eco2,excepted_endpoints,1442
+melrose_pxe_3lane_eco2,exceptions,24
+melrose_pxe_3lane_eco2,hold_slack_ns,0.007128
+melrose_pxe_3lane_eco2,max_delays_ns,18.941
+melrose_pxe_3lane_eco2,period_ns,0.941
+melrose_pxe_3lane_eco2,power_mw,62.3128
+melrose_pxe_3lane_eco2,setup_slack_ns,0.034517
+melrose_pxe_3lane_eco2,synth_cells,37178
+melrose_pxe_3lane_eco2,timed_endpoints,46495
+melrose_pxe_3lane_eco2,wire_length_um,353156
 melrose_pxe_eco1,bench_estimate_cycles,236314
 melrose_pxe_eco1,cell_area_um2,7307.89
 melrose_pxe_eco1,core_area_um2,19598.1
