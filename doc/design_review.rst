@@ -394,9 +394,11 @@ record run r46, and in run r49, the release run of release 1.4's commit
        instance is added, removed or moved, the fill is kept, freed
        inputs are tied and the frozen table keeps the base layers. The
        stage itself is not part of release 1.4.
-     - not covered in this release. The metal-only stage has been neither
-       written nor run, and the job that makes the first metal-only fix
-       must build it and show the base layers kept in its frozen table
+     - not covered in release 1.4. Release 1.5 covers it with ECO 2's
+       metal-only stage (section 6): the frozen check kept the base layers,
+       every instance with its master and place, and the clock tree, with
+       no cell added, removed, moved or resized, in runs r51 and r52 and in
+       the release run r55
    * - D4
      - Spare flops with their clock pins tied low have no clock arrival,
        so the clock check cannot give a figure and fails. The scan check,
@@ -427,3 +429,91 @@ record run r46, and in run r49, the release run of release 1.4's commit
        final netlists in run r46; the project fault
        ``d5_release12_id.patch`` (``ID`` 0x50580002), which the apb run
        catches
+
+6. Review of the metal-only ECO 2
+=================================
+
+Release 1.5 makes the first metal-only fix on the derivative's spare cells
+(specification, section 19). Its plan was checked in one search for faults
+across the changed function, the mapping onto spare cells, the mask budget,
+timing without resizing, the frozen comparison and the bench. Five faults
+were reported. M1, M2, M4 and M5 were shown and the plan changed as each
+fix says. M3 is not a fault of the RTL as built, and its gate-level form
+was taken all the same. The checks in the last column passed in ECO 2's
+record run r52 on commit ``4038023`` and in the release run r55.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 30 19
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - M1
+     - ``apb_pslverr`` and ``apb_prdata`` are combinational from the APB
+       inputs, so the changed cones have about 0.77 ns between the two
+       3.6 ns budgets, not nanoseconds. Two or three x1 RVT spares and their
+       wire could take much of it, and nothing can be resized afterwards.
+     - high
+     - The cones were timed at SS on run r46's layout before the change
+       list was written (+379.7 to +409.3 ps), the new gates join the ends
+       of the cones in front of the ports' final buffers, and their delay
+       was counted against that slack.
+     - ``make eco_cones_start`` in run r50; ``make eco_cones_final`` and
+       the sign-off's slack check at SS in run r52 (+166.4 to +205.2 ps
+       on the cones in the router's timing)
+   * - M2
+     - A new driver of ``apb_prdata[2]`` or ``apb_pslverr`` must route the
+       port net again, and the south pins are on M5, which the fix may not
+       touch. Any net that gains or loses a load with wire on M5 to M7
+       meets the same wall.
+     - high
+     - Port nets keep their drivers and wires, and new logic drives the
+       inputs of the ports' final buffers. A net keeps every wire but the
+       branch to a pin that leaves it, a new branch runs on M2 to M4 to the
+       nearest point of its tree, and a cut or route outside V1 to M4 stops
+       the stage.
+     - the frozen check's ports, pins and layers V4 to M7 (no change) in
+       run r52; the mask check, which holds M1 to its cell pins and V4 to
+       M7 unchanged, and its fault ``eco_via_off_pin``
+   * - M3
+     - Had ``value_error`` checked the written bits at read-only
+       addresses, ``!hit_any || (pwrite && value_error)`` would still raise
+       ``apb_pslverr`` on a write of the value just read. The RTL does not
+       do this, but synthesis need not keep a ``value_error`` net.
+     - medium, not shown
+     - The RTL states the error as ``!hit_any || (apb_pwrite && !read_only
+       && value_error)``, the gate change joins ``!(apb_pwrite &&
+       read_only)`` at the end of the old error's cone, and the bench writes
+       all ones, zero and the value just read to each read-only register
+       and makes misaligned writes at read-only addresses.
+     - bench runs apb, rst_clk and rst_pclk on the RTL and on the
+       synthesized and final netlists, and equivalence of the final
+       netlist with the resynthesized patched RTL, in run r52; the fault
+       ``eco2_derivative_error.patch``
+   * - M4
+     - Each used spare loses pins from its tie net, and freed cells' inputs
+       leave their nets, so the stage touches nets that the change list
+       does not name, and a goal counted from the list alone would fail or
+       be edited after the run.
+     - medium
+     - The ``nets_rerouted`` goal is set from the stage's dry run before
+       routing: the list's nets, each tie net that loses a pin and each net
+       that loses a freed cell's pin. Freed inputs go to a tie net that the
+       fix already cuts, so they add no net.
+     - the frozen goals in run r52 (19 nets rerouted, at most 19 from the
+       dry run, no cell added, removed, moved or resized)
+   * - M5
+     - Every cluster holds only TIELOx1, so a change list that needs a 1 on
+       an AND-type input could only tie it low.
+     - low
+     - The change list names each constant's value. A 0 is the nearest tie
+       net and a 1 the output of a spare inverter whose input stays on its
+       tie net, counted as a used spare and listed as a tie-high net, which
+       the placement check accepts.
+     - not exercised by ECO 2, whose change list has no constant. The
+       stage's rule and the placement check's tie-high rule exist, and the
+       check's tie-high handling was tried only on a DEF edited by hand
+       outside the project

@@ -784,3 +784,74 @@ hold arc then lies within 0.65 ps of flat timing, on the pessimistic side
 (run record of runs r45 and r46). The check does not compare the models'
 combinational arcs, from the APB inputs to ``apb_prdata`` and
 ``apb_pslverr``, with flat timing, so those arcs are not checked.
+
+15. Release 1.5: metal-only ECO 2 on the derivative
+===================================================
+
+Release 1.5 adds ``melrose_pxe_3lane_eco2``, the derivative changed in its
+metal layers alone (specification, section 19). Its views are in
+``handoff/melrose_pxe_3lane_eco2/``, and ``make DERIVATIVE=3lane ECO=eco2
+handoff`` builds them with the GDS, netlist and SPEF into
+``build/melrose_pxe_3lane_eco2/handoff``. Its abstract equals the
+derivative's (outline, 232 signal pins and 34 M7 straps, by the drop-in
+check), so ECO 2 takes the derivative's slot. Its figures come from run
+r52, its record run on commit ``4038023``.
+
+Software sees the derivative's registers and reports with two changes. A
+write to ``ID``, ``STATUS``, ``ESTIMATES`` or ``DROPPED`` completes
+without an error and changes nothing, so a driver can write a register
+block in one loop under an interconnect that turns a slave error into a
+bus abort. ``ID`` reads 0x50580004. Reads, and the errors of unmapped,
+misaligned and out-of-range accesses, are unchanged (interface, section
+4). The six configurations' ``ID`` values are listed below.
+
+============================  =======  =========  =====  ==========  ==============================  ==========================================
+Configuration                 Release  ``LANES``  Guard  ``ID``      Write to a read-only register    Views
+============================  =======  =========  =====  ==========  ==============================  ==========================================
+``melrose_pxe``               1.0      4          no     0x50580001  error                           ``handoff/``
+``melrose_pxe_1200mhz``       1.1      4          no     0x50580001  error                           ``handoff/melrose_pxe_1200mhz/``
+``melrose_pxe_eco1``          1.2      4          yes    0x50580002  error                           ``handoff/melrose_pxe_eco1/``
+``melrose_pxe_1200mhz_eco1``  1.3      4          yes    0x50580002  error                           ``handoff/melrose_pxe_1200mhz_eco1/``
+``melrose_pxe_3lane``         1.4      3          yes    0x50580003  error                           ``handoff/melrose_pxe_3lane/``
+``melrose_pxe_3lane_eco2``    1.5      3          yes    0x50580004  no error, nothing changed       ``handoff/melrose_pxe_3lane_eco2/``
+============================  =======  =========  =====  ==========  ==============================  ==========================================
+
+ECO 2 keeps every mask of the derivative from the wells to M1, and V4 to
+M7, and changes V1, M2, V2, M3, V3 and M4 only. Every cell keeps its
+master and place, the fill and the clock tree stay, and no cell was added,
+removed or resized (frozen check, run r52). The M1 mask is unchanged as
+well, since the fix's V1 vias land inside the cell pins (specification,
+section 19.6). A derivative wafer can therefore take ECO 2 at V1.
+
+The items below differ from the derivative's. Everything else, the
+outline, pins, straps, clocks, port budgets, scan chains, resets and
+programming, is the derivative's (section 14).
+
+=========================  ==============================  ==============================  ==============
+Item                       Derivative (run r46)            ECO 2 (run r52)                 Status
+=========================  ==============================  ==============================  ==============
+``ID``                     0x50580003                      0x50580004                      register
+Read-only write            error                           no error, nothing changed       register
+Masks                      all                             V1, M2, V2, M3, V3 and M4       frozen check
+                                                           changed
+Cells used                 480 spare cells unused          7 spares used (APB), 2 cells    measured
+                                                           freed and tied
+Changed cones, SS          +379.7 to +409.3 ps             +166.4 to +205.2 ps             router's timer
+Setup, func, SS            +34.4 ps                        +34.5 ps                        measured
+Hold, every mode, FF       +7.1 ps                         +7.1 ps                         measured
+Setup, shift and capture   +546.6 and +539.0 ps            +400.2 and +396.8 ps            measured
+Power on the workload      62.31 mW at TT                  62.31 mW at TT                  estimate
+Static drop                0.975% (6.83 mV)                0.975% (6.83 mV)                measured
+Timing models              the derivative's                ECO 2's                         built
+=========================  ==============================  ==============================  ==============
+
+The timing models and stand-alone SDCs are written from ECO 2's layout
+as the derivative's are. The models' earliest clock-to-output of
+``apb_prdata[1]`` at SS comes out 15.40 ps before flat timing, as the
+derivative's does (15.37 ps), on the side that is safe for the SoC's hold
+checks. It is 0.40 ps beyond the view check's 15 ps bound and is waived
+up to 15.5 ps, for that arc alone, in both configurations (section 2).
+The block's paths from the APB inputs to ``apb_pslverr`` and
+``apb_prdata[2:0]`` are about 200 ps longer at SS than the derivative's
+and still fit between the two 3.6 ns budgets, so an SoC that meets the
+derivative's APB budgets meets ECO 2's.

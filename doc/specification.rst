@@ -1966,9 +1966,9 @@ A spare that a fix takes keeps its ``spare_`` name, and the clock, scan
 shift and reset checks leave out ``spare_`` instances by that name. The
 same job must therefore tell the checks which spares it used. A fix larger
 than its region's spares stays a full-layer ECO like ECO 1. The metal-only
-stage has been neither written nor run in this release, and it is left to
+stage has been neither written nor run in release 1.4, and it is left to
 the job that makes the first metal-only fix (design review, section 5,
-item D3).
+item D3). Release 1.5 adds it with ECO 2 (section 19).
 
 18.7 Layout and figures
 -----------------------
@@ -2041,3 +2041,239 @@ taken with each macro at its own view plus the assumed power, so they are
 pessimistic against the assumed 4 mW and 2 mW a macro alone. The last row
 is an estimate, the standard cells of the same run with 4 mW for each SRAM
 and 2 mW for the report buffer.
+
+
+19. Metal-only ECO 2 on the derivative
+======================================
+
+19.1 Configuration
+------------------
+
+ECO 2 changes the derivative's function in its metal layers alone, on the
+derivative's routed layout (run r46's, which ``make DERIVATIVE=3lane``
+rebuilds byte for byte). It is the configuration
+``melrose_pxe_3lane_eco2``, built with ``DERIVATIVE=3lane ECO=eco2``, with
+the derivative's limits (a locked copy), its own build folder and its
+hand-off views in ``handoff/melrose_pxe_3lane_eco2/``. The derivative and
+the four earlier configurations stay as they are.
+
+A write to a read-only register (``ID``, ``STATUS``, ``ESTIMATES`` and
+``DROPPED``) completes without an error and changes nothing, and ``ID``
+reads 0x50580004. Reads are unchanged, and an access to an unmapped or
+misaligned address and a write of an out-of-range value still end in
+error. The RTL patch ``eco/eco2_rtl.patch``, applied after the
+derivative's patches, states the error as ``!hit_any || (apb_pwrite &&
+!read_only && value_error)`` and keeps ``write_ok`` clear of read-only
+addresses with its own ``!read_only`` term, so no register, configuration
+transfer or pending bit sees such a write. Only ``apb_pslverr`` and bits 0
+to 2 of ``apb_prdata`` change at the ports. The model has no register
+map, so ECO 2 has no model patch, and the bench patch
+``eco/eco2_tb.patch`` holds the new cases (verification plan, section 11).
+
+At gate level the new error is the old one with ``!(apb_pwrite &&
+read_only)`` joined at the end of its cone. ``ID`` bits 0 and 1 turn from
+1 to 0, so each takes the old bit with the ID select (``apb_paddr`` equal
+to 0) masked off, and bit 2 turns from 0 to 1, so it takes the old bit
+ORed with the ID select while a read is answered.
+
+19.2 Timing before the change list
+----------------------------------
+
+The changed cones run combinationally from the APB inputs to
+``apb_pslverr`` and ``apb_prdata``, between the 3.6 ns input and output
+budgets at 8 ns, which leaves about 0.77 ns less uncertainty. They were
+timed at SS on run r46's layout with its parasitics before the change list
+was written (``make DERIVATIVE=3lane ECO=eco2 eco_cones_start``, run r50).
+
+=================  ======================  ==========
+Output             Worst start             Slack, SS
+=================  ======================  ==========
+``apb_pslverr``    ``apb_paddr[11]``       +409.3 ps
+``apb_prdata[0]``  ``apb_paddr[11]``       +385.6 ps
+``apb_prdata[1]``  ``apb_paddr[11]``       +379.7 ps
+``apb_prdata[2]``  ``apb_paddr[11]``       +407.5 ps
+=================  ======================  ==========
+
+Every output had over 370 ps, so the new gates join the ends of the cones,
+in front of the ports' final buffers, where each adds one or two RVT gates
+and the wire to the APB spares.
+
+19.3 Change list
+----------------
+
+The change list ``eco/eco2_changes.toml`` was written from the RTL
+difference. It names each new gate by function, each input by the pin
+that drives its net in the start layout, and each final-buffer input that
+moves to a new net. The nets were found by query on the start layout: a
+simulation of the derivative's APB cones over every ``apb_paddr`` value
+found the ID select on ``_1106_/Y``, ``read_only`` on ``_1113_/Y``, the
+read enable on ``_1119_/Y`` and the inverse of ``apb_pwrite`` on
+``_1118_/Y``. The table gives the list with the spare
+that the stage took for each gate.
+
+=======================  ========  ======================================  ===========================  ==================
+Gate                     Function  Inputs                                  Spare                        Drives
+=======================  ========  ======================================  ===========================  ==================
+``write``                INV       A: inverse of ``apb_pwrite``            ``spare_apb_0_invx2_1``      ``error``
+                                   (``_1118_/Y``)
+``error_inverse``        INV       A: old error (``_1320_/Y``)             ``spare_apb_1_invx2_0``      ``error``
+``error``                AOI21     A1: ``write``, A2: ``read_only``        ``spare_apb_0_aoi21x1_0``    ``output154/A``
+                                   (``_1113_/Y``), B: ``error_inverse``                                 (``apb_pslverr``)
+``read_data_0``          NOR2      A: ``_1130_/Y``, B: ID select           ``spare_apb_0_nor2x1_1``     ``output121/A``
+                                   (``_1106_/Y``)                                                       (``apb_prdata[0]``)
+``read_data_1``          NOR2      A: ``_1137_/Y``, B: ID select           ``spare_apb_0_nor2x1_0``     ``output132/A``
+                                                                                                        (``apb_prdata[1]``)
+``read_data_2_inverse``  AOI21     A1: read enable (``_1119_/Y``),         ``spare_apb_1_aoi21x1_0``    ``read_data_2``
+                                   A2: ID select, B: old bit
+                                   (``_1148_/Y``)
+``read_data_2``          INV       A: ``read_data_2_inverse``              ``spare_apb_0_invx2_0``      ``output143/A``
+                                                                                                        (``apb_prdata[2]``)
+=======================  ========  ======================================  ===========================  ==================
+
+The NOR2s of bits 0 and 1 read the OR5 that the old inverters ``_1131_``
+and ``_1138_`` read, so they take those inverters' place, and the
+inverters are left without a load. No pin of the change is constant.
+
+``apb_pwrite`` is taken from its inverse through a spare inverter, not
+from its input buffer ``input47``. That buffer is a weak hold buffer
+(``HB1xp67``), and in the first layout (run r51), where the AOI21 read
+its net directly, the 25 um branch to the APB spares made the port's hold
+arc in the timing model 22.05 ps more pessimistic than flat timing at SS,
+beyond the view check's 15 ps. With the branch on ``_1118_``'s output the
+gap is the derivative's again.
+
+19.4 Metal-only stage
+---------------------
+
+The stage ``flow/eco_metal.py`` works on the DEF of the derivative's final
+layout, and routes with the router in scratch sessions
+(``flow/eco_route.tcl``). Its rules are these:
+
+1. Each new gate is the nearest free ``spare_`` instance of its function to
+   its loads in the APB region, then in the nearest other region. The
+   gates that drive fixed pins are placed first.
+2. A used spare's inputs leave its cluster's tie net for the list's nets,
+   and its output drives a new net. Each final buffer keeps its output
+   and port net, and only its input moves to the new net.
+3. A cell that the change leaves without a load has its inputs moved to
+   the nearest tie net that the fix already cuts, so that it neither
+   toggles nor loads the old net and no further net is touched. A 0 would
+   be the nearest tie net, and a 1 the output of a spare inverter whose
+   input stays on its tie net.
+4. No instance is added, removed, moved or resized, and the fill and the
+   clock tree stay. A net that loses a pin loses only the branch that
+   reached it: wires with one live neighbour and vias with nothing left on
+   one of their layers, back from the pin. A net left with one pin keeps
+   no wire, since a lone via on its driver breaks the minimum area rule.
+   A cut that would take a shape outside V1 to M4 stops the stage.
+5. Each net that gains a pin is routed on M2 to M4 in a scratch session
+   read from the patched DEF, in which every other net is a special net
+   with its wires as fixed shapes, so the router can neither move nor rip
+   up any of them. The nets without wires go first, together. A net that
+   keeps wires is routed alone, and the stage takes only the shortest run
+   of new wire from each new pin to the net's old tree or an old pin, and
+   keeps every old wire, since the router moves some of a regular net's
+   own wires to make way. Each session must end with no router marker and
+   no antenna violation.
+6. The routed wires are spliced into the patched DEF, which is read back
+   into a database. Finishing checks it, writes the final views and
+   extracts, and nothing repairs timing on it.
+
+The stage writes the list of used spares and freed cells
+(``metal_list.toml``), which the placement check reads. Its dry run
+(``make DERIVATIVE=3lane ECO=eco2 eco_metal_plan``) chose the spares and
+freed cells and counted 19 nets to route or cut before any routing: the
+list's 17 nets and the two tie nets whose spares were taken. The nets that
+lose a freed cell's input are among the list's, and the freed cells' tie
+net is one of the two. That count is the ``nets_rerouted`` goal of the
+frozen table.
+
+19.5 Spares used and cells freed
+--------------------------------
+
+Seven spares were used, all in the APB region, and two cells were freed.
+
+==========  =========  =====  =====  ====  =======================
+Region      Cluster    INV    AOI21  NOR2  Tie net cut
+==========  =========  =====  =====  ====  =======================
+APB         0          2      1      2     ``spare_apb_0_low0``
+APB         1          1      1      0     ``spare_apb_1_low0``
+==========  =========  =====  =====  ====  =======================
+
+The freed cells are ``_1131_`` and ``_1138_`` (``INVx1_ASAP7_75t_SL``),
+whose inputs went to ``spare_apb_0_low0``. The APB clusters lie 15 to 25 um
+east of the ports' final buffers, so the new nets are long for their
+function (about 390 um of new wire in all, most of it on M3 and M4). The
+second AOI21 and the third inverter came from cluster 1, since cluster 0
+holds one AOI21 and two inverters. No spare flop
+was used, so the clock, scan shift and reset checks still leave out every
+``spare_`` instance, and their counts equal the derivative's.
+
+19.6 Masks
+----------
+
+The fix changed V1, M2, V2, M3, V3 and M4, and no other layer. It added
+24 V1 vias and removed 19, added 68 V2 vias and removed 11, added 249 V3
+vias, and added 36, 158 and 125 wire segments on M2, M3 and M4 (6, 149
+and 234 um) while removing 10 on M2 and 5 on M3. Every V1 via carries an
+M1 landing pad, and all 43 pads that were added or removed lie inside the
+cell pins that they land on, so the M1 mask is unchanged. The spares' outputs were
+open in the derivative, so every spare taken needs new V1 vias.
+
+The sign-off's frozen check compares M1 by its shapes, vias' pads
+included, and counted 19 changes on the nets whose V1 vias changed. The frozen table
+lists those nets under ``except`` with that reason. The project's mask
+check (``make check_masks``) stands behind it. It holds the cells and
+special nets to the derivative's, every shape on V4 to M7 to the
+derivative's, and every M1 shape added or removed to the inside of a cell
+pin, and it fails on a via moved 36 nm off its pin (fault
+``eco_via_off_pin``). So every mask from the base layers to M1, and V4 to
+M7, is the derivative's, and a wafer of ECO 2 needs new masks for V1 to M4
+only.
+
+19.7 Layout and figures
+-----------------------
+
+The picture shows the changed area as routed: the final buffers whose
+inputs moved in blue, the freed inverters in violet, the used spares in
+orange, the new wires on M2, M3 and M4 in blue, green and red, and the
+kept wires of the touched nets in grey.
+
+.. figure:: eco_area_3lane_eco2.png
+
+   Changed area of ECO 2, about 28 by 21 um around the APB block's port
+   buffers and its spares (``make DERIVATIVE=3lane ECO=eco2 eco_picture``)
+
+The main figures of ECO 2's record run r52 (commit ``4038023``) are
+listed below beside the derivative's (run r46). Run r52 passed every
+check of the sign-off, 31 in all, with antenna and levels not applicable
+and the record written in that run, and every own check.
+
+=================================  ======================  ======================
+Figure                             Derivative (r46)        ECO 2 (r52)
+=================================  ======================  ======================
+``ID``                             0x50580003              0x50580004
+Cells added, removed, moved,       -                       0, 0, 0, 0
+resized
+Nets rerouted (goal)               -                       19 (at most 19)
+Spares used, cells freed           0, 0                    7, 2
+Setup, func, SS                    +34.4 ps                +34.5 ps
+Setup, func, TT and FF             +195.0 and +241.8 ps    +194.9 and +242.4 ps
+Hold, every mode, FF               +7.1 ps                 +7.1 ps
+Setup, shift and capture, SS       +546.6 and +539.0 ps    +400.2 and +396.8 ps
+Changed cones, SS (flow's timer)   +379.7 to +409.3 ps     +166.4 to +205.2 ps
+``clk`` insertion delay and skew   306.2 and 53.3 ps       306.2 and 53.3 ps
+Wire length                        352,774 um              353,156 um
+Static drop                        0.975% (6.83 mV)        0.975% (6.83 mV)
+Power on the workload, TT          62.31 mW                62.31 mW
+Final netlist to RTL               139 of 23,049 points    141 of 23,049 points
+                                   on random runs          on random runs
+=================================  ======================  ======================
+
+The shift and capture figures are the worst setup of those modes at SS,
+which in ECO 2 is the path from ``apb_paddr`` through the changed cone to
+``apb_prdata[2]`` and, in capture, from ``presetn`` to ``apb_pslverr``.
+Every figure of the clock tree, drop and power stays within rounding of
+the derivative's, since no cell changed and the new wire is 390 um of
+353,156 um.
+

@@ -545,3 +545,118 @@ The following points were found or left open.
   covers a fix on the spares (design review, section 5, item D3).
 * The view check does not compare the timing models' combinational arcs
   with flat timing (integration notes, section 14).
+
+11. Release 1.5 (ECO 2 on the derivative)
+=========================================
+
+11.1 Testbench
+--------------
+
+ECO 2, ``melrose_pxe_3lane_eco2``, runs the derivative's testbench with
+one bench patch more, ``eco/eco2_tb.patch``, applied after the
+derivative's patches and the RTL patch ``eco/eco2_rtl.patch``. The model
+has no register map, so its tests and the cases are the derivative's. The
+patch expects ``ID`` 0x50580004 and turns the derivative's read-only write
+cases into writes that complete without an error and change nothing. The
+twelve runs keep their names, and the new cases are listed below.
+
+============  ===================================================================
+Run           New cases
+============  ===================================================================
+apb           all ones, zero and the value just read written to ``ID``,
+              ``STATUS``, ``ESTIMATES`` and ``DROPPED`` while idle (with
+              ``ESTIMATES`` at 2 and ``DROPPED`` at 1), during a slowed load and
+              during the estimate after it, each followed by a read of all ten
+              registers; the reports and counters come out unchanged
+apb           misaligned writes at read-only addresses (0x001, 0x003, 0x022,
+              0x025, 0x02B) and writes at each read-only address with one of
+              bits 6 to 11 set, each ending in error
+apb           a read-only write, then an ``EARLY_GUARD`` write, then a symbol
+              three ``pclk`` edges later, which must use the new G, so that a
+              read-only write that started a configuration transfer is seen
+rst_clk       four ``rst_n`` pulses alone, each followed by a read-only write in
+              the first ``pclk`` cycle, then the configuration and counters
+              read back and a symbol on the standing configuration
+rst_pclk      the same after four ``presetn`` pulses alone
+============  ===================================================================
+
+Continuous integration runs the lock, design and bench checks on ECO 2's
+RTL, the model's tests on its patched sources, its synthesis with the
+equivalence proof, and the early sign-off run on the synthesized netlist
+(``make ci-eco-3lane-eco2``). Coverage, mutants and the bench on the
+synthesized and final netlists run in the whole sign-off.
+
+11.2 Results
+------------
+
+The results of ECO 2's record run r52 are listed below. The function
+checks run alone on the working tree before the first layout gave the same
+bench, coverage and mutant figures.
+
+==================================  ==============================================================
+Check                               Result, run r52
+==================================  ==============================================================
+Bench on the RTL                    twelve runs pass, 16.3 s of simulation against 40 s
+``FIGURE estimate_cycles``          312,224 cycles, at most 330,000
+Bench on the synthesized netlist    twelve runs pass, each from four start states
+Bench on the final netlist          the same
+Coverage                            98.8% of lines (1,130 of 1,144) and 98.6% of branches (484 of
+                                    491)
+Mutants                             27 of 30, control mutants 20 of 20, the derivative's three
+                                    survivors
+Final netlist to synthesized        proved, with ``scan_en`` and ``test_mode`` at 0
+Final netlist to RTL                proved but for 141 of 23,049 compare points, which 64 random
+                                    runs of 20,000 cycles found equal
+Project faults                      12 of 12 caught (section 11.3)
+==================================  ==============================================================
+
+No drawn mutant falls on the two changed lines of ``pxe_apb.sv``, so the
+mutant figures say nothing of them. The derivative's error rule is planted
+as a fault instead, and a hand-made change that left ``!read_only`` out of
+``write_ok`` was caught by the apb run's transfer case in the simulator
+only, not in the sign-off's Verilator runs. That case has one ``pclk``
+edge of margin each way: the RTL passes from two edges, the faulty
+``write_ok`` fails up to four, and the bench waits three, so a change of
+the handshake's timing would need the case set again. "Nothing changed"
+is judged at the ports, from register reads, counters, reports and the
+transfer's timing.
+
+11.3 Faults
+-----------
+
+ECO 2's sign-off configuration plants the twelve faults below, and run r52
+caught all twelve. The first six are the derivative's own-check faults on
+ECO 2's build.
+
+========================  ================================================  ==========================
+Fault                     Damage                                            Caught by
+========================  ================================================  ==========================
+pathfile_flop_outside     one path file flop moved out of its region        placement check
+macro_clock_off_balance   clock wire of one SRAM 50 times as long           clock check
+scan_link_cut             scan input of one flop tied to 0                  scan shift check
+control_reset_dropped     reset of the register before ``rpt_valid``        four-state reset check
+                          removed
+spare_flop_clocked        clock pin of one spare flop on a clock net        placement check, spares
+spare_flop_chained        one spare flop put into chain 0                   placement check, chains
+used_spare_left_tied      an input of a used spare put back on its tie      placement check with the
+                          net                                               stage's list
+unused_spare_untied       an input of an unused spare moved to a logic net  placement check with the
+                                                                            stage's list
+eco_via_off_pin           one of the fix's V1 vias moved 36 nm off its      mask check, M1
+                          pin
+eco2_derivative_error     the derivative's error rule in the patched APB    bench runs apb, rst_clk and
+                          block                                             rst_pclk
+eco2_release14_id         ``ID`` 0x50580003 in the patched APB block        all twelve bench runs
+dropin_pin_moved          one pin of ECO 2's LEF moved                      drop-in check
+========================  ================================================  ==========================
+
+The following points were found or left open.
+
+* The constant rule of the stage, a 1 from a spare inverter on a tie net,
+  is not exercised, since ECO 2 needs no constant. The placement check's
+  rule for such a net was tried only on a DEF edited by hand.
+* The stage's spare choice is greedy, gate by gate, so the third inverter
+  came from the second APB cluster about 9 um further away.
+* The clock, scan shift and reset checks leave out every ``spare_``
+  instance by name. That is right for ECO 2, which uses no spare flop, but
+  a fix that uses one must tell those checks.
