@@ -37,7 +37,12 @@ its first whole sign-off, which failed only the record. Run r46 repeated
 it with ``--record`` (run record of runs r45 and r46). Runs r47 (release
 1.0, then ECO 1 as r47e), r48 (the grade, then its ECO as r48e) and r49
 (the derivative) are the release runs of release 1.4's release commit
-``cc8d21c``. The WNS and hold of run r18 are the flow's own timer after the
+``cc8d21c``. Runs r50 to r52 built and signed off ECO 2
+(``melrose_pxe_3lane_eco2``, 941 ps), metal-only on the derivative's
+routed layout: run r50 was its first layout from the working tree, run
+r51 its first sign-off, whose view check failed, and run r52 its record
+run (run record of runs r50 to r52). ECO 2 has no repair stage, so the
+WNS and hold of runs r50 to r52 are finishing's. The WNS and hold of run r18 are the flow's own timer after the
 repair stage, and no ECO run has a global route of its own, so overflow
 does not apply. Slack is at
 the SS corner for ``clk`` in mode ``func``, with the SDC's derates and
@@ -113,4 +118,7 @@ r47e  cc8d21c  release PASS    +64.0   0       +3.2     -         0         7,30
 r48   cc8d21c  release PASS    +27.1   0       +6.4     0         0         7,312 cells   49,270
 r48e  cc8d21c  release PASS    +25.7   0       +2.8     -         0         7,387 cells   49,934
 r49   cc8d21c  release PASS    +34.4   0       +7.1     0         0         6,784 cells   44,991
+r50   39e928c  ECO finished    -       0       -        -         0         6,784 cells   44,991
+r51   7fd9353  sign-off PASS   +34.5   0       +7.1     -         0         6,784 cells   44,991
+r52   4038023  sign-off PASS   +34.5   0       +7.1     -         0         6,784 cells   44,991
 ====  =======  ==============  ======  ======  =======  ========  ========  ============  ======
