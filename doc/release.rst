@@ -683,3 +683,127 @@ limitations that are its own.
   paths, the derivative fits 17 ports in 5 ms, against about 22 for the
   four-lane builds. It has an abstract of its own and does not fit
   release 1.0's slot.
+
+9. Release 1.5
+==============
+
+Release 1.5 adds ECO 2, ``melrose_pxe_3lane_eco2``: the three-lane
+derivative changed in its metal layers alone, on its routed layout. A
+write to ``ID``, ``STATUS``, ``ESTIMATES`` or ``DROPPED`` completes
+without an error and changes nothing, and ``ID`` reads 0x50580004.
+Reads and every other error are the derivative's. The new logic is seven
+of the derivative's spare cells in the APB region, two cells left without
+a load have their inputs tied, and only V1, M2, V2, M3, V3 and M4 change.
+No instance is added, removed, moved or resized, so a wafer of the
+derivative can take the change from V1 up. ECO 2 keeps the derivative's
+abstract and slot. The five earlier configurations keep their RTL,
+constraints, layouts and hand-off views.
+
+The six configurations, the make options that select each one and the
+``ID`` that each reads are listed below.
+
+==============================  =======  ==================================  ==========  =============================
+Configuration                   Release  Make options                        ``ID``      Write to a read-only register
+==============================  =======  ==================================  ==========  =============================
+``melrose_pxe``                 1.0      none                                0x50580001  error
+``melrose_pxe_1200mhz``         1.1      ``GRADE=1200mhz``                   0x50580001  error
+``melrose_pxe_eco1``            1.2      ``ECO=eco1``                        0x50580002  error
+``melrose_pxe_1200mhz_eco1``    1.3      ``GRADE=1200mhz ECO=eco1``          0x50580002  error
+``melrose_pxe_3lane``           1.4      ``DERIVATIVE=3lane``                0x50580003  error
+``melrose_pxe_3lane_eco2``      1.5      ``DERIVATIVE=3lane ECO=eco2``       0x50580004  no error, nothing changed
+==============================  =======  ==================================  ==========  =============================
+
+9.1 Contents
+------------
+
+The release adds the files below to those of sections 2, 5.1, 6.1, 7.1
+and 8.1.
+
+====================================================  ======================================================
+File                                                  Content
+====================================================  ======================================================
+``eco/eco2_rtl.patch``, ``eco/eco2_tb.patch``         the RTL change and the bench's new cases, applied
+                                                      after the derivative's patches to a copy in
+                                                      ``build/melrose_pxe_3lane_eco2/src``
+``eco/eco2_changes.toml``                             the change list, written by hand from the RTL
+                                                      difference
+``designs/melrose_pxe_3lane_eco2.json``               ECO 2's design description
+``flow/eco_eco2.mk``, ``flow/eco_metal.mk``           ECO 2's settings, and the metal-only stage's rules
+``flow/eco_metal.py``, ``flow/defwires.py``           the metal-only stage: spare choice, connections, cut
+                                                      branches, routing among held nets and the splice
+``flow/eco_route.tcl``, ``flow/def_to_db.tcl``        the scratch routing session, and the spliced DEF
+                                                      read into a database
+``flow/eco_cones.tcl``                                the slack of the changed cones
+``flow/check_masks.py``                               the mask check
+``flow/eco_picture.py``                               the changed area's picture
+``flow/check_layout.py``                              the stage's list of used spares and freed cells
+``flow/check_views.py``, ``flow/check_views.tcl``     register paths searched directly, every register arc
+                                                      required, and a waiver for one arc
+``signoff/melrose_pxe_3lane_eco2.toml``               ECO 2's sign-off configuration and its limits
+``signoff/melrose_pxe_3lane_eco2.limits.toml``
+``tests/faults/eco_list_spare.py``,                   the faults of the placement check with the stage's
+``tests/faults/shift_eco_via.py``                     list, and of the mask check
+``tests/faults/eco2_derivative_error.patch``,         the RTL faults of the change
+``tests/faults/eco2_release14_id.patch``
+``handoff/melrose_pxe_3lane_eco2/``                   LEF abstract, timing models at SS, TT and FF, and
+                                                      stand-alone SDCs of func, shift and capture
+``doc/eco_area_3lane_eco2.png``                       the changed area as routed
+``runs/signoff.csv``                                  sign-off record, with run r52's rows for ECO 2
+====================================================  ======================================================
+
+``make signoff DERIVATIVE=3lane`` goes on from the derivative to ECO 2,
+whose run adds the mask check and the timing of the changed cones to the
+own checks. CI gained the part ``ci-eco-3lane-eco2``: the function checks
+on ECO 2's RTL, the model's tests on its patched sources, its synthesis
+with the equivalence proof, and the early sign-off run on its netlist.
+
+9.2 Sign-off record
+-------------------
+
+Run r52 is ECO 2's record run, ``make signoff DERIVATIVE=3lane ECO=eco2
+SIGNOFF_FLAGS=--record`` on commit ``4038023`` (run record of runs r50 to
+r52). Its main figures are listed below.
+
+=======================================  ================================
+Figure                                   Run r52
+=======================================  ================================
+Setup slack, func, SS                    +34.5 ps at 941 ps
+Hold slack, every mode, FF               +7.1 ps
+Setup slack, shift and capture, SS       +400.2 ps and +396.8 ps
+Changed cones, SS                        +166.4 to +205.2 ps
+Cells added, removed, moved, resized     0
+Nets rerouted                            19, at most 19
+Spares used, cells freed                 7, 2
+Static IR drop                           0.975% (6.83 mV), limit 1.09%
+Power on the workload                    62.3 mW
+Project faults caught                    12 of 12
+=======================================  ================================
+
+9.3 Known limitations
+---------------------
+
+The derivative's limitations of section 8.3 hold for ECO 2, apart from
+the metal-only stage, which this release adds. Its own are these:
+
+* The sign-off's frozen check counts a V1 via's M1 landing pad as an M1
+  shape, so the 19 changes on the nets whose V1 vias the fix changed are
+  listed under ``except``, with the mask check as the evidence that the
+  M1 mask is unchanged.
+* The view check now compares every register arc of the models. The
+  earliest clock-to-output of ``apb_prdata[1]`` at SS is 15.37 ps
+  (derivative) and 15.40 ps (ECO 2) before flat timing, beyond the 15 ps
+  bound on the side that is safe for the SoC's hold, and is waived up to
+  15.5 ps in those two configurations. The derivative's views are the
+  ones released in 1.4, which the earlier check did not compare on that
+  arc.
+* The APB spares lie 15 to 25 um from the ports' final buffers, so the
+  fix added about 390 um of wire and about 200 ps to the changed cones
+  at SS. The spares are RVT.
+* The stage's rule for a constant 1 (a spare inverter on a tie net) was
+  not exercised, since the change needs no constant.
+* The clock, scan shift and reset checks leave out every ``spare_``
+  instance by name, which holds because ECO 2 uses no spare flop.
+* No drawn mutant falls on the two changed RTL lines. The derivative's
+  error rule is planted as a fault instead, and a ``write_ok`` without
+  ``!read_only`` is caught by the bench's transfer case, which has one
+  ``pclk`` edge of margin each way.
