@@ -102,3 +102,12 @@ $(ECO_AREA_PICTURE): $(FINAL_DIR)/$(DESIGN).def $(ECO_METAL_PLAN) flow/eco_pictu
 
 $(ECO_AREA_DOC): $(ECO_AREA_PICTURE)
 	convert $< -resize 900x -colors 32 PNG8:$@
+
+# --------------------------------------------------------------------
+# Sign-off inputs
+# --------------------------------------------------------------------
+
+# The stage needs neither the patched sources nor their synthesis, but
+# the sign-off reads both: the design description's RTL and bench, and
+# the resynthesized netlist that its equivalence check compares with
+layout: $(SYNTH_DIR)/$(DESIGN).v
