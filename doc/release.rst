@@ -756,6 +756,8 @@ whose run adds the mask check and the timing of the changed cones to the
 own checks. CI gained the part ``ci-eco-3lane-eco2``: the function checks
 on ECO 2's RTL, the model's tests on its patched sources, its synthesis
 with the equivalence proof, and the early sign-off run on its netlist.
+CI with that part took 4 minutes 40 seconds on commit ``2dbe15a`` from a
+clean clone, all seven parts passing.
 
 9.2 Sign-off record
 -------------------
@@ -778,6 +780,30 @@ Static IR drop                           0.975% (6.83 mV), limit 1.09%
 Power on the workload                    62.3 mW
 Project faults caught                    12 of 12
 =======================================  ================================
+
+Release 1.5 is commit ``61fe5dd``. It was built from three clean
+checkouts with the release bars, side by side (run record of runs r53 to
+r55). The results are listed below.
+
+==========================================  ======  =================================  =======
+Command                                     Run     Verdict                            Minutes
+==========================================  ======  =================================  =======
+``make signoff SIGNOFF_FLAGS=--release``    r53     release 1.0: PASS, 31 checks       56
+                                            r53e    ECO 1: PASS, 32 checks
+``make signoff GRADE=1200mhz``              r54     grade: PASS, 31 checks             52
+``SIGNOFF_FLAGS=--release``                 r54e    grade's ECO: PASS, 32 checks
+``make signoff DERIVATIVE=3lane``           r55     derivative: PASS, 31 checks        55
+``SIGNOFF_FLAGS=--release``                 r55e    ECO 2: PASS, 32 checks
+==========================================  ======  =================================  =======
+
+Every record check was equal to the recorded runs r06, r20, r15, r29, r46
+and r52, every committed view was rebuilt byte for byte, and every own
+check, hand-off check, risk-path report, drop-in check and ECO 2's mask
+check passed. The final DEFs of release 1.0, the grade, the derivative and
+ECO 2 equal the working builds' byte for byte. A first attempt on the
+commit before was stopped: three sign-offs at their heaviest ran the
+machine out of memory, and ECO 2's sources and synthesis had not been
+built in a clean checkout, which commit ``61fe5dd`` mends.
 
 9.3 Known limitations
 ---------------------

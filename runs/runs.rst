@@ -42,7 +42,10 @@ it with ``--record`` (run record of runs r45 and r46). Runs r47 (release
 routed layout: run r50 was its first layout from the working tree, run
 r51 its first sign-off, whose view check failed, and run r52 its record
 run (run record of runs r50 to r52). ECO 2 has no repair stage, so the
-WNS and hold of runs r50 to r52 are finishing's. The WNS and hold of run r18 are the flow's own timer after the
+WNS and hold of runs r50 to r52 are finishing's. Runs r53 (release 1.0,
+then ECO 1 as r53e), r54 (the grade, then its ECO as r54e) and r55 (the
+derivative, then ECO 2 as r55e) are the release runs of release 1.5's
+release commit ``61fe5dd``. The WNS and hold of run r18 are the flow's own timer after the
 repair stage, and no ECO run has a global route of its own, so overflow
 does not apply. Slack is at
 the SS corner for ``clk`` in mode ``func``, with the SDC's derates and
@@ -121,4 +124,10 @@ r49   cc8d21c  release PASS    +34.4   0       +7.1     0         0         6,78
 r50   39e928c  ECO finished    -       0       -        -         0         6,784 cells   44,991
 r51   7fd9353  sign-off PASS   +34.5   0       +7.1     -         0         6,784 cells   44,991
 r52   4038023  sign-off PASS   +34.5   0       +7.1     -         0         6,784 cells   44,991
+r53   61fe5dd  release PASS    +64.0   0       +6.0     0         0         7,242 cells   48,424
+r53e  61fe5dd  release PASS    +64.0   0       +3.2     -         0         7,308 cells   48,963
+r54   61fe5dd  release PASS    +27.1   0       +6.4     0         0         7,312 cells   49,270
+r54e  61fe5dd  release PASS    +25.7   0       +2.8     -         0         7,387 cells   49,934
+r55   61fe5dd  release PASS    +34.4   0       +7.1     0         0         6,784 cells   44,991
+r55e  61fe5dd  release PASS    +34.5   0       +7.1     -         0         6,784 cells   44,991
 ====  =======  ==============  ======  ======  =======  ========  ========  ============  ======

@@ -66,16 +66,15 @@ marked own check come from the project's scripts in the same run.
 
 ## Closed and open
 
-All six configurations are signed off. ECO 2's record run r52 on
-commit `4038023` ended in SIGNOFF PASS with every own check passing,
-and ECO 2 is part of release 1.5. Release 1.4, commit `cc8d21c`, was
-built from clean checkouts with the release bars: runs r47 (release
-1.0, then ECO 1), r48 (the grade, then its ECO) and r49 (the derivative)
-ended in SIGNOFF PASS for each configuration with every record check
-equal to runs r06, r20, r15, r29 and r46, rebuilt every committed view
-byte for byte, and passed every own check, hand-off check, risk-path
-report and drop-in check. The earlier release runs r17, r21 to r24 and
-r30 to r33 did the same for releases 1.1 to 1.3.
+All six configurations are signed off. Release 1.5, commit `61fe5dd`,
+was built from clean checkouts with the release bars: runs r53 (release
+1.0, then ECO 1), r54 (the grade, then its ECO) and r55 (the derivative,
+then ECO 2) ended in SIGNOFF PASS for each configuration with every
+record check equal to runs r06, r20, r15, r29, r46 and r52, rebuilt every
+committed view byte for byte, and passed every own check, hand-off check,
+risk-path report, drop-in check and ECO 2's mask check. The earlier
+release runs r17, r21 to r24, r30 to r33 and r47 to r49 did the same for
+releases 1.1 to 1.4.
 
 The [release notes](doc/release.rst) list each release's contents, its
 sign-off record and its known limitations in full. The main limitations
@@ -149,8 +148,8 @@ and mutant checks of the sign-off. The parts run side by side:
   placement and spare checks and the early sign-off run;
 * ECO 2 (`ci-eco-3lane-eco2`): as for each ECO.
 
-On 15 cores `.ci/run` took 4 minutes 50 seconds on commit `36f70bf`
-from a clean clone with an empty home folder, all six parts passing,
+On 15 cores `.ci/run` took 4 minutes 40 seconds on commit `2dbe15a`
+from a clean clone with an empty home folder, all seven parts passing,
 against a budget of 20 minutes.
 
 ## Tools
