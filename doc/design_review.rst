@@ -440,7 +440,8 @@ timing without resizing, the frozen comparison and the bench. Five faults
 were reported. M1, M2, M4 and M5 were shown and the plan changed as each
 fix says. M3 is not a fault of the RTL as built, and its gate-level form
 was taken all the same. The checks in the last column passed in ECO 2's
-record run r52 on commit ``4038023`` and in the release run r55.
+record run r52 on commit ``4038023`` and in run r55, the release run of
+release 1.5's commit ``61fe5dd``.
 
 .. list-table::
    :header-rows: 1

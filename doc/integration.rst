@@ -795,7 +795,9 @@ handoff`` builds them with the GDS, netlist and SPEF into
 ``build/melrose_pxe_3lane_eco2/handoff``. Its abstract equals the
 derivative's (outline, 232 signal pins and 34 M7 straps, by the drop-in
 check), so ECO 2 takes the derivative's slot. Its figures come from run
-r52, its record run on commit ``4038023``.
+r52, its record run on commit ``4038023``. Release 1.5 is commit
+``61fe5dd``, whose release run r55 rebuilt the derivative and ECO 2 and
+their views from a clean checkout with every record figure equal.
 
 Software sees the derivative's registers and reports with two changes. A
 write to ``ID``, ``STATUS``, ``ESTIMATES`` or ``DROPPED`` completes

@@ -176,6 +176,8 @@ after either reset included. A misaligned write next to a read-only
 register, such as one at 0x001 or 0x022, addresses no register and ends in
 error in every configuration, as does a write to an unmapped address and
 one of an out-of-range value. Reads differ only in ``ID`` and at 0x018.
+ECO 2 is release 1.5, commit ``61fe5dd``, signed off in its record run r52
+and its release run r55.
 
 5. Report word
 ==============

@@ -2245,7 +2245,9 @@ kept wires of the touched nets in grey.
    buffers and its spares (``make DERIVATIVE=3lane ECO=eco2 eco_picture``)
 
 The main figures of ECO 2's record run r52 (commit ``4038023``) are
-listed below beside the derivative's (run r46). Run r52 passed every
+listed below beside the derivative's (run r46). Release 1.5, commit
+``61fe5dd``, rebuilt both from a clean checkout in its release run r55
+with every record figure equal. Run r52 passed every
 check of the sign-off, 31 in all, with antenna and levels not applicable
 and the record written in that run, and every own check.
 
