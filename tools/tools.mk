@@ -24,7 +24,7 @@ export PNR_HOOKS = $(CURDIR)/tools/pnr_hooks.tcl
 
 # The checker refuses a path through a link and inputs in its working
 # folder, so it runs in the real folder with its inputs one level down
-EQUIV_DIR    = $(realpath build)$(if $(DERIVATIVE)$(GRADE)$(ECO),/$(CONFIG))/flow/eqcheck
+EQUIV_DIR    = $(realpath build)$(if $(DERIVATIVE)$(POWER)$(GRADE)$(ECO),/$(CONFIG))/flow/eqcheck
 EQUIV_LIBS   = $(foreach vt,LVT SLVT,$(foreach group,AO_$(vt)_SS_nldm_211120.lib.gz INVBUF_$(vt)_SS_nldm_220122.lib.gz \
                  OA_$(vt)_SS_nldm_211120.lib.gz SIMPLE_$(vt)_SS_nldm_211120.lib.gz SEQ_$(vt)_SS_nldm_220123.lib, \
                  $(LIB_DIR)/asap7sc7p5t_$(group))) \
