@@ -15,13 +15,17 @@ include flow/settings.mk
 # its ECOs are metal-only ones on its routed layout (DERIVATIVE=3lane
 # ECO=eco2).
 DERIVATIVE  ?=
+POWER       ?=
 GRADE       ?=
 ECO         ?=
-ECOS         = $(if $(DERIVATIVE),eco2,eco1)
-CONFIG_SUFFIX = $(if $(DERIVATIVE),_$(DERIVATIVE))$(if $(GRADE),_$(GRADE))$(if $(ECO),_$(ECO))
+ECOS         = $(if $(POWER),,$(if $(DERIVATIVE),eco2,eco1))
+CONFIG_SUFFIX = $(if $(DERIVATIVE),_$(DERIVATIVE))$(if $(POWER),_$(POWER))$(if $(GRADE),_$(GRADE))$(if $(ECO),_$(ECO))
 CONFIG       = $(DESIGN)$(CONFIG_SUFFIX)
 ifneq ($(DERIVATIVE),)
 include flow/derivative_$(DERIVATIVE).mk
+endif
+ifneq ($(POWER),)
+include flow/power_$(POWER).mk
 endif
 ifneq ($(GRADE),)
 include flow/grade_$(GRADE).mk
@@ -31,7 +35,7 @@ include flow/eco_$(ECO).mk
 endif
 
 FLOW_HOME   ?= /opt/orfs/flow
-WORK_DIR     = $(CURDIR)/build$(if $(DERIVATIVE)$(GRADE)$(ECO),/$(CONFIG))
+WORK_DIR     = $(CURDIR)/build$(if $(DERIVATIVE)$(POWER)$(GRADE)$(ECO),/$(CONFIG))
 BUILD_DIR    = $(WORK_DIR)/flow
 SYNTH_DIR    = $(CURDIR)/build/$(CONFIG)/synth
 LAYOUT_DIR   = $(WORK_DIR)/backend
@@ -66,7 +70,7 @@ ifeq ($(ECO_MODE),metal)
 include flow/eco_metal.mk
 endif
 endif
-ifneq ($(DERIVATIVE),)
+ifneq ($(DERIVATIVE)$(POWER),)
 ifeq ($(ECO),)
 include flow/derivative.mk
 endif
@@ -176,17 +180,20 @@ SIGNOFF_FLAGS ?=
 CI_FUNCTION   ?= lock,design,bench,coverage,mutants
 CI_GRADES      = 1200mhz
 CI_DERIVATIVES = 3lane
+CI_POWERS      = lp
 # A grade's ECOs, as ci-eco-<grade>-<eco>
 CI_GRADE_ECOS  = $(foreach grade,$(CI_GRADES),$(addprefix ci-eco-$(grade)-,$(ECOS)))
 # A derivative's ECOs, as ci-eco-<derivative>-<eco>
 CI_DERIVATIVE_ECOS = $(addprefix ci-eco-3lane-,eco2)
 
 .PHONY: ci ci-model ci-function ci-layout $(addprefix ci-grade-,$(CI_GRADES)) $(addprefix ci-eco-,$(ECOS)) \
-        $(CI_GRADE_ECOS) $(addprefix ci-derivative-,$(CI_DERIVATIVES)) $(CI_DERIVATIVE_ECOS)
+        $(CI_GRADE_ECOS) $(addprefix ci-derivative-,$(CI_DERIVATIVES)) $(CI_DERIVATIVE_ECOS) \
+        $(addprefix ci-power-,$(CI_POWERS))
 
 ci: ci-model
-	$(MAKE) -j6 ci-function ci-layout $(addprefix ci-grade-,$(CI_GRADES)) $(addprefix ci-eco-,$(ECOS)) \
-	    $(CI_GRADE_ECOS) $(addprefix ci-derivative-,$(CI_DERIVATIVES)) $(CI_DERIVATIVE_ECOS)
+	$(MAKE) -j7 ci-function ci-layout $(addprefix ci-grade-,$(CI_GRADES)) $(addprefix ci-eco-,$(ECOS)) \
+	    $(CI_GRADE_ECOS) $(addprefix ci-derivative-,$(CI_DERIVATIVES)) $(CI_DERIVATIVE_ECOS) \
+	    $(addprefix ci-power-,$(CI_POWERS))
 
 ci-model:
 	python3 -m pytest -q -p no:cacheprovider tests/test_model.py
@@ -207,6 +214,11 @@ $(CI_GRADE_ECOS): ci-eco-%:
 
 $(CI_DERIVATIVE_ECOS): ci-eco-3lane-%:
 	$(MAKE) DERIVATIVE=3lane ECO=$* ci-function ci-eco
+
+# A low-power build: function checks on its patched RTL, the flow to
+# placement, equivalence, the floorplan checks and the early sign-off run
+$(addprefix ci-power-,$(CI_POWERS)): ci-power-%:
+	$(MAKE) POWER=$* ci-function ci-layout
 
 $(addprefix ci-derivative-,$(CI_DERIVATIVES)): ci-derivative-%:
 	$(MAKE) DERIVATIVE=$* ci-function ci-derivative
@@ -229,7 +241,7 @@ signoff: layout
 	$(MAKE) -j3 handoff
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)/$(CONFIG) $(SIGNOFF_FLAGS) || status=1; \
-	for check in checks check_clock scan_shift reset_check check_handoff risk_paths $(if $(GRADE)$(ECO),check_dropin) \
+	for check in checks check_clock scan_shift reset_check check_handoff risk_paths $(if $(GRADE)$(ECO)$(POWER),check_dropin) \
 	        $(if $(filter metal,$(ECO_MODE)),check_masks eco_cones_final); do \
 	    $(MAKE) $$check || status=1; \
 	done; \

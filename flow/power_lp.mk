@@ -1,0 +1,37 @@
+# ====================================================================
+# power_lp.mk    Settings of the low-power build by stage
+# ====================================================================
+
+# Everything not set here is release 1.0's setting in settings.mk and
+# the stage makefiles. The low-power build is a new layout of release
+# 1.2's function, from its own synthesis, in release 1.0's slot.
+
+# --------------------------------------------------------------------
+# Sources
+# --------------------------------------------------------------------
+
+# Release 1.2's function (ECO 1's patches) with the macro clocks gated
+# to their accesses and the report unit's words gated to their loads,
+# applied to a copy so that rtl/ and tb/ stay as they are. The bench,
+# model and cases are ECO 1's, unchanged.
+DERIVATIVE_PATCHES    = eco/rtl.patch eco/model.patch eco/cases.patch eco/tb.patch eco/lp_rtl.patch
+DERIVATIVE_SRC        = $(CURDIR)/build/$(CONFIG)/src
+DERIVATIVE_DESIGN     = designs/$(CONFIG).json
+DERIVATIVE_SOURCES   := $(sort $(wildcard rtl/*.sv rtl/sim/*.sv tb/* model/*.py tests/*.py tests/*.sv tests/cases/*))
+
+export RTL_FILES = $(addprefix $(CURDIR)/,$(shell python3 -c "import json; print(' '.join(json.load(open('$(DERIVATIVE_DESIGN)'))['files']))"))
+
+# --------------------------------------------------------------------
+# Floorplan
+# --------------------------------------------------------------------
+
+# The build drops into release 1.0's slot, so its die and pins come from
+# release 1.0's committed abstract, as in the grade
+export OUTLINE_LEF    = $(CURDIR)/handoff/melrose_pxe.lef
+
+# --------------------------------------------------------------------
+# Continuous integration
+# --------------------------------------------------------------------
+
+# Coverage and mutants of the patched RTL belong to the whole run
+CI_FUNCTION           = lock,design,bench
