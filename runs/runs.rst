@@ -45,7 +45,9 @@ run (run record of runs r50 to r52). ECO 2 has no repair stage, so the
 WNS and hold of runs r50 to r52 are finishing's. Runs r53 (release 1.0,
 then ECO 1 as r53e), r54 (the grade, then its ECO as r54e) and r55 (the
 derivative, then ECO 2 as r55e) are the release runs of release 1.5's
-release commit ``61fe5dd``. The WNS and hold of run r18 are the flow's own timer after the
+release commit ``61fe5dd``. Run r56 ran only the power check of ECO 1,
+rebuilt on a replaced machine, to split its power by unit and register
+group before the low-power build (run record of run r56). The WNS and hold of run r18 are the flow's own timer after the
 repair stage, and no ECO run has a global route of its own, so overflow
 does not apply. Slack is at
 the SS corner for ``clk`` in mode ``func``, with the SDC's derates and
@@ -130,4 +132,5 @@ r54   61fe5dd  release PASS    +27.1   0       +6.4     0         0         7,31
 r54e  61fe5dd  release PASS    +25.7   0       +2.8     -         0         7,387 cells   49,934
 r55   61fe5dd  release PASS    +34.4   0       +7.1     0         0         6,784 cells   44,991
 r55e  61fe5dd  release PASS    +34.5   0       +7.1     -         0         6,784 cells   44,991
+r56   81666c8  power only      -       -       -        -         -         -             -
 ====  =======  ==============  ======  ======  =======  ========  ========  ============  ======

@@ -76,6 +76,27 @@ risk-path report, drop-in check and ECO 2's mask check. The earlier
 release runs r17, r21 to r24, r30 to r33 and r47 to r49 did the same for
 releases 1.1 to 1.4.
 
+A seventh configuration, the low-power build `melrose_pxe_lp`
+(`make ... POWER=lp`, release 1.2's function in release 1.0's slot with a
+goal of at most 42.5 mW on the workload), is open and not signed off. What
+exists on commit `bd6291c`: its sources (ECO 1's patches and
+`eco/lp_rtl.patch`, which gates each macro's clock to its accesses and the
+report unit's words and pointers to their loads), which pass the bench's
+16 runs; synthesis, floorplan in release 1.0's outline (54.3% starting
+utilization), placement (+32.1 ps of setup at placement), the equivalence
+proof and the floorplan checks; and its sign-off configuration. Run r56
+split ECO 1's 64.83 mW by unit, group and register group
+([run record](runs/r56_power_split.rst)): gating the macro clocks is
+estimated to leave about 43.4 mW, so further register groups from that
+split must be gated. Not yet done: the clock tree at the gated macro pins
+(each gate through a leaf buffer at its pin), routing, the clock-gate
+check and its faults, the power measured on a layout, the hand-off views
+and the release. Of its two RTL faults, the late macro gate fails the
+bench; the reset left out of the report pointers' gate does not (the free
+clocked output registers re-open the gate within any reset of two cycles
+or more), and is a listed miss until the four-state reset check of its
+netlist can run.
+
 The [release notes](doc/release.rst) list each release's contents, its
 sign-off record and its known limitations in full. The main limitations
 are these:
@@ -132,6 +153,8 @@ build the configuration that it patches first.
 | `make DERIVATIVE=3lane ECO=eco2 eco_metal_plan eco_cones_start eco_picture` | ECO 2's dry run of spares, freed cells and nets, the changed cones' slack on the derivative's layout, and the picture of the changed area |
 | `make GRADE=1200mhz ECO=eco1 eco_loads_table` | slack through the start nets that the grade's patch loads, beside their cost in ECO 1 |
 | `make doc/layout.png doc/placement.png` | the documents' pictures, named by configuration (`doc/layout_3lane.png` with `DERIVATIVE=3lane`) |
+| `make POWER=lp flow` | the low-power build's patched sources, synthesis, floorplan and placement in `build/melrose_pxe_lp/` |
+| `python3 flow/power_split.py build/signoff/RUN` | a power check's figures split by group, macro, unit and register group |
 | `make ci` | the model tests and one CI part for each configuration |
 
 The test command is `make ci`, which `.ci/run` calls after installing
@@ -146,7 +169,10 @@ and mutant checks of the sign-off. The parts run side by side:
 * the derivative (`ci-derivative-3lane`): function checks on its RTL,
   the flow through the spare stage, equivalence of its netlist, the
   placement and spare checks and the early sign-off run;
-* ECO 2 (`ci-eco-3lane-eco2`): as for each ECO.
+* ECO 2 (`ci-eco-3lane-eco2`): as for each ECO;
+* the low-power build (`ci-power-lp`): function checks on its patched
+  RTL, the flow to placement, equivalence, the floorplan checks and the
+  early sign-off run.
 
 On 15 cores `.ci/run` took 4 minutes 40 seconds on commit `2dbe15a`
 from a clean clone with an empty home folder, all seven parts passing,
