@@ -251,6 +251,49 @@ diff -ru a/rtl/pxe_rf_128x64.sv b/rtl/pxe_rf_128x64.sv
      .ren_in    (ren),
      .raddr_in  (raddr),
      .rdata_out (rdata)
+diff -ru a/rtl/pxe_seq.sv b/rtl/pxe_seq.sv
+--- a/rtl/pxe_seq.sv	2026-12-22 15:25:40.274965554 +0000
++++ b/rtl/pxe_seq.sv	2026-12-22 16:39:33.469609244 +0000
+@@ -734,7 +734,18 @@
+     end
+   end
+ 
+-  always_ff @(posedge clk) begin
++  // The memory write word and data load only when a rebuilt word is
++  // ready, a few cycles in each pass, and have no reset
++  logic mem_write_clk;
++
++  pxe_clock_gate u_mem_write_gate (
++    .clk         (clk),
++    .enable      (rebuild_tag[3]),
++    .test_enable (scan_en),
++    .gated_clk   (mem_write_clk)
++  );
++
++  always_ff @(posedge mem_write_clk) begin
+     if (rebuild_tag[3]) begin
+       mem_wr_word <= write_word;
+       if (odd_tag[3]) begin
+@@ -764,7 +775,18 @@
+   // Report
+   // --------------------------------------------------------------------
+ 
+-  always_ff @(posedge clk) begin
++  // The report word loads only in the report fetch state, and has no
++  // reset
++  logic report_clk;
++
++  pxe_clock_gate u_report_gate (
++    .clk         (clk),
++    .enable      (state == REPORT_FETCH),
++    .test_enable (scan_en),
++    .gated_clk   (report_clk)
++  );
++
++  always_ff @(posedge report_clk) begin
+     if (state == REPORT_FETCH) begin
+       if (found == 4'd0) begin
+         rpt_wr_data <= {1'b1, 1'b0, est_tag, 4'd0, sequence_number, 52'd0};
 diff -ru a/rtl/pxe_sram_256x64.sv b/rtl/pxe_sram_256x64.sv
 --- a/rtl/pxe_sram_256x64.sv	2026-12-22 15:25:40.275704471 +0000
 +++ b/rtl/pxe_sram_256x64.sv	2026-12-22 15:28:24.048392117 +0000
