@@ -79,12 +79,13 @@ releases 1.1 to 1.4.
 A seventh configuration, the low-power build `melrose_pxe_lp`
 (`make ... POWER=lp`, release 1.2's function in release 1.0's slot with a
 goal of at most 42.5 mW on the workload), is open and not signed off. What
-exists on commit `bd6291c`: its sources (ECO 1's patches and
-`eco/lp_rtl.patch`, which gates each macro's clock to its accesses and the
-report unit's words and pointers to their loads), which pass the bench's
-16 runs; synthesis, floorplan in release 1.0's outline (54.3% starting
+exists on commit `f4e0443`: its sources (ECO 1's patches and
+`eco/lp_rtl.patch`, which gates each macro's clock to its accesses, the
+report unit's words and pointers and the sequencer's memory write and
+report words to their loads), which pass the bench's 16 runs; synthesis, floorplan in release 1.0's outline (54.3% starting
 utilization), placement (+32.1 ps of setup at placement), the equivalence
-proof and the floorplan checks; and its sign-off configuration. Run r56
+proof and the floorplan checks (on commit `bd6291c`, before the
+sequencer's two gates); and its sign-off configuration. Run r56
 split ECO 1's 64.83 mW by unit, group and register group
 ([run record](runs/r56_power_split.rst)): gating the macro clocks is
 estimated to leave about 43.4 mW, so further register groups from that
