@@ -175,9 +175,10 @@ and mutant checks of the sign-off. The parts run side by side:
   RTL, the flow to placement, equivalence, the floorplan checks and the
   early sign-off run.
 
-On 15 cores `.ci/run` took 4 minutes 40 seconds on commit `2dbe15a`
-from a clean clone with an empty home folder, all seven parts passing,
-against a budget of 20 minutes.
+On 15 cores `.ci/run` took 11 minutes 2 seconds on commit `de88033`
+from a clean clone with an empty home folder, all eight parts passing,
+against a budget of 20 minutes (4 minutes 40 seconds on commit `2dbe15a`
+with seven parts).
 
 ## Tools
 
