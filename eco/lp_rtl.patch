@@ -1,6 +1,6 @@
 diff -ru a/rtl/melrose_pxe.sv b/rtl/melrose_pxe.sv
---- a/rtl/melrose_pxe.sv	2026-12-22 15:25:40.276121799 +0000
-+++ b/rtl/melrose_pxe.sv	2026-12-22 15:28:45.429055460 +0000
+--- a/rtl/melrose_pxe.sv	2026-12-22 17:43:14.232556647 +0000
++++ b/rtl/melrose_pxe.sv	2026-12-22 17:43:14.253787551 +0000
 @@ -197,6 +197,7 @@
    pxe_report u_report (
      .clk          (clk),
@@ -9,9 +9,88 @@ diff -ru a/rtl/melrose_pxe.sv b/rtl/melrose_pxe.sv
      .rpt_wr_valid (rpt_wr_valid),
      .rpt_wr_data  (rpt_wr_data),
      .rpt_wr_ready (rpt_wr_ready),
+diff -ru a/rtl/pxe_input.sv b/rtl/pxe_input.sv
+--- a/rtl/pxe_input.sv	2026-12-22 17:43:14.233551552 +0000
++++ b/rtl/pxe_input.sv	2026-12-22 17:51:06.034392249 +0000
+@@ -196,7 +196,20 @@
+     end
+   end
+ 
+-  always_ff @(posedge clk) begin
++  // Each stage's words are read only where its valid bit is set, so each
++  // stage is clocked only when it takes a transfer
++  logic stage0_clk;
++  logic stage1_clk;
++  logic stage2_clk;
++
++  pxe_clock_gate u_stage0_gate (
++    .clk         (clk),
++    .enable      (take),
++    .test_enable (scan_en),
++    .gated_clk   (stage0_clk)
++  );
++
++  always_ff @(posedge stage0_clk) begin
+     stage0_last  <= srs_last;
+     stage0_index <= position[9:0];
+     stage0_pair  <= load_pair;
+@@ -233,10 +246,17 @@
+     end
+ 
+     // Subcarrier count, known at the last transfer
+-    always_ff @(posedge clk) begin
+-      if (stage0_valid && stage0_last && stage0_pair == pair) begin
+-        count_value <= {1'b0, stage0_index} + 11'd1;
+-      end
++    logic count_clk;
++
++    pxe_clock_gate u_count_gate (
++      .clk         (clk),
++      .enable      (stage0_valid && stage0_last && stage0_pair == pair),
++      .test_enable (scan_en),
++      .gated_clk   (count_clk)
++    );
++
++    always_ff @(posedge count_clk) begin
++      count_value <= {1'b0, stage0_index} + 11'd1;
+     end
+ 
+     assign copy[pair]  = copy_value;
+@@ -308,7 +328,14 @@
+     end
+   end
+ 
+-  always_ff @(posedge clk) begin
++  pxe_clock_gate u_stage1_gate (
++    .clk         (clk),
++    .enable      (stage0_valid),
++    .test_enable (scan_en),
++    .gated_clk   (stage1_clk)
++  );
++
++  always_ff @(posedge stage1_clk) begin
+     stage1_last  <= stage0_last;
+     stage1_index <= stage0_index;
+     stage1_pair  <= stage0_pair;
+@@ -339,7 +366,14 @@
+     end
+   end
+ 
+-  always_ff @(posedge clk) begin
++  pxe_clock_gate u_stage2_gate (
++    .clk         (clk),
++    .enable      (stage1_valid),
++    .test_enable (scan_en),
++    .gated_clk   (stage2_clk)
++  );
++
++  always_ff @(posedge stage2_clk) begin
+     stage2_last  <= stage1_last;
+     stage2_index <= stage1_index;
+     stage2_pair  <= stage1_pair;
 diff -ru a/rtl/pxe_membank.sv b/rtl/pxe_membank.sv
---- a/rtl/pxe_membank.sv	2026-12-22 15:25:40.274707355 +0000
-+++ b/rtl/pxe_membank.sv	2026-12-22 15:28:45.133274569 +0000
+--- a/rtl/pxe_membank.sv	2026-12-22 17:43:14.224548522 +0000
++++ b/rtl/pxe_membank.sv	2026-12-22 17:43:14.254110427 +0000
 @@ -148,57 +148,63 @@
    logic [63:0] rdata_high [3];
  
@@ -112,9 +191,95 @@ diff -ru a/rtl/pxe_membank.sv b/rtl/pxe_membank.sv
    );
  
    // --------------------------------------------------------------------
+diff -ru a/rtl/pxe_peak.sv b/rtl/pxe_peak.sv
+--- a/rtl/pxe_peak.sv	2026-12-22 17:43:14.233793671 +0000
++++ b/rtl/pxe_peak.sv	2026-12-22 17:50:29.572322045 +0000
+@@ -171,11 +171,22 @@
+     square       <= square_sum + square_carry;
+   end
+ 
+-  always_ff @(posedge clk) begin
+-    if (square_valid2 && !is_q2) begin
++  // The power registers load only in the cycles after a square, so
++  // their clock is gated to those
++  logic power_clk;
++
++  pxe_clock_gate u_power_gate (
++    .clk         (clk),
++    .enable      (square_valid2),
++    .test_enable (scan_en),
++    .gated_clk   (power_clk)
++  );
++
++  always_ff @(posedge power_clk) begin
++    if (!is_q2) begin
+       power_i <= square;
+     end
+-    if (square_valid2 && is_q2) begin
++    if (is_q2) begin
+       power     <= power_i + square;
+       power_bin <= bin2;
+     end
+@@ -363,8 +374,24 @@
+     end
+   end
+ 
+-  // Divider and multiplier
+-  always_ff @(posedge clk) begin
++  // Divider and multiplier. In IDLE they only take their start values,
++  // which are taken again in the cycle that leaves IDLE for MULTIPLY and
++  // set again by DECIDE, PREPARE and OFFSET before any other use, so
++  // their clock is gated to the busy states and that cycle.
++  logic divide_enable;
++  logic divide_clk;
++  logic write_clk;
++
++  assign divide_enable = state != IDLE || origin_start;
++
++  pxe_clock_gate u_divide_gate (
++    .clk         (clk),
++    .enable      (divide_enable),
++    .test_enable (scan_en),
++    .gated_clk   (divide_clk)
++  );
++
++  always_ff @(posedge divide_clk) begin
+     case (state)
+       IDLE: begin
+         multiply_count <= '0;
+@@ -419,15 +446,20 @@
+     endcase
+   end
+ 
+-  // Search origin and position word
+-  always_ff @(posedge clk) begin
+-    if (state == WRITE) begin
+-      if (origin_mode) begin
+-        origin <= product - {step[19:0], 4'd0};
+-      end else begin
+-        pf_wr_path <= path;
+-        pf_wr_data <= {delay, product};
+-      end
++  // Search origin and position word, clocked only in WRITE
++  pxe_clock_gate u_write_gate (
++    .clk         (clk),
++    .enable      (state == WRITE),
++    .test_enable (scan_en),
++    .gated_clk   (write_clk)
++  );
++
++  always_ff @(posedge write_clk) begin
++    if (origin_mode) begin
++      origin <= product - {step[19:0], 4'd0};
++    end else begin
++      pf_wr_path <= path;
++      pf_wr_data <= {delay, product};
+     end
+   end
+ 
 diff -ru a/rtl/pxe_report.sv b/rtl/pxe_report.sv
---- a/rtl/pxe_report.sv	2026-12-22 15:25:40.275177046 +0000
-+++ b/rtl/pxe_report.sv	2026-12-22 16:21:32.834641678 +0000
+--- a/rtl/pxe_report.sv	2026-12-22 17:43:14.224839075 +0000
++++ b/rtl/pxe_report.sv	2026-12-22 17:43:14.254380937 +0000
 @@ -5,6 +5,7 @@
  module pxe_report (
    input  logic        clk,
@@ -203,8 +368,8 @@ diff -ru a/rtl/pxe_report.sv b/rtl/pxe_report.sv
        if (skid_count != 2'd0) begin
          rpt_data <= skid[0];
 diff -ru a/rtl/pxe_rf_128x64.sv b/rtl/pxe_rf_128x64.sv
---- a/rtl/pxe_rf_128x64.sv	2026-12-22 15:25:40.275394505 +0000
-+++ b/rtl/pxe_rf_128x64.sv	2026-12-22 15:28:24.048937906 +0000
+--- a/rtl/pxe_rf_128x64.sv	2026-12-22 17:43:14.224970339 +0000
++++ b/rtl/pxe_rf_128x64.sv	2026-12-22 17:43:14.254640467 +0000
 @@ -4,6 +4,7 @@
  
  module pxe_rf_128x64 (
@@ -252,9 +417,133 @@ diff -ru a/rtl/pxe_rf_128x64.sv b/rtl/pxe_rf_128x64.sv
      .raddr_in  (raddr),
      .rdata_out (rdata)
 diff -ru a/rtl/pxe_seq.sv b/rtl/pxe_seq.sv
---- a/rtl/pxe_seq.sv	2026-12-22 15:25:40.274965554 +0000
-+++ b/rtl/pxe_seq.sv	2026-12-22 16:39:33.469609244 +0000
-@@ -734,7 +734,18 @@
+--- a/rtl/pxe_seq.sv	2026-12-22 17:43:14.234076368 +0000
++++ b/rtl/pxe_seq.sv	2026-12-22 17:51:35.321149612 +0000
+@@ -316,10 +316,17 @@
+   // Path 0's power is kept already shifted by the guard, which holds for
+   // the whole estimate, so the shift and the compare fall in different
+   // cycles
+-  always_ff @(posedge clk) begin
+-    if (path_found && found == 4'd0) begin
+-      guard_floor <= peak_power >> est_guard;
+-    end
++  logic guard_clk;
++
++  pxe_clock_gate u_guard_gate (
++    .clk         (clk),
++    .enable      (path_found && found == 4'd0),
++    .test_enable (scan_en),
++    .gated_clk   (guard_clk)
++  );
++
++  always_ff @(posedge guard_clk) begin
++    guard_floor <= peak_power >> est_guard;
+   end
+ 
+   // The 36-bit compare is registered in two halves, whose results join in
+@@ -346,12 +353,19 @@
+   // update is made a cycle after peak_done from the registered compare,
+   // which is safe because the peak unit holds its delay until the next
+   // search and the path count moves only at the end of the solve.
+-  always_ff @(posedge clk) begin
+-    if (update_pending && qualifies) begin
+-      if (found == 4'd0 || peak_delay < earliest_delay) begin
+-        earliest_delay <= peak_delay;
+-        earliest_path  <= newest;
+-      end
++  logic earliest_clk;
++
++  pxe_clock_gate u_earliest_gate (
++    .clk         (clk),
++    .enable      (update_pending && qualifies),
++    .test_enable (scan_en),
++    .gated_clk   (earliest_clk)
++  );
++
++  always_ff @(posedge earliest_clk) begin
++    if (found == 4'd0 || peak_delay < earliest_delay) begin
++      earliest_delay <= peak_delay;
++      earliest_path  <= newest;
+     end
+   end
+ 
+@@ -383,14 +397,21 @@
+   logic [9:0]        words;
+   logic signed [8:0] last_pass_bin;
+ 
+-  always_ff @(posedge clk) begin
+-    if (state == IDLE && est_start) begin
+-      bin_stride    <= 24'(est_step * 24'(16 * LANES));
+-      unit_step16   <= {est_step[19:0], 4'd0};
+-      last_sub      <= est_count - 11'd1;
+-      words         <= 10'((12'(est_count) + 12'd1) >> 1);
+-      last_pass_bin <= $signed({1'b0, est_bins}) + 9'sd1 - 9'(LANES);
+-    end
++  logic size_clk;
++
++  pxe_clock_gate u_size_gate (
++    .clk         (clk),
++    .enable      (state == IDLE && est_start),
++    .test_enable (scan_en),
++    .gated_clk   (size_clk)
++  );
++
++  always_ff @(posedge size_clk) begin
++    bin_stride    <= 24'(est_step * 24'(16 * LANES));
++    unit_step16   <= {est_step[19:0], 4'd0};
++    last_sub      <= est_count - 11'd1;
++    words         <= 10'((12'(est_count) + 12'd1) >> 1);
++    last_pass_bin <= $signed({1'b0, est_bins}) + 9'sd1 - 9'(LANES);
+   end
+ 
+   assign peak_path         = newest;
+@@ -401,10 +422,17 @@
+   // Lane jobs and operand reads
+   // --------------------------------------------------------------------
+ 
+-  always_ff @(posedge clk) begin
+-    if (state == SEARCH_SETUP) begin
+-      search_phase <= setup_step == 4'd0 ? peak_origin : search_phase + unit_step16;
+-    end
++  logic phase_clk;
++
++  pxe_clock_gate u_phase_gate (
++    .clk         (clk),
++    .enable      (state == SEARCH_SETUP),
++    .test_enable (scan_en),
++    .gated_clk   (phase_clk)
++  );
++
++  always_ff @(posedge phase_clk) begin
++    search_phase <= setup_step == 4'd0 ? peak_origin : search_phase + unit_step16;
+   end
+ 
+   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
+@@ -693,11 +721,18 @@
+     end
+   end
+ 
+-  always_ff @(posedge clk) begin
+-    if (rebuild_tag[2]) begin
+-      total_i <= lanes_i;
+-      total_q <= lanes_q;
+-    end
++  logic total_clk;
++
++  pxe_clock_gate u_total_gate (
++    .clk         (clk),
++    .enable      (rebuild_tag[2]),
++    .test_enable (scan_en),
++    .gated_clk   (total_clk)
++  );
++
++  always_ff @(posedge total_clk) begin
++    total_i <= lanes_i;
++    total_q <= lanes_q;
+   end
+ 
+   assign response   = odd_tag[3] ? high_half : sample;
+@@ -734,7 +769,18 @@
      end
    end
  
@@ -274,7 +563,7 @@ diff -ru a/rtl/pxe_seq.sv b/rtl/pxe_seq.sv
      if (rebuild_tag[3]) begin
        mem_wr_word <= write_word;
        if (odd_tag[3]) begin
-@@ -764,7 +775,18 @@
+@@ -764,7 +810,18 @@
    // Report
    // --------------------------------------------------------------------
  
@@ -295,8 +584,8 @@ diff -ru a/rtl/pxe_seq.sv b/rtl/pxe_seq.sv
        if (found == 4'd0) begin
          rpt_wr_data <= {1'b1, 1'b0, est_tag, 4'd0, sequence_number, 52'd0};
 diff -ru a/rtl/pxe_sram_256x64.sv b/rtl/pxe_sram_256x64.sv
---- a/rtl/pxe_sram_256x64.sv	2026-12-22 15:25:40.275704471 +0000
-+++ b/rtl/pxe_sram_256x64.sv	2026-12-22 15:28:24.048392117 +0000
+--- a/rtl/pxe_sram_256x64.sv	2026-12-22 17:43:14.225301153 +0000
++++ b/rtl/pxe_sram_256x64.sv	2026-12-22 17:43:14.255162502 +0000
 @@ -4,6 +4,7 @@
  
  module pxe_sram_256x64 (
