@@ -15,7 +15,34 @@ set micron [[$block getDb] getDbuPerMicron]
 # The tree builder would give the macros a tree of their own, clocked
 # far from their registers. Their clock pins leave the clock net here
 # and come back on leaf buffers of their own once the tree stands.
+#
+# A macro clock pin that a clock gate drives, where that gate's clock
+# input is on the clock port net, is found here too: the gate's clock
+# input leaves the net, the gate's output net gets no tree of its own,
+# and once the tree stands the gate is hung where the macro's registers
+# are, with the leaf buffer between the gate and the pin.
 set macro_pins {}
+set macro_gates {}
+
+# The clock gate that alone drives a macro clock pin, with its clock
+# input on the port net, or nothing
+proc macro_clock_gate {iterm port_net} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} { return "" }
+    set driver ""
+    foreach other [$net getITerms] {
+        if {[$other isOutputSignal]} { set driver [$other getInst] }
+    }
+    if {$driver eq "" || ![string match $::env(CLOCK_GATE_CELLS) [[$driver getMaster] getName]]} {
+        return ""
+    }
+    if {[llength [$net getITerms]] != 2} { return "" }
+    set clock [$driver findITerm $::env(CLOCK_GATE_CLOCK_PIN)]
+    if {$clock eq "NULL" || [$clock getNet] eq "NULL" || [[$clock getNet] getName] ne $port_net} {
+        return ""
+    }
+    return $driver
+}
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
     set cell [get_cells [$inst getName]]
@@ -42,11 +69,20 @@ foreach inst [$block getInsts] {
         }]]
         set pin_name [lindex [split [get_full_name $pin] /] end]
         set iterm [$inst findITerm $pin_name]
-        if {[[$iterm getNet] getName] ne [get_full_name [get_nets -of_objects [get_ports $::env(CLOCK_PORT)]]]} {
-            puts "note: [get_full_name $pin] is not on the clock port net and stays where it is"
+        set port_net [get_full_name [get_nets -of_objects [get_ports $::env(CLOCK_PORT)]]]
+        if {[[$iterm getNet] getName] ne $port_net} {
+            set gate [macro_clock_gate $iterm $port_net]
+            if {$gate eq ""} {
+                puts "note: [get_full_name $pin] is not on the clock port net and stays where it is"
+                continue
+            }
+            lappend macro_pins [list [$inst getName] $pin_name $registers [$gate getName]]
+            dict set macro_gates [$gate getName] [[$iterm getNet] getName]
+            [$gate findITerm $::env(CLOCK_GATE_CLOCK_PIN)] disconnect
+            puts "macro clock [get_full_name $pin]: behind clock gate [$gate getName]"
             continue
         }
-        lappend macro_pins [list [$inst getName] $pin_name $registers]
+        lappend macro_pins [list [$inst getName] $pin_name $registers ""]
         $iterm disconnect
     }
 }
@@ -147,6 +183,7 @@ legalize
 set gated_nets {}
 foreach inst [$block getInsts] {
     if {![string match $::env(CLOCK_GATE_CELLS) [[$inst getMaster] getName]]} continue
+    if {[dict exists $macro_gates [$inst getName]]} continue
     foreach iterm [$inst getITerms] {
         if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
             lappend gated_nets [[$iterm getNet] getName]
@@ -460,7 +497,7 @@ proc beside_macro {iterm} {
 
 set macros {}
 foreach entry $macro_pins {
-    lassign $entry inst_name pin_name registers
+    lassign $entry inst_name pin_name registers gate_name
     set votes {}
     foreach register $registers {
         set net [parent_net $register]
@@ -472,7 +509,11 @@ foreach entry $macro_pins {
     }
     set parent [lindex [lsort -stride 2 -index 1 -integer -decreasing $votes] 0]
     set iterm [[$block findInst $inst_name] findITerm $pin_name]
-    $iterm connect [$block findNet $parent]
+    if {$gate_name eq ""} {
+        $iterm connect [$block findNet $parent]
+    } else {
+        [[$block findInst $gate_name] findITerm $::env(CLOCK_GATE_CLOCK_PIN)] connect [$block findNet $parent]
+    }
 
     set pin [get_pins $inst_name/$pin_name]
     set leaf [insert_buffer -buffer_cell $::env(MACRO_CLOCK_BUFFER) -load_pins $pin \
@@ -481,8 +522,12 @@ foreach entry $macro_pins {
         lindex [get_pins -of_objects [get_cells $register] -filter "is_clock==1"] 0
     }]
     if {[llength $targets] == 0} { set targets $register_pins }
-    dict set macros $inst_name/$pin_name [list $pin $leaf \
-        [get_pins -of_objects $leaf -filter "direction==input"] $targets $parent 1]
+    # Behind a gate, the gate's clock input is the head that moves
+    set head [get_pins -of_objects $leaf -filter "direction==input"]
+    if {$gate_name ne ""} {
+        set head [get_pins $gate_name/$::env(CLOCK_GATE_CLOCK_PIN)]
+    }
+    dict set macros $inst_name/$pin_name [list $pin $leaf $head $targets $parent 1]
 }
 
 proc macro_offsets {} {
