@@ -242,6 +242,7 @@ signoff: layout
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)/$(CONFIG) $(SIGNOFF_FLAGS) || status=1; \
 	for check in checks check_clock scan_shift reset_check check_handoff risk_paths $(if $(GRADE)$(ECO)$(POWER),check_dropin) \
+	        $(if $(POWER),check_clock_gates) \
 	        $(if $(filter metal,$(ECO_MODE)),check_masks eco_cones_final); do \
 	    $(MAKE) $$check || status=1; \
 	done; \

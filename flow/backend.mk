@@ -276,6 +276,39 @@ check_clock: $(CHECK_DB)
 	    > $(LAYOUT_LOGS)/check_clock.log 2>&1; status=$$?; \
 	    sed -n '/^Clock /,$$p' $(LAYOUT_LOGS)/check_clock.log; exit $$status
 
+# Macro clock gates (a build that gates its macro clocks): each macro
+# clock pin driven by a leaf buffer beside it, behind a clock gate whose
+# enable is the macro's own access. clock_gate_fault writes a copy of
+# the database spoiled by CLOCK_GATE_FAULT (tree: a pin hung straight on
+# the tree; tied: a gate's enable tied high) over CHECK_DB, for the
+# sign-off's faults.
+MACRO_CLOCK_ENABLES   ?= fakeram_256x64:clk:ce_in fakeregfile_128x64:wclk:wen_in fakeregfile_128x64:rclk:ren_in
+CLOCK_GATE_ENABLE_PIN ?= ENA
+CLOCK_GATE_TEST_PIN   ?= SE
+LEAF_DISTANCE         ?= 10
+TRACE_BUFFER_CELLS    ?= BUF* HB*
+
+check_clock_gates_env = STAGE_IN=$(CHECK_DB) MACRO_CLOCK_ENABLES="$(MACRO_CLOCK_ENABLES)" \
+    CLOCK_GATE_CELLS="$(CLOCK_GATE_CELLS)" CLOCK_GATE_CLOCK_PIN=$(CLOCK_GATE_CLOCK_PIN) \
+    CLOCK_GATE_ENABLE_PIN=$(CLOCK_GATE_ENABLE_PIN) CLOCK_GATE_TEST_PIN=$(CLOCK_GATE_TEST_PIN) \
+    LEAF_BUFFER_CELLS="$(CTS_BUFFERS)" TRACE_BUFFER_CELLS="$(TRACE_BUFFER_CELLS)" \
+    LEAF_DISTANCE=$(LEAF_DISTANCE) SCAN_ENABLE_PORT=$(SCAN_ENABLE_PORT)
+
+.PHONY: check_clock_gates clock_gate_fault
+
+check_clock_gates: $(CHECK_DB)
+	@mkdir -p $(LAYOUT_LOGS)
+	@echo "$@"; $(check_clock_gates_env) $(PNR) flow/check_clock_gates.tcl \
+	    > $(LAYOUT_LOGS)/check_clock_gates.log 2>&1; status=$$?; \
+	    grep '^fail:\|^check_clock_gates:\|^u_' $(LAYOUT_LOGS)/check_clock_gates.log; exit $$status
+
+clock_gate_fault: $(CHECK_DB)
+	@mkdir -p $(LAYOUT_LOGS)
+	$(check_clock_gates_env) CLOCK_GATE_FAULT=$(CLOCK_GATE_FAULT) CLOCK_GATE_FAULT_OUT=$(CHECK_DB) \
+	    $(PNR) flow/check_clock_gates.tcl > $(LAYOUT_LOGS)/clock_gate_fault.log 2>&1 \
+	    || (tail -n 20 $(LAYOUT_LOGS)/clock_gate_fault.log; exit 1)
+	grep '^fault:' $(LAYOUT_LOGS)/clock_gate_fault.log
+
 SIM_MODELS   ?= $(PLATFORM_DIR)/verilog/stdcell
 MACRO_MODELS ?= rtl/sim/fakeram_256x64.sv rtl/sim/fakeregfile_128x64.sv
 
@@ -288,6 +321,15 @@ reset_check: $(FINAL_DIR)/$(DESIGN).def tests/reset_check_tb.sv
 	NETLIST_SIM="$(NETLIST_SIM)" python3 flow/reset_check.py --netlist $(FINAL_DIR)/$(DESIGN).v \
 	    --models $(SIM_MODELS) --macro-models $(MACRO_MODELS) --bench tests/reset_check_tb.sv \
 	    --work $(LAYOUT_DIR)/reset_check
+
+# The same four-state reset check on the synthesized netlist, before any
+# layout: a fault in the RTL reaches it after synthesis alone
+.PHONY: reset_check_synth
+
+reset_check_synth: $(SYNTH_DIR)/$(DESIGN).v tests/reset_check_tb.sv
+	NETLIST_SIM="$(NETLIST_SIM)" python3 flow/reset_check.py --netlist $(SYNTH_DIR)/$(DESIGN).v \
+	    --models $(SIM_MODELS) --macro-models $(MACRO_MODELS) --bench tests/reset_check_tb.sv \
+	    --work $(LAYOUT_DIR)/reset_check_synth
 
 # Worst routed slack by unit, for the run records
 UNIT_PREFIXES = $(shell python3 -c "import tomllib; u = tomllib.load(open('flow/floorplan.toml', 'rb'))['units']; \

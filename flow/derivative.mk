@@ -13,12 +13,16 @@ derivative_src: $(DERIVATIVE_SRC)/applied
 $(STAMP_DIR)/src: FORCE
 	@$(STAMP) $@ --values "$(DERIVATIVE_PATCHES)" $(DERIVATIVE_PATCHES) $(DERIVATIVE_SOURCES)
 
+# KEEP_SRC=1 takes the patched copy as it stands, for a fault planted in
+# it that is to reach synthesis
+ifeq ($(KEEP_SRC),)
 $(DERIVATIVE_SRC)/applied: $(STAMP_DIR)/src
 	rm -rf $(DERIVATIVE_SRC)
 	mkdir -p $(DERIVATIVE_SRC)
 	cp -r rtl tb model tests $(DERIVATIVE_SRC)/
 	for patch in $(DERIVATIVE_PATCHES); do patch -p1 -s -d $(DERIVATIVE_SRC) < $$patch || exit 1; done
 	touch $@
+endif
 
 $(STAMP_DIR)/synth: | $(DERIVATIVE_SRC)/applied
 
