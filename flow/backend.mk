@@ -341,5 +341,6 @@ unit_slack: $(FINAL_DIR)/$(DESIGN).def
 	@mkdir -p $(LAYOUT_LOGS) $(LAYOUT_REPORTS)
 	$(layout_env) STAGE_IN=$(FINAL_DIR)/$(DESIGN).odb STAGE_SPEF=$(FINAL_DIR)/$(DESIGN).spef \
 	    UNIT_PREFIXES="$(UNIT_PREFIXES)" UNIT_SLACK_REPORT=$(LAYOUT_REPORTS)/unit_slack.txt \
+	    CLOCK_GATE_ENABLE_PIN=$(CLOCK_GATE_ENABLE_PIN) \
 	    $(PNR) flow/unit_slack.tcl > $(LAYOUT_LOGS)/unit_slack.log 2>&1 || { tail -20 $(LAYOUT_LOGS)/unit_slack.log; exit 1; }
 	cat $(LAYOUT_REPORTS)/unit_slack.txt

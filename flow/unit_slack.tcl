@@ -43,3 +43,47 @@ foreach unit $units {
     puts $channel [format "%-9s %11s %11s %11s %11s" $unit {*}$cells]
 }
 close $channel
+
+# --------------------------------------------------------------------
+# Clock-gate enables
+# --------------------------------------------------------------------
+
+# Every clock gate's enable is timed at SS against the gate's own clock
+# arrival, which lies ahead of its registers'; its worst setup slack is
+# listed by unit, with the gate it belongs to
+set gate_rows {}
+set gate_count 0
+set untimed {}
+foreach cell [get_cells -hierarchical *] {
+    if {![string match $::env(CLOCK_GATE_CELLS) [get_property $cell ref_name]]} continue
+    set pin [get_pins -quiet [get_full_name $cell]/$::env(CLOCK_GATE_ENABLE_PIN)]
+    if {$pin eq ""} continue
+    incr gate_count
+    set path [lindex [find_timing_paths -path_delay max -corner slow -to $pin] 0]
+    if {$path eq "" || [get_property $path slack] eq "INF"} {
+        lappend untimed [get_full_name $cell]
+        continue
+    }
+    set slack [get_property $path slack]
+    set unit [unit_of [get_full_name $cell]]
+    if {![dict exists $gate_rows $unit] || $slack < [lindex [dict get $gate_rows $unit] 0]} {
+        dict set gate_rows $unit [list $slack [get_full_name $cell] [get_full_name [get_property $path startpoint]]]
+    }
+}
+
+set channel [open $::env(UNIT_SLACK_REPORT) a]
+puts $channel ""
+puts $channel "Worst setup slack in ps at SS of the clock-gate enables ($gate_count gates), by unit"
+puts $channel [format "%-9s %9s  %-52s %s" unit "slack" gate "from"]
+foreach unit [lsort [dict keys $gate_rows]] {
+    lassign [dict get $gate_rows $unit] slack gate from
+    puts $channel [format "%-9s %9.1f  %-52s %s" $unit $slack $gate $from]
+}
+foreach gate $untimed {
+    puts $channel "untimed: $gate"
+}
+close $channel
+if {[llength $untimed]} {
+    puts "unit_slack: [llength $untimed] clock-gate enables untimed"
+    exit 1
+}
