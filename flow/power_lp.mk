@@ -30,6 +30,17 @@ export RTL_FILES = $(addprefix $(CURDIR)/,$(shell python3 -c "import json; print
 export OUTLINE_LEF    = $(CURDIR)/handoff/melrose_pxe.lef
 
 # --------------------------------------------------------------------
+# Clock tree
+# --------------------------------------------------------------------
+
+# Gate branches held to 15 ps of the registers' mean, from release 1.0's
+# 20. With 20, both ends of the routed skew were the lanes' slot gate
+# branches (lane 3's gain gate at 249.7 ps, lane 1's theta gate at
+# 329.6 ps), 79.9 ps apart against the limit of 80; with 15 the skew was
+# 50.6 ps and the insertion delay 304.5 ps (run records of release 1.6).
+CTS_GATE_WINDOW = 15
+
+# --------------------------------------------------------------------
 # Continuous integration
 # --------------------------------------------------------------------
 
