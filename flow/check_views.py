@@ -326,7 +326,8 @@ def zero_budgets(model_sdc, target):
 def flat_session(args, corner, sdc, table):
     env = dict(os.environ, DESIGN=args.design, CHECK_LEFS=" ".join(args.lef), CHECK_LIBS=args.libs[corner],
                CHECK_NETLIST=args.netlist, CHECK_SPEF=args.spef, CHECK_SDC=str(sdc), CHECK_OUT=str(table),
-               CHECK_INPUTS=" ".join(SETUP_HOLD_PORTS), CHECK_OUTPUTS=" ".join(OUTPUT_PORTS))
+               CHECK_INPUTS=" ".join(SETUP_HOLD_PORTS), CHECK_OUTPUTS=" ".join(OUTPUT_PORTS),
+               CHECK_GATE_CELLS=args.gate_cells)
     log = table.with_suffix(".log")
     with open(log, "w") as output:
         status = subprocess.run([args.timer, "-no_splash", "-no_init", "-threads", "1", "-exit",
@@ -438,6 +439,7 @@ def main():
     parser.add_argument("--view-lib", nargs=2, action="append", metavar=("CORNER", "FILE"),
                         help="Liberty to check, default DIR/DESIGN_CORNER.lib")
     parser.add_argument("--timer", default="openroad")
+    parser.add_argument("--gate-cells", required=True, help="pattern of the integrated clock gate cells")
     parser.add_argument("--jobs", type=int, default=3)
     parser.add_argument("--work", required=True)
     parser.add_argument("--waive", action="append", default=[],

@@ -31,11 +31,23 @@ foreach clock [all_clocks] {
 # hundred worst paths to some APB outputs all started at input ports,
 # and a search that skipped them afterwards found no register path.
 set registers [all_registers]
+
+# An input's setup and hold also end at the enables of integrated clock
+# gates (their clock-gating checks), which the timing model counts into
+# the input's arcs: in the low-power build the worst setup of apb_penable
+# and apb_psel is at a gate's enable, whose clock comes about 60 ps before
+# its registers'.
+set input_ends $registers
+foreach cell [get_cells -quiet -hierarchical -filter "ref_name=~$::env(CHECK_GATE_CELLS)"] {
+    foreach pin [get_pins -of_objects $cell -filter "direction==input"] {
+        if {![get_property $pin is_clock]} { lappend input_ends $pin }
+    }
+}
 foreach pattern $::env(CHECK_INPUTS) {
     foreach port [get_ports $pattern] {
         foreach edge {rise fall} {
             foreach side {max min} {
-                foreach path [find_timing_paths -path_delay $side -${edge}_from $port -to $registers \
+                foreach path [find_timing_paths -path_delay $side -${edge}_from $port -to $input_ends \
                         -sort_by_slack -group_path_count 1 -endpoint_path_count 1] {
                     puts $table [join [list input [get_full_name $port] $edge $side \
                         [format %.4f [expr {[$path slack] * 1e12}]] [get_name [get_property $path endpoint_clock]]] \t]

@@ -145,7 +145,7 @@ check_handoff: $(HANDOFF_VIEWS)
 	    --netlist $(HANDOFF_DIR)/$(DESIGN).v --spef $(HANDOFF_DIR)/$(DESIGN)_SS.spef --model-sdc $(HANDOFF_WORK)/model.sdc \
 	    $(addprefix --lef ,$(HANDOFF_LEFS)) \
 	    $(foreach corner,$(HANDOFF_CORNERS),--libs $(corner) "$(strip $(call handoff_libs,$(corner)))") \
-	    $(addprefix --waive ,$(CHECK_VIEWS_WAIVE)) \
+	    $(addprefix --waive ,$(CHECK_VIEWS_WAIVE)) --gate-cells "$(CLOCK_GATE_CELLS)" \
 	    --timer "$(firstword $(TIMER))" --jobs $(LAYOUT_THREADS) --work $(HANDOFF_WORK)/check_views || status=1; \
 	exit $$status
 
