@@ -496,6 +496,7 @@ proc beside_macro {iterm} {
 }
 
 set macros {}
+set gated_leaves {}
 foreach entry $macro_pins {
     lassign $entry inst_name pin_name registers gate_name
     set votes {}
@@ -526,6 +527,7 @@ foreach entry $macro_pins {
     set head [get_pins -of_objects $leaf -filter "direction==input"]
     if {$gate_name ne ""} {
         set head [get_pins $gate_name/$::env(CLOCK_GATE_CLOCK_PIN)]
+        dict set gated_leaves $inst_name/$pin_name 1
     }
     dict set macros $inst_name/$pin_name [list $pin $leaf $head $targets $parent 1]
 }
@@ -574,7 +576,14 @@ proc balance_macros {} {
         set leaf [lindex $entry 1]
         set best [list [expr {abs([dict get [macro_offsets] $name])}] [get_property $leaf ref_name]]
         if {[lindex $best 0] <= $::env(MACRO_CLOCK_WINDOW) / 2.0} continue
-        foreach cell $::env(CTS_BUFFERS) {
+        # A leaf behind a macro clock gate keeps at least the strength of
+        # MACRO_CLOCK_BUFFER, the leaf of an ungated macro pin (review
+        # item L1), so it is sized among that cell and the larger ones
+        set sizes $::env(CTS_BUFFERS)
+        if {[dict exists $::gated_leaves $name]} {
+            set sizes [lrange $sizes [lsearch -exact $sizes $::env(MACRO_CLOCK_BUFFER)] end]
+        }
+        foreach cell $sizes {
             if {$cell eq [lindex $best 1]} continue
             replace_cell $leaf $cell
             set offset [expr {abs([dict get [macro_offsets] $name])}]
