@@ -54,9 +54,9 @@ set_load 8 [get_ports rpt_*]
 set srs_inputs  [get_ports {srs_valid srs_data[*] srs_tag[*] srs_last}]
 set srs_outputs [get_ports srs_ready]
 # Budgets on clk count from this register, the nearest to the mean
-# arrival at every corner: 247.8, 191.0, 161.4 ps at SS, TT, FF,
-# against means of 247.9, 191.0, 161.4 ps
-set clk_reference [get_pins {u_engine.u_pathfile.g_entry[26].entry_word[35]$_DFF_P_/CLK}]
+# arrival at every corner: 248.9, 191.9, 162.2 ps at SS, TT, FF,
+# against means of 249.0, 191.9, 162.2 ps
+set clk_reference [get_pins {u_report.rpt_data[6]$_DFFE_PP_/CLK}]
 
 set_input_delay  -clock clk -reference_pin $clk_reference   -max 375 $srs_inputs
 set_input_delay  -clock clk -reference_pin $clk_reference   -min 0   $srs_inputs
@@ -82,9 +82,9 @@ set_output_delay -clock clk -reference_pin $clk_reference   -min 0   $rpt_output
 set apb_inputs  [get_ports {apb_psel apb_penable apb_pwrite apb_paddr[*] apb_pwdata[*]}]
 set apb_outputs [get_ports {apb_prdata[*] apb_pready apb_pslverr}]
 # Budgets on pclk count from this register, the nearest to the mean
-# arrival at every corner: 109.4, 81.5, 67.1 ps at SS, TT, FF,
-# against means of 109.6, 81.4, 66.8 ps
-set pclk_reference [get_pins {u_apb.u_config_send.data[20]$_DFF_P_/CLK}]
+# arrival at every corner: 109.2, 81.3, 66.9 ps at SS, TT, FF,
+# against means of 109.3, 81.2, 66.7 ps
+set pclk_reference [get_pins {u_apb.u_config_send.data[42]$_DFF_P_/CLK}]
 
 set_input_delay  -clock pclk -reference_pin $pclk_reference -max 3600 $apb_inputs
 set_input_delay  -clock pclk -reference_pin $pclk_reference -min 0    $apb_inputs
