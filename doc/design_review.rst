@@ -518,3 +518,96 @@ release 1.5's commit ``61fe5dd``.
        stage's rule and the placement check's tie-high rule exist, and the
        check's tie-high handling was tried only on a DEF edited by hand
        outside the project
+
+7. Review of the low-power build
+================================
+
+Release 1.6 adds the low-power build ``melrose_pxe_lp``, release 1.2's
+function in release 1.0's slot with its macro clocks and idle registers
+gated (specification, section 20). Its plan was checked in one search for
+faults in ordinary operation, at resets, mode changes and back-pressure,
+and against the timing, clock, area, drop and power budgets. Five faults
+were reported, three of them serious, and the plan was changed as each fix
+says. The checks in the last column ran in the build's record run r59
+(section 20 of the specification gives its commit) unless another run is
+named.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 30 19
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - L1
+     - The wrapper's gate is an x1 cell, and the tree builder builds
+       nothing on a net with one sink, so the gate would drive each 25 fF
+       macro clock pin itself: about 290 ps of transition and 144 ps of
+       delay at SS, every macro pin after 350 ps, the skew over 80 ps, and
+       the hold margin at the macro inputs lost at FF.
+     - high
+     - The tree script finds each macro clock pin behind a gate by query,
+       puts a leaf buffer of release 1.0's macro-leaf strength (BUFx8, or
+       BUFx12 where balancing asks for it) 1.4 to 1.9 um from the pin, and
+       balances the gate's clock input so that the pin arrives with the
+       registers that exchange data with the macro. The hold margins
+       (10 ps after the tree and after routing) were kept after the hold
+       at the macro inputs was read again at FF from the new arrivals.
+     - the own clock check (insertion and skew at every register and
+       macro clock pin, hold at the 524 macro inputs at FF); the
+       sign-off's clock slew and hold at FF; the clock-gate check, which
+       fails on a leaf weaker than BUFx8 (seen on the layout before the
+       leaf size was bounded) and on the faults ``macro_pin_on_tree`` and
+       ``macro_gate_tied_on``
+   * - L2
+     - Gating the macro clocks alone was estimated to reach about
+       43.4 mW, so a goal of 50.0 mW would pass a build with no register
+       gating and even one that left the report buffer ungated.
+     - high
+     - The goal is at most 42.5 mW on ``power_mw``, with the 26.00 mW of
+       assumed macro power kept in the figure, so register gating that
+       the power split justifies is needed.
+     - the goal on ``power_mw`` in the build's locked limits; the power
+       split of ECO 1 (run r56) and of the build (runs r57 and r59) in the
+       run records
+   * - L3
+     - With words waiting and ``rpt_ready`` low, ``read`` is 0; with
+       ``rst_n`` alone asserted, ``write`` is 0; so a pointer gate enabled
+       by ``write || read`` stays closed through the reset, and the port
+       offers the abandoned words again. From power-up the enable is
+       unknown.
+     - high
+     - Every gate in front of registers that reset has the reset in its
+       enable (the report unit's pointer gate: ``rst || write || read ||
+       fetch_valid``). The other new gates are in front of registers
+       without a reset.
+     - the bench's reset runs on the patched RTL and the netlists; the
+       four-state reset check of the routed netlist; the fault
+       ``gate_without_reset``, which the bench does not catch (the free
+       clocked output registers re-open the gate within any reset of two
+       cycles or more) and the four-state reset check of the synthesized
+       faulty netlist does (``rpt_valid`` unknown after each reset)
+   * - L4
+     - The report buffer's write and read enables are combinational from
+       the unit's pointers and the sequencer's valid, so the plan's
+       argument that every macro gate's enable is registered beside it
+       did not hold there.
+     - medium
+     - Both enables are timed at SS against the gates' early clock like
+       every other gate enable, and the clock-gate check takes the write
+       and read enables as the report buffer's access.
+     - the sign-off's setup at SS; ``make POWER=lp unit_slack``, which
+       lists the worst gate-enable slack by unit (section 20.4 of the
+       specification)
+   * - L5
+     - The locked pending list may list any bench item, and the bench is
+       the only proof that every report stays the same; a gate that opens
+       a cycle late loses its macro's accesses.
+     - medium
+     - The release runs with nothing pending, so every bench run passes
+       on the RTL and on the netlists, and a fault shows a late gate
+       failing the bench.
+     - the release run of release 1.6 with ``--release``; the fault
+       ``lp_late_gate.patch``, which fails the workload run
