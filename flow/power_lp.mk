@@ -40,6 +40,11 @@ export OUTLINE_LEF    = $(CURDIR)/handoff/melrose_pxe.lef
 # 50.6 ps and the insertion delay 304.5 ps (run records of release 1.6).
 CTS_GATE_WINDOW = 15
 
+# Output port buffers left far from their pins are moved beside them at
+# the clock tree stage (flow/power_lp_hook.tcl), after the flow's own hook
+export BASE_LAYOUT_HOOK := $(CURDIR)/tools/layout_hook.tcl
+LAYOUT_HOOK           = $(CURDIR)/flow/power_lp_hook.tcl
+
 # --------------------------------------------------------------------
 # Continuous integration
 # --------------------------------------------------------------------
