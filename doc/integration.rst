@@ -857,3 +857,61 @@ The block's paths from the APB inputs to ``apb_pslverr`` and
 ``apb_prdata[2:0]`` are about 200 ps longer at SS than the derivative's
 and still fit between the two 3.6 ns budgets, so an SoC that meets the
 derivative's APB budgets meets ECO 2's.
+
+16. Release 1.6: the low-power build
+====================================
+
+Release 1.6 adds the low-power build ``melrose_pxe_lp``: release 1.2's
+function in release 1.0's slot, with each macro's clock gated to its
+accesses and the registers that are clocked while their unit holds them
+gated too (specification, section 20). Its views are in
+``handoff/melrose_pxe_lp/``, and ``make POWER=lp handoff`` builds them
+with the GDS, netlist and SPEF into ``build/melrose_pxe_lp/handoff``. The
+cell name in every view is ``melrose_pxe``. Its figures come from run
+r59, its record run on commit ``e3a5c10``.
+
+The build takes the same slot as releases 1.0 to 1.3: its abstract equals
+release 1.0's byte for byte (outline 149.094 x 135.540 um, 232 signal
+pins and 34 M7 straps, drop-in check), and its clocks, port budgets,
+scan chains, resets and programming are release 1.2's (section 12).
+Software sees release 1.2 exactly: ``ID`` reads 0x50580002, the register
+``EARLY_GUARD`` is at 0x018, and every report, register read and cycle
+count is release 1.2's, since ECO 1's bench, cases and model pass
+unchanged on the build's RTL and netlists. A driver written for ECO 1
+runs on it unchanged.
+
+=========================================  ==================  ==================
+Item                                       ECO 1 (r20, r36)    Low-power build
+                                                               (r59)
+=========================================  ==================  ==================
+Setup, func, SS                            +64.0 ps            +45.2 ps
+Hold, every mode, FF                       +3.2 ps             +8.5 ps
+Clock insertion delay and skew, SS         312.6 and 59.9 ps   305.4 and 50.6 ps
+Clock gates                                119                 144
+Static drop, worst rail                    1.09% (7.65 mV)     0.46% (3.20 mV)
+Power of one engine on the workload, TT    64.83 mW            40.94 mW
+Power of the SoC's two engines, TT         129.66 mW           81.87 mW
+Standard cells of one engine, TT           15.04 mW            12.58 mW
+Macros' own views of one engine, TT        23.80 mW            2.36 mW
+Assumed macro power of one engine          26.00 mW            26.00 mW
+At the specification's macro power alone   41.04 mW            38.58 mW
+(estimate)
+=========================================  ==================  ==================
+
+The power figures hold the caveats of section 7. Of the saving of
+23.90 mW an engine, 21.44 mW rests on the macros' own Liberty views,
+which charge their clock energy on every edge of the clock pin whether or
+not the macro is enabled. A compiled SRAM's own view would state its idle
+clock power, and the saving of the macro gates on the SoC's memories
+must be read again from those views; the 2.46 mW of the standard cells
+(registers and clock tree) stand on the cells' own views. The 26.00 mW of
+assumed macro power is the same in both builds. The last row adds the
+specification's 4 mW an SRAM and 2 mW for the report buffer to the
+build's standard cells, as section 7 does, so it does not see the macro
+gates at all.
+
+The macro clock pins are gated inside the block, so the SoC's clock and
+its tree at the block's ``clk`` pin are unchanged. In shift and capture
+the gates are held open by ``scan_en`` (test enable), as every other
+gate of the block is. The timing models count the clock-gate checks of
+the gates' enables into the input arcs, as release 1.0's do.

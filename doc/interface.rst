@@ -150,7 +150,7 @@ whose first transfer comes after that.
 4.1 Configurations
 ------------------
 
-Six configurations are built from the same tree. They differ at the
+Seven configurations are built from the same tree. They differ at the
 registers only in the value of ``ID``, in whether ``EARLY_GUARD`` exists,
 and in the response to a write to a read-only register (``ID``, STATUS,
 ESTIMATES and DROPPED), as listed below. Configurations that read the
@@ -167,7 +167,12 @@ Configuration                 Release  Name                 ``ID``      ``EARLY_
 ``melrose_pxe_3lane``         1.4      derivative           0x50580003  yes              ends in error
 ``melrose_pxe_3lane_eco2``    1.5      ECO 2                0x50580004  yes              completes without an error
                                                                                          and changes nothing
+``melrose_pxe_lp``            1.6      low-power build      0x50580002  yes              ends in error
 ============================  =======  ===================  ==========  ===============  ==============================
+
+The low-power build (``POWER=lp``) has release 1.2's registers, reports
+and cycle counts: its clock gates change no value seen at a port, so
+software written for ECO 1 runs on it unchanged.
 
 In ECO 2 a write to a read-only register is a complete access with
 ``apb_pslverr`` low. It changes no register, counter or snapshot, and sends

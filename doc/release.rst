@@ -833,3 +833,112 @@ the metal-only stage, which this release adds. Its own are these:
   error rule is planted as a fault instead, and a ``write_ok`` without
   ``!read_only`` is caught by the bench's transfer case, which has one
   ``pclk`` edge of margin each way.
+
+10. Release 1.6
+===============
+
+Release 1.6 adds the low-power build ``melrose_pxe_lp``: release 1.2's
+function (the earliest-path guard, ``ID`` 0x50580002, ``LANES`` = 4) laid
+out again at 941 ps in release 1.0's outline, pins and M7 straps, with
+each macro's clock gated to its accesses and the registers that are
+clocked while their unit holds them gated too. On the workload at TT it
+takes 40.94 mW against ECO 1's 64.83 mW, within the goal of 42.5 mW. Its
+abstract equals release 1.0's, so it takes the same slot as releases 1.0
+to 1.3. The six earlier configurations keep their RTL, constraints,
+layouts and hand-off views.
+
+==============================  =======  ==================================  ==========  =============================
+Configuration                   Release  Make options                        ``ID``      Write to a read-only register
+==============================  =======  ==================================  ==========  =============================
+``melrose_pxe``                 1.0      none                                0x50580001  error
+``melrose_pxe_1200mhz``         1.1      ``GRADE=1200mhz``                   0x50580001  error
+``melrose_pxe_eco1``            1.2      ``ECO=eco1``                        0x50580002  error
+``melrose_pxe_1200mhz_eco1``    1.3      ``GRADE=1200mhz ECO=eco1``          0x50580002  error
+``melrose_pxe_3lane``           1.4      ``DERIVATIVE=3lane``                0x50580003  error
+``melrose_pxe_3lane_eco2``      1.5      ``DERIVATIVE=3lane ECO=eco2``       0x50580004  no error, nothing changed
+``melrose_pxe_lp``              1.6      ``POWER=lp``                        0x50580002  error
+==============================  =======  ==================================  ==========  =============================
+
+10.1 Contents
+-------------
+
+The release adds the files below to those of the earlier releases.
+
+====================================================  ======================================================
+File                                                  Content
+====================================================  ======================================================
+``eco/lp_rtl.patch``                                  the gates, applied after ECO 1's four patches to a copy
+                                                      in ``build/melrose_pxe_lp/src``
+``designs/melrose_pxe_lp.json``                       the build's design description
+``flow/power_lp.mk``                                  the build's settings (sources, outline, gate window)
+``flow/power_split.py``                               the power split by group, macro, unit and register
+                                                      group of a sign-off run's power check
+``flow/cts.tcl``                                      gated macro pins found by query, each behind a leaf
+                                                      of BUFx8 or BUFx12 at the pin, the gate balanced
+``flow/check_clock_gates.tcl``                        the clock-gate check, and the database faults for it
+``flow/unit_slack.tcl``                               the worst gate-enable slack by unit as well
+``flow/check_views.tcl``, ``flow/check_views.py``     input paths also ended at clock-gate enables
+``flow/derivative.mk``                                ``KEEP_SRC=1``, for a fault planted in a patched copy
+``signoff/melrose_pxe_lp.toml``,                      the build's sign-off configuration, faults and limits
+``signoff/melrose_pxe_lp.limits.toml``
+``tests/faults/lp_late_gate.patch``,                  the RTL faults of review items L5 and L3
+``tests/faults/lp_gate_no_reset.patch``
+``handoff/melrose_pxe_lp/``                           LEF abstract, timing models at SS, TT and FF, and
+                                                      stand-alone SDCs of func, shift and capture
+``doc/layout_lp.png``                                 the build's routed layout
+``runs/r56_power_split.rst``, ``runs/r57_r59_lp.rst``  the power split of ECO 1 and the build's runs
+``runs/signoff.csv``                                  sign-off record, with run r59's rows for the build
+====================================================  ======================================================
+
+``make signoff POWER=lp`` adds the clock-gate check and the drop-in check
+to release 1.0's own checks. CI gained the part ``ci-power-lp``: the
+function checks on the build's patched RTL (lock, design description,
+bench), the flow to placement, the equivalence proof, the floorplan
+checks and the early sign-off run. @@CI@@
+
+10.2 Sign-off record
+--------------------
+
+Run r59 is the build's record run, ``make signoff POWER=lp
+SIGNOFF_FLAGS=--record`` on commit ``e3a5c10`` (run record of runs r57 to
+r59). It ended in SIGNOFF PASS with 30 checks passed and frozen, antenna
+and levels not applicable, and every own check passed.
+
+=======================================  ================================
+Figure                                   Run r59
+=======================================  ================================
+Setup slack, func, SS / TT / FF          +45.2 / +212.4 / +259.3 ps
+Hold slack, every mode, FF               +8.5 ps
+Setup slack, shift and capture, SS       +599.3 ps and +580.3 ps
+Clock insertion delay and skew, SS       305.4 ps and 50.6 ps (own check)
+Gate-enable slack at SS, worst           +47.5 ps (peak unit's centre gate)
+Cells after routing                      49,257 (SLVT 7.4%)
+Static IR drop                           0.46% (3.20 mV), limit 1.09%
+Power on the workload, TT                40.94 mW, goal at most 42.5 mW
+Project faults caught                    8 of 8
+=======================================  ================================
+
+@@RELEASE@@
+
+10.3 Known limitations
+----------------------
+
+Release 1.2's limitations hold for the build. Its own are these:
+
+* 21.44 mW of the build's saving of 23.90 mW rests on the macros' own
+  Liberty views, which charge their clock energy on every edge of the
+  clock pin. A compiled SRAM's view would state its idle clock power, and
+  the saving of the macro gates must be read again from it.
+* The fault that leaves the reset out of the report unit's pointer gate
+  (review item L3) is not caught by the bench: within any reset of two
+  cycles or more, the report unit's free-clocked output registers open
+  the gate with the reset still high. The four-state reset check of the
+  synthesized faulty netlist catches it (``rpt_valid`` unknown), and that
+  check is the fault's catch.
+* Coverage and mutants run on the build's patched RTL in the whole
+  sign-off, not in CI's part, which runs the lock, design and bench
+  checks only.
+* The lanes' carry-save registers (256 bits, about 0.45 mW) stay behind
+  the lane pipeline gate, which is open in almost every cycle of the
+  workload; 160 register groups, 1.29 mW in all, still change in at most
+  a quarter of the cycles (run r59's split) and are not gated.

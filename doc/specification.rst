@@ -18,7 +18,11 @@ A faster grade of the same block, ``melrose_pxe_1200mhz``, is closed at
 833 ps (1.2 GHz) for the same slot (section 15). Functional ECO 1 adds an
 earliest-path guard to release 1.0 (section 16) and, in release 1.3, to
 the grade (section 17). Release 1.4 adds ``melrose_pxe_3lane``, a
-derivative with three lanes in an outline of its own (section 18).
+derivative with three lanes in an outline of its own (section 18), and
+release 1.5 changes that derivative in its metal layers alone (ECO 2,
+section 19). Release 1.6 adds ``melrose_pxe_lp``, release 1.2's function
+in release 1.0's slot with its macro clocks and idle registers gated
+(section 20).
 
 The input multiplier conjugate-multiplies each received subcarrier by its
 reference and writes the channel response H into the loading memory pair.
@@ -2279,3 +2283,229 @@ Every figure of the clock tree, drop and power stays within rounding of
 the derivative's, since no cell changed and the new wire is 390 um of
 353,156 um.
 
+
+20. Low-power build
+===================
+
+20.1 Configuration
+------------------
+
+Release 1.6 adds the low-power build ``melrose_pxe_lp``: release 1.2's
+function (the earliest-path guard, ``ID`` 0x50580002, ``LANES`` = 4) laid
+out again from its own synthesis at 941 ps in release 1.0's outline, pins
+and M7 straps, with the macro clocks gated to their accesses and the
+registers that are clocked while their unit holds them gated too. It is
+built with ``make POWER=lp`` into ``build/melrose_pxe_lp``, from the
+settings of ``flow/power_lp.mk``, and signed off with
+``signoff/melrose_pxe_lp.toml``, which includes the build's locked limits:
+release 1.0's, with the drop share of 1.09%, capture at 100 MHz beside
+shift, and a goal of at most 42.5 mW on ``power_mw``. The six earlier
+configurations keep their builds, layouts, records and views.
+
+The sources are the locked RTL with ECO 1's four patches and one more,
+``eco/lp_rtl.patch``, applied by make to a copy under
+``build/melrose_pxe_lp/src``; the design description
+``designs/melrose_pxe_lp.json`` lists the patched copies. ECO 1's bench,
+model and cases are used unchanged, so every report, register read and
+cycle count is release 1.2's: the bench's 16 runs pass on the patched RTL
+and on the synthesized and routed netlists with 236,314 estimate cycles
+(run r59). The patch changes no value seen at a port. It adds 25 clock
+gates, all behind the project's gate wrapper ``pxe_clock_gate`` with its
+test enable on ``scan_en``, to ECO 1's 119:
+
+=========================  =====  ==================================================  ===============================
+Unit                       Gates  Registers or macro pins behind them                 Enable
+=========================  =====  ==================================================  ===============================
+SRAM wrappers (six)        6      each macro's ``clk``                                the macro's registered ``ce``
+Report buffer wrapper      2      ``wclk`` and ``rclk``                               its write and its read enable
+Report unit                2      skid and output words (192 bits); pointers,         their load; ``rst || write ||
+                                  counts and fetch flag                               read || fetch_valid``
+Sequencer                  7      memory write word and data; report word; guard      their load conditions
+                                  floor; earliest path; estimate sizes; search
+                                  phase; residual totals
+Peak unit                  3      powers; divider and multiplier; origin and          ``square_valid2``; busy states
+                                  position word                                       or an origin start; WRITE
+Input unit                 5      the three stages' words; the two subcarrier counts  each stage's valid; last
+                                                                                      transfer of the pair
+=========================  =====  ==================================================  ===============================
+
+Only the report unit's pointer gate stands in front of registers with a
+reset, and its enable carries the reset (design review, item L3). Every
+other new gate clocks registers without one. The divider and multiplier
+took their start values in every IDLE cycle; behind the gate they take
+them in the cycle that leaves IDLE for an origin multiply and are set
+again by DECIDE, PREPARE and OFFSET before any other use, so they differ
+only in cycles in which nothing reads them. The input unit's stage words
+are read only where their stage's valid bit is set.
+
+20.2 Power split before and after
+---------------------------------
+
+ECO 1's 64.83 mW on the workload (run r56, the power check alone on its
+rebuilt layout) split as below. The macros' own views charge about
+1.345 pJ on every edge of every clock pin, whether or not the macro is
+enabled, and the workload enables the H pairs' macros in 1.1 to 3.8% of
+the cycles, the residual pair's in 15.3 and 25.7%, and the report
+buffer's ports in 0.003%. Gating each macro's clock to its enabled
+cycles was estimated to leave 2.34 mW of the macros' 23.80 mW, about
+43.37 mW in all, 0.87 mW above the goal; run r56's record lists the 217
+register groups that were clocked on every edge while their outputs
+changed in at most a quarter of the cycles.
+
+Run r57 measured the first patch (the macro gates, the report unit's and
+the sequencer's word gates) on a layout whose tree left each macro gate
+on its own pin: 42.05 mW. The second patch gated the peak unit's, the
+input unit's and the rest of the sequencer's groups from the same list,
+and the tree script hung each macro gate behind a leaf buffer at its pin.
+The record run r59 gave the split below, by the same script
+(``flow/power_split.py``).
+
+==============================  ==============  ==============  ==============
+Power at TT, mW                 ECO 1, run r56  First patch,    Low-power
+                                                run r57         build, r59
+==============================  ==============  ==============  ==============
+Clock tree                      3.56            2.74            2.55
+Registers                       5.09            4.56            3.57
+Combinational cells             5.39            5.40            5.46
+Placement repair buffers        0.99            0.99            1.00
+Standard cells                  15.04           13.69           12.58
+Macros, own views               23.80           2.36            2.36
+Macros, assumed by the limits   26.00           26.00           26.00
+Power on the workload           64.83           42.05           40.94
+==============================  ==============  ==============  ==============
+
+By unit, the change shows where the registers were idle: the peak unit
+fell from 0.50 to 0.06 mW, the input unit from 0.35 to 0.06, the
+sequencer from 1.14 to 0.69 and the report unit's own registers from
+0.29 to 0.01, while the four lanes, whose pipeline gate is open in almost
+every cycle of the workload, stayed at about 7.6 to 7.7 mW. Each SRAM's
+own view fell from about 2.99 mW to between 0.16 mW (``u_h1_1``) and
+0.87 mW (``u_res_0``), of which 0.129 mW is leakage, and the report
+buffer's from 5.85 mW to its leakage of 0.129 mW.
+
+Of the saving of 23.90 mW, 21.44 mW (90%) rests on the
+macros' own views, whose clock energy is charged on every edge of the
+clock pin. A compiled SRAM's own view would state its idle clock power
+itself, and if that were small the macro gates would save far less; the
+register and tree saving of 2.46 mW stands on the standard cells'
+own views. The 26.00 mW that the limits add for the macros is not
+changed by any gate and stays in the figure (design review, item L2).
+
+20.3 Clock tree at the gated macro pins
+---------------------------------------
+
+The tree script (``flow/cts.tcl``) finds each macro clock pin that a
+clock gate alone drives, with the gate's clock input on the clock port
+net, by query. The gate's clock input leaves the port net before the
+trees, the gate's output net gets no tree of its own, and once the tree
+stands the gate is hung on the net above the registers that exchange
+data with the macro, with a leaf buffer 1 um outside the macro edge that
+holds the pin. The gate's clock input is then the head that the macro
+balancing moves up or buffers, as a leaf buffer's input is for an
+ungated macro in release 1.0, so that the pin arrives within 10 ps of
+those registers' mean on placement estimates. A leaf behind a gate is
+sized only among BUFx8 and BUFx12, release 1.0's macro-leaf strength
+(review item L1). Pins on the port net are handled as in release 1.0,
+and release 1.0's layout and views, rebuilt with this script, were
+byte-equal to the committed ones.
+
+The gate branches are held to 15 ps of the registers' mean, where
+release 1.0 holds them to 20. With 20, the routed skew's two ends were
+lane slot gate branches, 79.9 ps apart against the limit of 80; with 15
+the skew was 50.6 ps. The own clock check on the record layout gives the
+figures below at SS with extracted parasitics.
+
+=========================================  ==================================
+Figure                                     Low-power build, run r59
+=========================================  ==================================
+Insertion delay, limit 350 ps              305.4 ps
+Skew at every register and macro pin,      50.6 ps
+limit 80 ps
+Macro clock pins against the mean          -4.5 to +23.1 ps
+Leaves                                     BUFx8 at ``u_h0_0``, ``u_h0_1`` and ``u_res_0``, BUFx12 at the other five, 1.4 to 1.9 um from
+                                           their pins
+Hold at the 524 macro inputs, FF           worst 15.5 ps, none failing
+=========================================  ==================================
+
+The hold margins (10 ps after the tree and after routing, release 1.0's)
+were kept: the hold at the macro inputs was read again at FF from the new
+arrivals and stays positive. The clock-gate check (``make POWER=lp
+check_clock_gates``) holds every macro clock pin to a leaf of BUFx8 or
+BUFx12 within 10 um of the pin, behind a gate that drives nothing else,
+whose enable comes through buffers alone from the same driver as the
+macro's ``ce_in`` (the report buffer's ``wen_in`` and ``ren_in``) and whose
+test enable comes from ``scan_en``. It failed on the layout before the
+leaf size was bounded (a BUFx4 leaf at ``u_h0_0``), and fails on the
+sign-off faults ``macro_pin_on_tree`` and ``macro_gate_tied_on``.
+
+20.4 Gate-enable timing
+-----------------------
+
+Each gate's clock arrives ahead of its registers', so its enable path
+loses that difference. Every enable is timed at SS against the gate's own
+clock, the report buffer's combinational write and read enables included
+(review item L4). ``make POWER=lp unit_slack`` lists the worst enable
+slack by unit on the record layout:
+
+=========  =========  ======================================================  ==============================================
+Unit       Slack, ps  Gate                                                    Start
+=========  =========  ======================================================  ==============================================
+apb            501.0  ``u_apb.u_status_send.u_data_gate.u_cell``                ``u_apb.u_status_send.g_settle.settle_count[1]$_DFFE_PP_/QN``
+input          290.9  ``u_input.u_stage0_gate.u_cell``                          ``srs_valid``
+lanes          329.9  ``u_engine.g_lane[2].u_lane.g_slot[0].u_step_gate.u_cell``  ``u_engine.u_seq.stream_valid$_DFF_P_/QN``
+membank        488.2  ``u_membank.g_access[0].u_wdata_gate.u_cell``             ``u_input.h_wr_pair$_DFF_P_/QN``
+pathfile       515.6  ``u_engine.u_pathfile.g_entry[48].u_entry_gate.u_cell``   ``u_engine.g_lane[0].u_lane.pf_wr_word[0]$_DFFE_PP_/QN``
+peak            47.5  ``u_engine.u_peak.u_centre_gate.u_cell``                  ``u_engine.u_peak.centre[3]$_DFF_P_/QN``
+report         197.7  ``u_report.u_words_gate.u_cell``                          ``rpt_ready``
+seq            312.4  ``u_engine.u_seq.u_guard_gate.u_cell``                    ``u_engine.u_seq.found[0]$_DFFE_PP_/QN``
+solver         307.2  ``u_engine.u_solver.u_norm_gate.u_cell``                  ``u_engine.u_solver.row_done$_DFF_P_/QN``
+=========  =========  ======================================================  ==============================================
+
+The least slack is the peak unit's centre gate, one of ECO 1's gates,
+whose enable is a 36-bit compare of the new power against the centre
+register. Of the new gates, the report unit's word gate, whose enable
+comes from ``rpt_ready``, has 197.7 ps, and the report buffer's and the
+SRAM gates' enables have more (the membank row lists ECO 1's write-data
+gates, whose slack is the least of that unit).
+
+20.5 Layout and figures
+-----------------------
+
+Synthesis gave 42,537 cells (ECO 1: 42,671), 7,754 flops and 144 clock
+gates, and the floorplan of release 1.0's outline started at 54.1% of the
+core, within a point of 54%, with the regions sized again from this
+synthesis. The abstract equals release 1.0's byte for byte (drop-in
+check), so the build takes release 1.0's slot.
+
+.. figure:: layout_lp.png
+
+   The low-power build's routed layout, run r59.
+
+=================================  ======================  ======================
+Figure                             ECO 1 (r20, r36)        Low-power build (r59)
+=================================  ======================  ======================
+Setup, func, SS / TT / FF          +64.0 / +211.1 /        +45.2 / +212.4 /
+                                   +258.6 ps               +259.3 ps
+Hold, every mode, worst (FF)       +3.2 ps                 +8.5 ps
+Setup, shift and capture, SS       +471.3 and +471.3 ps    +599.3 and +580.3 ps
+Synthesized cells                  42,671                  42,537
+Cells after routing                48,963                  49,257 (SLVT 7.4%)
+Clock gates                        119                     144
+Wire length                        354,563 um              355,858 um
+Insertion delay and skew, SS       312.6 and 59.9 ps       305.4 and 50.6 ps
+Static drop, worst rail            1.09% (7.65 mV)         0.46% (3.20 mV)
+Power on the workload, TT          64.83 mW                40.94 mW
+Standard cells, TT                 15.04 mW                12.58 mW
+=================================  ======================  ======================
+
+Run r59 passed every check of the sign-off, 30 in all, with frozen,
+antenna and levels not applicable and the record written by that run,
+and every own check: the placement and path file checks, the clock check,
+scan shift through all eight chains, the reset check, the hand-off and
+view checks, the risk-path report, the drop-in check and the clock-gate
+check. Its eight project faults were caught: the four own-check faults
+of release 1.0 on the build's files, the two clock-gate faults, the late
+macro gate (bench, workload run) and the reset left out of the pointer
+gate (four-state reset check of the synthesized netlist; the bench alone
+does not catch it, section 20.1). The drop fell with the power, to 0.46%
+of the supply against the build's share of 1.09%.

@@ -660,3 +660,62 @@ The following points were found or left open.
 * The clock, scan shift and reset checks leave out every ``spare_``
   instance by name. That is right for ECO 2, which uses no spare flop, but
   a fix that uses one must tell those checks.
+
+12. Release 1.6 (the low-power build)
+=====================================
+
+The low-power build's RTL is ECO 1's with ``eco/lp_rtl.patch``, and its
+bench, cases and model are ECO 1's, unchanged. Its record run r59
+(commit ``e3a5c10``) gave the results below.
+
+==================================  ==============================================================
+Item                                Result in run r59
+==================================  ==============================================================
+Bench on the patched RTL            16 runs pass; ``estimate_cycles`` 236,314, release 1.2's
+Bench on the synthesized netlist    twelve runs pass, each from four start states
+Bench on the final netlist          the same
+Coverage                            98.8% of lines (1,123 of 1,137) and 97.5% of branches (465 of
+                                    477)
+Mutants                             28 of 30, control mutants 19 of 20
+Final netlist to synthesized        proved, with ``scan_en`` and ``test_mode`` at 0
+Reset check, final netlist          every control output known after each of the six phases
+Project faults                      8 of 8 caught
+==================================  ==============================================================
+
+The three surviving mutants are release 1.0's mutants without effect of
+section 6: ``active`` of lane 0 stuck at 1, bit 5 of the status sender's
+settle count decrement, and the ``CORRELATE_SETUP`` read enable. The
+skid word reload of ``pxe_report`` is not drawn among them, since the skid
+words are now behind their gate.
+
+The build's faults are listed below.
+
+========================  ================================================  ==========================
+Fault                     What it changes                                   Caught by
+========================  ================================================  ==========================
+lp_late_gate              each SRAM gate enabled by its ``ce`` one cycle    bench run workload
+                          late (review item L5)
+gate_without_reset        the report unit's pointer gate without ``rst``    four-state reset check of
+                          in its enable (review item L3)                    the synthesized netlist
+macro_pin_on_tree         a gated macro clock pin hung on its gate's        clock-gate check
+                          clock net
+macro_gate_tied_on        a macro gate's enable tied high                   clock-gate check
+pathfile_flop_outside,    release 1.0's own-check faults on the build's     placement check, clock
+macro_clock_off_balance,  files                                             check, scan shift, reset
+scan_link_cut,                                                              check
+control_reset_dropped
+========================  ================================================  ==========================
+
+The following points were found or left open.
+
+* ``gate_without_reset`` passes the bench: within any reset of two cycles
+  or more, the report unit's free-clocked ``out_valid`` and
+  ``skid_count`` make ``read`` high while words are stored, so the
+  pointer gate opens with ``rst`` still high and the pointers reset. What
+  the fault leaves is an enable that is unknown from power-up, which only
+  the four-state netlist check sees.
+* Every new gate but the pointer gate clocks registers without a reset.
+  The divider, multiplier and input stage words behind the new gates no
+  longer follow their inputs in idle cycles; the bench's reports, reads
+  and cycle counts, unchanged, and the equivalence proof of each netlist
+  to the patched RTL are the evidence that nothing reads them there.

@@ -47,7 +47,14 @@ then ECO 1 as r53e), r54 (the grade, then its ECO as r54e) and r55 (the
 derivative, then ECO 2 as r55e) are the release runs of release 1.5's
 release commit ``61fe5dd``. Run r56 ran only the power check of ECO 1,
 rebuilt on a replaced machine, to split its power by unit and register
-group before the low-power build (run record of run r56). The WNS and hold of run r18 are the flow's own timer after the
+group before the low-power build (run record of run r56). Runs r57 to
+r59 are the low-power build's (``melrose_pxe_lp``, 941 ps): run r57 the
+power check alone on its first layout, run r58 its first whole sign-off,
+whose rebuilt and record checks and view check failed, and run r59 its
+record run (run record of runs r57 to r59). Runs r60 (release 1.0, then
+ECO 1 as r60e), r61 (the grade, then its ECO as r61e), r62 (the
+derivative, then ECO 2 as r62e) and r63 (the low-power build) are the
+release runs of release 1.6 (release notes, section 10). The WNS and hold of run r18 are the flow's own timer after the
 repair stage, and no ECO run has a global route of its own, so overflow
 does not apply. Slack is at
 the SS corner for ``clk`` in mode ``func``, with the SDC's derates and
@@ -133,4 +140,7 @@ r54e  61fe5dd  release PASS    +25.7   0       +2.8     -         0         7,38
 r55   61fe5dd  release PASS    +34.4   0       +7.1     0         0         6,784 cells   44,991
 r55e  61fe5dd  release PASS    +34.5   0       +7.1     -         0         6,784 cells   44,991
 r56   81666c8  power only      -       -       -        -         -         -             -
+r57   65142e3  power only      -       -       -        -         -         -             -
+r58   6f6967b  sign-off FAIL   +45.7   0       +8.6     0         0         7,275 cells   49,265
+r59   e3a5c10  sign-off PASS   +45.2   0       +8.5     0         0         7,275 cells   49,257
 ====  =======  ==============  ======  ======  =======  ========  ========  ============  ======
