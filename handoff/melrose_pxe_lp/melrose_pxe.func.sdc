@@ -54,9 +54,9 @@ set_load 8 [get_ports rpt_*]
 set srs_inputs  [get_ports {srs_valid srs_data[*] srs_tag[*] srs_last}]
 set srs_outputs [get_ports srs_ready]
 # Budgets on clk count from this register, the nearest to the mean
-# arrival at every corner: 248.9, 191.9, 162.2 ps at SS, TT, FF,
-# against means of 249.0, 191.9, 162.2 ps
-set clk_reference [get_pins {u_report.rpt_data[6]$_DFFE_PP_/CLK}]
+# arrival at every corner: 245.3, 188.2, 158.4 ps at SS, TT, FF,
+# against means of 245.2, 188.0, 158.3 ps
+set clk_reference [get_pins {u_engine.g_lane[1].u_lane.accumulator_i[3]$_DFF_P_/CLK}]
 
 set_input_delay  -clock clk -reference_pin $clk_reference   -max 375 $srs_inputs
 set_input_delay  -clock clk -reference_pin $clk_reference   -min 0   $srs_inputs
@@ -82,8 +82,8 @@ set_output_delay -clock clk -reference_pin $clk_reference   -min 0   $rpt_output
 set apb_inputs  [get_ports {apb_psel apb_penable apb_pwrite apb_paddr[*] apb_pwdata[*]}]
 set apb_outputs [get_ports {apb_prdata[*] apb_pready apb_pslverr}]
 # Budgets on pclk count from this register, the nearest to the mean
-# arrival at every corner: 109.2, 81.3, 66.9 ps at SS, TT, FF,
-# against means of 109.3, 81.2, 66.7 ps
+# arrival at every corner: 108.0, 80.7, 66.6 ps at SS, TT, FF,
+# against means of 107.8, 80.2, 65.9 ps
 set pclk_reference [get_pins {u_apb.u_config_send.data[42]$_DFF_P_/CLK}]
 
 set_input_delay  -clock pclk -reference_pin $pclk_reference -max 3600 $apb_inputs
