@@ -886,7 +886,8 @@ File                                                  Content
 ``handoff/melrose_pxe_lp/``                           LEF abstract, timing models at SS, TT and FF, and
                                                       stand-alone SDCs of func, shift and capture
 ``doc/layout_lp.png``                                 the build's routed layout
-``runs/r56_power_split.rst``, ``runs/r57_r59_lp.rst``  the power split of ECO 1 and the build's runs
+``runs/r56_power_split.rst``,                         the power split of ECO 1 and the build's runs
+``runs/r57_r59_lp.rst``
 ``runs/signoff.csv``                                  sign-off record, with run r59's rows for the build
 ====================================================  ======================================================
 

@@ -2412,19 +2412,26 @@ byte-equal to the committed ones.
 The gate branches are held to 15 ps of the registers' mean, where
 release 1.0 holds them to 20. With 20, the routed skew's two ends were
 lane slot gate branches, 79.9 ps apart against the limit of 80; with 15
-the skew was 50.6 ps. The own clock check on the record layout gives the
-figures below at SS with extracted parasitics.
+the skew was 50.6 ps. Run r59's view check then found the timing
+model's earliest clock-to-output of ``rpt_valid`` 16.96 ps before flat
+timing, over its bound of 15 ps: the port's buffer stood 43 um from its
+pin, and 100 output buffers stood 15 to 55 um from theirs. The build's
+layout hook (``flow/power_lp_hook.tcl``) moves each output port buffer
+that stands over 15 um from its pin beside the pin at the tree stage,
+and the view check's largest gap fell to 10.37 ps. That layout is the
+released one, rebuilt by the release run r63. The own clock check on it
+gives the figures below at SS with extracted parasitics.
 
 =========================================  ==================================
-Figure                                     Low-power build, run r59
+Figure                                     Low-power build, released layout
 =========================================  ==================================
-Insertion delay, limit 350 ps              305.4 ps
-Skew at every register and macro pin,      50.6 ps
+Insertion delay, limit 350 ps              301.3 ps
+Skew at every register and macro pin,      50.8 ps
 limit 80 ps
-Macro clock pins against the mean          -4.5 to +23.1 ps
-Leaves                                     BUFx8 at ``u_h0_0``, ``u_h0_1`` and ``u_res_0``, BUFx12 at the other five, 1.4 to 1.9 um from
+Macro clock pins against the mean          +3.0 to +16.5 ps
+Leaves                                     BUFx8 at seven pins, BUFx12 at ``rclk``, 1.5 to 1.8 um from
                                            their pins
-Hold at the 524 macro inputs, FF           worst 15.5 ps, none failing
+Hold at the 524 macro inputs, FF           worst 16.6 ps, none failing
 =========================================  ==================================
 
 The hold margins (10 ps after the tree and after routing, release 1.0's)
@@ -2445,26 +2452,26 @@ Each gate's clock arrives ahead of its registers', so its enable path
 loses that difference. Every enable is timed at SS against the gate's own
 clock, the report buffer's combinational write and read enables included
 (review item L4). ``make POWER=lp unit_slack`` lists the worst enable
-slack by unit on the record layout:
+slack by unit on the released layout:
 
-=========  =========  ======================================================  ==============================================
-Unit       Slack, ps  Gate                                                    Start
-=========  =========  ======================================================  ==============================================
-apb            501.0  ``u_apb.u_status_send.u_data_gate.u_cell``                ``u_apb.u_status_send.g_settle.settle_count[1]$_DFFE_PP_/QN``
-input          290.9  ``u_input.u_stage0_gate.u_cell``                          ``srs_valid``
-lanes          329.9  ``u_engine.g_lane[2].u_lane.g_slot[0].u_step_gate.u_cell``  ``u_engine.u_seq.stream_valid$_DFF_P_/QN``
-membank        488.2  ``u_membank.g_access[0].u_wdata_gate.u_cell``             ``u_input.h_wr_pair$_DFF_P_/QN``
-pathfile       515.6  ``u_engine.u_pathfile.g_entry[48].u_entry_gate.u_cell``   ``u_engine.g_lane[0].u_lane.pf_wr_word[0]$_DFFE_PP_/QN``
-peak            47.5  ``u_engine.u_peak.u_centre_gate.u_cell``                  ``u_engine.u_peak.centre[3]$_DFF_P_/QN``
-report         197.7  ``u_report.u_words_gate.u_cell``                          ``rpt_ready``
-seq            312.4  ``u_engine.u_seq.u_guard_gate.u_cell``                    ``u_engine.u_seq.found[0]$_DFFE_PP_/QN``
-solver         307.2  ``u_engine.u_solver.u_norm_gate.u_cell``                  ``u_engine.u_solver.row_done$_DFF_P_/QN``
-=========  =========  ======================================================  ==============================================
+========  =========  ==========================================================  =============================================================
+Unit      Slack, ps  Gate                                                        Start
+========  =========  ==========================================================  =============================================================
+apb           511.6  ``u_apb.u_status_send.u_data_gate.u_cell``                  ``u_apb.u_status_send.g_settle.settle_count[1]$_DFFE_PP_/QN``
+input         296.4  ``u_input.u_stage0_gate.u_cell``                            ``srs_valid``
+lanes         348.3  ``u_engine.g_lane[1].u_lane.g_slot[0].u_step_gate.u_cell``  ``u_engine.u_seq.step_load[1]$_DFF_P_/QN``
+membank       493.7  ``u_membank.g_access[0].u_wdata_gate.u_cell``               ``u_input.h_wr_pair$_DFF_P_/QN``
+pathfile      499.4  ``u_engine.u_pathfile.g_entry[48].u_entry_gate.u_cell``     ``u_engine.g_lane[0].u_lane.pf_wr_word[0]$_DFFE_PP_/QN``
+peak           68.6  ``u_engine.u_peak.u_centre_gate.u_cell``                    ``u_engine.u_peak.centre[3]$_DFF_P_/QN``
+report        200.7  ``u_report.u_words_gate.u_cell``                            ``rpt_ready``
+seq           273.7  ``u_engine.u_seq.u_guard_gate.u_cell``                      ``u_engine.u_seq.found[0]$_DFFE_PP_/QN``
+solver        317.7  ``u_engine.u_solver.u_norm_gate.u_cell``                    ``u_engine.u_solver.row_done$_DFF_P_/QN``
+========  =========  ==========================================================  =============================================================
 
 The least slack is the peak unit's centre gate, one of ECO 1's gates,
 whose enable is a 36-bit compare of the new power against the centre
 register. Of the new gates, the report unit's word gate, whose enable
-comes from ``rpt_ready``, has 197.7 ps, and the report buffer's and the
+comes from ``rpt_ready``, has 200.7 ps, and the report buffer's and the
 SRAM gates' enables have more (the membank row lists ECO 1's write-data
 gates, whose slack is the least of that unit).
 

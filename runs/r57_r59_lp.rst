@@ -106,3 +106,42 @@ four-state reset check of the synthesized faulty netlist printed
 
 Own checks of run r59 (``make POWER=lp signoff``)::
 
+
+   checks, check_clock, scan_shift, reset_check, check_handoff_sdc: pass
+   check_views: FAIL
+     Liberty SS: 232 pins, 832 arcs against flat timing, largest gap -16.96 ps at rpt_valid clock_to_output rise
+       SS: rpt_valid clock_to_output rise min: Liberty 397.12 ps, flat 414.08 ps
+   risk_paths, check_dropin, check_clock_gates: pass
+
+So run r59's sign-off passed, but the view check did not: the timing
+model's earliest clock-to-output of ``rpt_valid`` at SS was 16.96 ps
+before flat timing, on the side that is safe for the SoC's hold but over
+the check's bound of 15 ps, and the build's views take no waiver (on run
+r58's layout the same arc had been 13.45 ps). Flat timing showed the
+path ``u_report.out_valid`` to ``_1300_`` (NOR2) to ``output219``
+(BUFx2) to the port, with 13.06 ps of wire after the buffer: the port
+buffer stood at (113.9, 17.6) um, 43.1 um from the pin at the east edge.
+The port buffers' net to the pin is where the model and flat timing
+part, and 100 of the build's output buffers stood 15 to 55 um from their
+pins. Commit ``ff67d02`` moves each output port buffer that stands over
+15 um from its pin beside the pin at the tree stage, by a layout hook of
+the build's own (``flow/power_lp_hook.tcl``, which reads the flow's hook
+first); the other configurations' layouts are untouched.
+
+Layout after r59: output buffers beside their pins
+==================================================
+
+Commit ``2b0a156`` (views written again from this layout). The tree
+stage moved 100 output buffers; routed with no router marker and 0 gcell
+edges over capacity, 49,436 cells (SLVT 6.3%), the flow's slack at SS
++35.0 ps and hold at FF +3.6 ps. Own checks on it: the clock check with
+301.3 ps of insertion and 50.8 ps of skew, hold at the 524 macro inputs
++16.6 ps at FF; the clock-gate check passed with BUFx8 leaves at seven
+pins and a BUFx12 at ``rclk``, 1.5 to 1.8 um from their pins; the view
+check passed with its largest gap 10.37 ps (``apb_prdata[1]`` at SS); the
+CI part ``ci-power-lp`` (``make POWER=lp ci-layout``: equivalence,
+floorplan checks, early sign-off run) passed. The hand-off SDC check,
+run before any sign-off on this layout, compared the new SDCs with run
+r59's sign-off folder and failed on the output ports whose buffers had
+moved (``rpt_valid`` up to 93.6 ps); it was left to the release run,
+which signs off this layout first.
