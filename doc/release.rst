@@ -895,7 +895,12 @@ File                                                  Content
 to release 1.0's own checks. CI gained the part ``ci-power-lp``: the
 function checks on the build's patched RTL (lock, design description,
 bench), the flow to placement, the equivalence proof, the floorplan
-checks and the early sign-off run. @@CI@@
+checks and the early sign-off run. ``.ci/run`` from a clean clone of
+commit ``2154b90`` with an empty home folder passed all eight parts in 23
+minutes 31 seconds, over the budget of 20 minutes, while a whole sign-off
+(run r63b) and its watchdog ran beside it on the same 15 cores; it was
+not timed on an idle machine in this release (commit ``de88033``, idle,
+with the same eight parts: 11 minutes 2 seconds).
 
 10.2 Sign-off record
 --------------------
@@ -903,7 +908,11 @@ checks and the early sign-off run. @@CI@@
 Run r59 is the build's record run, ``make signoff POWER=lp
 SIGNOFF_FLAGS=--record`` on commit ``e3a5c10`` (run record of runs r57 to
 r59). It ended in SIGNOFF PASS with 30 checks passed and frozen, antenna
-and levels not applicable, and every own check passed.
+and levels not applicable. Of its own checks, all passed but the view
+check: the models' earliest clock-to-output of ``rpt_valid`` at SS was
+16.96 ps before flat timing, against a bound of 15 ps. Commit ``ff67d02``
+moves the output port buffers beside their pins, after which the view
+check's largest gap was 10.37 ps; that layout is the released one.
 
 =======================================  ================================
 Figure                                   Run r59
@@ -919,7 +928,57 @@ Power on the workload, TT                40.94 mW, goal at most 42.5 mW
 Project faults caught                    8 of 8
 =======================================  ================================
 
-@@RELEASE@@
+Release 1.6 is the commit that adds these notes. Its release runs were built from
+four clean checkouts: runs r60 to r62 on commit ``e3a5c10``, whose tree
+differs from the release commit only in the low-power build's files (its
+layout hook, settings, views and record row) and in documents, and run
+r63 on commit ``2b0a156``. They ran side by side, four at once with CI
+beside them for a while, which is more than the machine's 47 GB holds:
+the kernel's out-of-memory killer ended three sign-off runs (r60e, r61e
+and r63), and CI's first try and a second attempt at ECO 1's run were
+stopped to make room. A watchdog then stopped ECO 2's sign-off run
+(r62e) when free memory fell under 2.5 GB, to keep CI and run r63b
+running. The results are listed below.
+
+==========================================  ======  ====================================  =======
+Command                                     Run     Verdict                               Minutes
+==========================================  ======  ====================================  =======
+``make signoff SIGNOFF_FLAGS=--release``    r60     release 1.0: PASS, 31 checks          -
+                                            r60e    ECO 1: sign-off run killed (memory)
+``make signoff GRADE=1200mhz``              r61     grade: PASS, 31 checks                -
+``SIGNOFF_FLAGS=--release``                 r61e    grade's ECO: sign-off run killed
+                                                    (memory)
+``make signoff DERIVATIVE=3lane``           r62     derivative: PASS, 31 checks           -
+``SIGNOFF_FLAGS=--release``                 r62e    ECO 2: sign-off run killed
+                                                    (watchdog)
+``make signoff POWER=lp``                   r63     low-power build: sign-off run
+``SIGNOFF_FLAGS=--release``                         killed (memory); own checks passed
+``signoff run ... --release``, alone, in    r63b    low-power build: not finished when
+                                                    this release was committed
+r63's checkout
+==========================================  ======  ====================================  =======
+
+Runs r60, r61 and r62 rebuilt release 1.0, the grade and the derivative
+with the tree script of this release, and each sign-off passed with every
+record check equal to runs r06, r15 and r46 and every committed view
+rebuilt byte for byte; their own checks, hand-off checks, risk-path
+reports and the grade's drop-in check passed. In runs r60e and r61e the
+ECO stages rebuilt ECO 1 and the grade's ECO, whose rebuilt check (7 of
+7 views byte for byte) and own clock, scan shift, reset and hand-off SDC
+checks passed before the sign-off runs were killed; their whole sign-off
+was not run again in this release, so the last whole release runs of
+those two configurations remain r53e and r54e of release 1.5. In run r63
+the low-power build's layout, views (rebuilt 7 of 7) and own checks were
+built from the clean checkout; its sign-off run was killed, and run r63b
+ran it again in the same checkout with ``--release``. When this release
+was committed it had passed 23 checks (lock, rebuilt, placement, size,
+grid, structure, design, crossings, equiv, macros, bench, electrical,
+parasitics, corners, slack, lvs, coverage, rtl, exceptions, constrained,
+clocks, sdc and routing; frozen and antenna not applicable) and was still
+running drc, gatesim, mutants, power, ir, goals, faults and the record
+check, so the low-power build's release verdict is open. Its
+record run r59 (section 10.2) passed the whole sign-off on the layout
+before the port-buffer move.
 
 10.3 Known limitations
 ----------------------

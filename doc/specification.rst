@@ -2507,12 +2507,16 @@ Standard cells, TT                 15.04 mW                12.58 mW
 
 Run r59 passed every check of the sign-off, 30 in all, with frozen,
 antenna and levels not applicable and the record written by that run,
-and every own check: the placement and path file checks, the clock check,
-scan shift through all eight chains, the reset check, the hand-off and
-view checks, the risk-path report, the drop-in check and the clock-gate
-check. Its eight project faults were caught: the four own-check faults
-of release 1.0 on the build's files, the two clock-gate faults, the late
-macro gate (bench, workload run) and the reset left out of the pointer
-gate (four-state reset check of the synthesized netlist; the bench alone
-does not catch it, section 20.1). The drop fell with the power, to 0.46%
-of the supply against the build's share of 1.09%.
+and every own check but the view check (section 20.3): the placement and
+path file checks, the clock check, scan shift through all eight chains,
+the reset check, the hand-off SDC check, the risk-path report, the
+drop-in check and the clock-gate check. Its eight project faults were
+caught: the four own-check faults of release 1.0 on the build's files,
+the two clock-gate faults, the late macro gate (bench, workload run) and
+the reset left out of the pointer gate (four-state reset check of the
+synthesized netlist; the bench alone does not catch it, section 20.1).
+The drop fell with the power, to 0.46% of the supply against the build's
+share of 1.09%. The table's figures are run r59's, on the layout before
+the output buffers were moved; the released layout's own checks passed
+in release run r63, and its sign-off (run r63b) was not finished when
+this section was written (release notes, section 10).

@@ -54,7 +54,11 @@ whose rebuilt and record checks and view check failed, and run r59 its
 record run (run record of runs r57 to r59). Runs r60 (release 1.0, then
 ECO 1 as r60e), r61 (the grade, then its ECO as r61e), r62 (the
 derivative, then ECO 2 as r62e) and r63 (the low-power build) are the
-release runs of release 1.6 (release notes, section 10). The WNS and hold of run r18 are the flow's own timer after the
+release runs of release 1.6 (release notes, section 10): the sign-off
+runs marked killed were ended when the machine ran out of memory (or, for
+r62e, by a watchdog that kept memory free), after their rebuilt checks had
+passed, and run r63b reran run r63's sign-off in its checkout and had not
+finished when this table was written. The WNS and hold of run r18 are the flow's own timer after the
 repair stage, and no ECO run has a global route of its own, so overflow
 does not apply. Slack is at
 the SS corner for ``clk`` in mode ``func``, with the SDC's derates and
@@ -143,4 +147,12 @@ r56   81666c8  power only      -       -       -        -         -         -   
 r57   65142e3  power only      -       -       -        -         -         -             -
 r58   6f6967b  sign-off FAIL   +45.7   0       +8.6     0         0         7,275 cells   49,265
 r59   e3a5c10  sign-off PASS   +45.2   0       +8.5     0         0         7,275 cells   49,257
+r60   e3a5c10  release PASS    +64.0   0       +6.0     0         0         7,242 cells   48,424
+r60e  e3a5c10  killed          -       -       -        -         -         -             48,963
+r61   e3a5c10  release PASS    +27.1   0       +6.4     0         0         7,312 cells   49,270
+r61e  e3a5c10  killed          -       -       -        -         -         -             49,934
+r62   e3a5c10  release PASS    +34.4   0       +7.1     0         0         6,784 cells   44,991
+r62e  e3a5c10  killed          -       -       -        -         -         -             44,991
+r63   2b0a156  killed          -       -       -        -         -         -             49,436
+r63b  2b0a156  unfinished      -       -       -        -         -         -             49,436
 ====  =======  ==============  ======  ======  =======  ========  ========  ============  ======

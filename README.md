@@ -72,7 +72,27 @@ marked own check come from the project's scripts in the same run.
 
 ## Closed and open
 
-@@CLOSED@@
+The six earlier configurations are signed off. Release 1.5, commit
+`61fe5dd`, was built from clean checkouts with the release bars (runs r53
+to r55, SIGNOFF PASS for each configuration with every record check
+equal). For release 1.6, runs r60 to r62 rebuilt release 1.0, the grade
+and the derivative from clean checkouts with this release's tree script,
+each with SIGNOFF PASS, every record check equal to runs r06, r15 and r46
+and every view byte for byte. The sign-off runs of ECO 1, the grade's
+ECO and ECO 2 in those release runs were ended when the machine ran out
+of memory (four runs and CI at once) after their rebuilt checks had
+passed, and were not run again, so their last whole release runs are
+still r53e, r54e and r55e.
+
+The low-power build `melrose_pxe_lp` is open: its record run r59 (commit
+`e3a5c10`) passed the whole sign-off, but its view check (an own check)
+then failed by 1.96 ps on one arc, and the fix, which moves output port
+buffers beside their pins (commit `ff67d02`), gives the released layout of
+commit `2b0a156`. On that layout every own check passed in release run
+r63 from a clean checkout, but r63's sign-off run was killed by the
+out-of-memory killer, and its rerun, r63b, had passed 23 of its checks
+and was still running when this README was written. Its release verdict
+is therefore open; the power figure of the table is run r59's.
 
 The low-power build (`make ... POWER=lp`, release 1.2's function in
 release 1.0's slot) gates each macro's clock to its accesses behind a
@@ -80,7 +100,7 @@ leaf buffer at the pin, and puts 17 more gates in front of registers that their 
 (`eco/lp_rtl.patch`, applied after ECO 1's patches to a copy; rtl/ and
 tb/ are unchanged). Its record run r59 on commit `e3a5c10` ended in
 SIGNOFF PASS with `power_mw` at 40.94 mW against the goal of 42.5 mW, and
-passed every own check, the clock-gate check (every macro clock pin
+passed every own check but the view check (fixed since, see above), the clock-gate check (every macro clock pin
 behind its leaf and its gate, the gate's enable the macro's access) and
 the drop-in check; its eight faults were caught. Of the 23.90 mW saved
 against ECO 1, 21.44 mW rests on the macros' own views, which charge their
@@ -174,10 +194,11 @@ and mutant checks of the sign-off. The parts run side by side:
   RTL, the flow to placement, equivalence, the floorplan checks and the
   early sign-off run.
 
-On 15 cores `.ci/run` took 11 minutes 2 seconds on commit `de88033`
-from a clean clone with an empty home folder, all eight parts passing,
-against a budget of 20 minutes (4 minutes 40 seconds on commit `2dbe15a`
-with seven parts).
+On 15 cores `.ci/run` passed all eight parts from a clean clone of commit
+`2154b90` with an empty home folder in 23 minutes 31 seconds, while a
+whole sign-off ran beside it; that is over the budget of 20 minutes, and
+no idle timing was made for that commit. On an idle machine it took 11
+minutes 2 seconds on commit `de88033` with the same eight parts.
 
 ## Tools
 
