@@ -953,8 +953,7 @@ Command                                     Run     Verdict                     
                                                     (watchdog)
 ``make signoff POWER=lp``                   r63     low-power build: sign-off run
 ``SIGNOFF_FLAGS=--release``                         killed (memory); own checks passed
-``signoff run ... --release``, alone, in    r63b    low-power build: not finished when
-                                                    this release was committed
+``signoff run ... --release``, alone, in    r63b    low-power build: PASS, 31 checks
 r63's checkout
 ==========================================  ======  ====================================  =======
 
@@ -970,13 +969,11 @@ was not run again in this release, so the last whole release runs of
 those two configurations remain r53e and r54e of release 1.5. In run r63
 the low-power build's layout, views (rebuilt 7 of 7) and own checks were
 built from the clean checkout; its sign-off run was killed, and run r63b
-ran it again in the same checkout with ``--release``. When this release
-was committed it had passed 23 checks (lock, rebuilt, placement, size,
-grid, structure, design, crossings, equiv, macros, bench, electrical,
-parasitics, corners, slack, lvs, coverage, rtl, exceptions, constrained,
-clocks, sdc and routing; frozen and antenna not applicable) and was still
-running drc, gatesim, mutants, power, ir, goals, faults and the record
-check, so the low-power build's release verdict is open. Its
+ran it again in the same checkout with ``--release``: ``SIGNOFF PASS
+melrose_pxe_lp: 31 passed; not applicable: frozen, antenna, levels``,
+with its record check (17 items) within the tolerance of run r59's
+figures, ``power_mw`` 40.826 mW, setup +42.2 ps at SS and hold +8.3 ps
+at FF, and its eight faults caught. Its
 record run r59 (section 10.2) passed the whole sign-off on the layout
 before the port-buffer move.
 

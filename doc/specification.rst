@@ -2518,5 +2518,5 @@ synthesized netlist; the bench alone does not catch it, section 20.1).
 The drop fell with the power, to 0.46% of the supply against the build's
 share of 1.09%. The table's figures are run r59's, on the layout before
 the output buffers were moved; the released layout's own checks passed
-in release run r63, and its sign-off (run r63b) was not finished when
-this section was written (release notes, section 10).
+in release run r63, and its release sign-off, run r63b, passed with
+``power_mw`` at 40.826 mW (release notes, section 10).

@@ -57,8 +57,7 @@ derivative, then ECO 2 as r62e) and r63 (the low-power build) are the
 release runs of release 1.6 (release notes, section 10): the sign-off
 runs marked killed were ended when the machine ran out of memory (or, for
 r62e, by a watchdog that kept memory free), after their rebuilt checks had
-passed, and run r63b reran run r63's sign-off in its checkout and had not
-finished when this table was written. The WNS and hold of run r18 are the flow's own timer after the
+passed, and run r63b reran run r63's sign-off in its checkout. The WNS and hold of run r18 are the flow's own timer after the
 repair stage, and no ECO run has a global route of its own, so overflow
 does not apply. Slack is at
 the SS corner for ``clk`` in mode ``func``, with the SDC's derates and
@@ -154,5 +153,5 @@ r61e  e3a5c10  killed          -       -       -        -         -         -   
 r62   e3a5c10  release PASS    +34.4   0       +7.1     0         0         6,784 cells   44,991
 r62e  e3a5c10  killed          -       -       -        -         -         -             44,991
 r63   2b0a156  killed          -       -       -        -         -         -             49,436
-r63b  2b0a156  unfinished      -       -       -        -         -         -             49,436
+r63b  2b0a156  release PASS    +42.2   0       +8.3     0         0         7,285 cells   49,436
 ====  =======  ==============  ======  ======  =======  ========  ========  ============  ======

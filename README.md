@@ -84,15 +84,16 @@ of memory (four runs and CI at once) after their rebuilt checks had
 passed, and were not run again, so their last whole release runs are
 still r53e, r54e and r55e.
 
-The low-power build `melrose_pxe_lp` is open: its record run r59 (commit
+The low-power build `melrose_pxe_lp` is signed off: its record run r59 (commit
 `e3a5c10`) passed the whole sign-off, but its view check (an own check)
 then failed by 1.96 ps on one arc, and the fix, which moves output port
 buffers beside their pins (commit `ff67d02`), gives the released layout of
 commit `2b0a156`. On that layout every own check passed in release run
 r63 from a clean checkout, but r63's sign-off run was killed by the
-out-of-memory killer, and its rerun, r63b, had passed 23 of its checks
-and was still running when this README was written. Its release verdict
-is therefore open; the power figure of the table is run r59's.
+out-of-memory killer. Its rerun in the same checkout, r63b with
+`--release`, ended in SIGNOFF PASS (31 checks, record within tolerance of
+run r59, `power_mw` 40.826 mW), so the build is signed off on the layout
+of commit `2b0a156`; the table's figures are run r59's.
 
 The low-power build (`make ... POWER=lp`, release 1.2's function in
 release 1.0's slot) gates each macro's clock to its accesses behind a
