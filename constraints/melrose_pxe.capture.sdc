@@ -24,8 +24,9 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 # Mode
 # --------------------------------------------------------------------
 
-# Capture takes the functional paths with the clock gates open and the
-# reset synchronizers bypassed, so both reset pins act as data inputs
+# Capture takes the functional paths with the reset synchronizers
+# bypassed, so both reset pins act as data inputs, and the clock gates
+# following their functional enables
 set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 1 [get_ports test_mode]
 

@@ -21,8 +21,9 @@ set_propagated_clock [all_clocks]
 # Mode
 # --------------------------------------------------------------------
 
-# Capture takes the functional paths with the clock gates open and the
-# reset synchronizers bypassed, so both reset pins act as data inputs
+# Capture takes the functional paths with the reset synchronizers
+# bypassed, so both reset pins act as data inputs, and the clock gates
+# following their functional enables
 set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 1 [get_ports test_mode]
 
