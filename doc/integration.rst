@@ -135,7 +135,11 @@ It has no phase or frequency relation to ``clk``. It must not run faster
 than 125 MHz, at which the APB paths are timed, and the guarantee of the
 specification, section 9.3, for ``rst_n`` pulses shorter than one ``pclk``
 period rests on the 8 ns period. Both clocks must run for a configuration or
-status transfer to complete.
+status transfer to complete. Either clock may stop while no reset is
+asserted or being released: the release of ``presetn`` lasts two ``pclk``
+edges, and that of ``rst_n`` 35 ``clk`` cycles, to the end of the status
+sender's hold-off (specification, section 9.3). A configuration or status
+transfer in flight then waits until both clocks run, and nothing is lost.
 
 The constraints carry 28 ps of setup and 8 ps of hold uncertainty on both
 clocks and 5% OCV on cells and nets. The jitter of the SoC's clocks must fit
@@ -166,7 +170,8 @@ they can be released in any order. Either reset can also be asserted alone at
 any time, and the other domain keeps running (specification, section 9.2).
 After ``rst_n`` is released, ``srs_ready`` stays low until the configuration
 has come from the ``pclk`` side, so ``pclk`` must run and ``presetn`` must be
-released before any SRS transfer is taken. The input then discards the
+released before any SRS transfer is taken (interface, section 2, bounds the
+wait). The input then discards the
 transfers up to and including the first ``srs_last`` and counts one dropped
 symbol. After ``presetn`` is released, ``apb_pready`` is high from the second
 ``pclk`` edge, the registers hold their reset values, and the ``pclk`` side
@@ -325,8 +330,9 @@ capture    0             1               both at 100 MHz, one pulsed in each cap
                                          cycle
 =========  ============  ==============  ===========================================
 
-``scan_en`` and ``test_mode`` are the test enables of all clock gates, so
-the gated registers shift and capture too. ``test_mode`` bypasses the reset
+``scan_en`` is the test enable of every clock gate, so the gated registers
+shift; in capture each gate follows its functional enable. ``test_mode``
+reaches no clock gate. It bypasses the reset
 synchronizers, so the reset pins control the synchronous resets during
 capture, as inputs of their clocks. The tester must pulse only one of the
 two clocks in a capture cycle, because the paths between the clocks are
@@ -911,7 +917,7 @@ build's standard cells, as section 7 does, so it does not see the macro
 gates at all.
 
 The macro clock pins are gated inside the block, so the SoC's clock and
-its tree at the block's ``clk`` pin are unchanged. In shift and capture
-the gates are held open by ``scan_en`` (test enable), as every other
-gate of the block is. The timing models count the clock-gate checks of
+its tree at the block's ``clk`` pin are unchanged. In shift the gates
+are held open by ``scan_en`` (test enable), and in capture they follow
+their functional enables, as every other gate of the block does. The timing models count the clock-gate checks of
 the gates' enables into the input arcs, as release 1.0's do.

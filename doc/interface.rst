@@ -57,7 +57,9 @@ for the running estimate to end.
 ``srs_ready`` is low:
 
 * while ``rst_n`` or its synchronizer holds the ``clk`` side in reset;
-* after a ``clk`` reset, until the configuration has arrived;
+* after a ``clk`` reset, until the configuration has arrived: at most 40
+  ``clk`` cycles plus 7 ``pclk`` periods after the later of the two
+  releases, with both clocks running and ``test_mode`` low;
 * from the cycle after the last transfer of a symbol that finds no free pair
   (one pair under estimation, the other loaded) until the running estimate
   ends.
@@ -100,8 +102,9 @@ that sees such a word while a report is open discards the open report.
 
 The registers are 32 bits wide at word addresses. The APB block has no wait
 states: ``apb_pready`` is high in every access phase from the second ``pclk``
-edge after ``presetn`` rises, so an access that starts right at the release
-can see one or two wait states. ``apb_pslverr`` is high in the access phase of an access to
+edge after ``presetn`` rises (with ``test_mode`` high, as soon as
+``presetn`` rises), so an access that starts right at the release can see
+one or two wait states. ``apb_pslverr`` is high in the access phase of an access to
 an address not listed below (including ``apb_paddr[1:0]`` not zero), of a
 write of an out-of-range value (all 32 written bits count, so 0x100 is out
 of range for BINS), and, in every configuration but ECO 2, of a write to a
@@ -117,8 +120,10 @@ changes nothing (section 4.1).
 Address     Name              Access  Reset        Content
 ==========  ================  ======  ===========  =====================================================
 0x000       ``ID``            RO      section 4.1  block identifier, one value for each configuration
-0x004       ``WINDOW``        RW      0x0000       [15:0] window start W, 1/64 sample
-0x008       ``STEP``          RW      0x000080     [23:0] unit step u
+0x004       ``WINDOW``        RW      0x0000       [15:0] window start W, 1/64 sample; bits above
+                                                   [15:0] are ignored
+0x008       ``STEP``          RW      0x000080     [23:0] unit step u; bits above [23:0] are
+                                                   ignored
 0x00C       ``THRESHOLD``     RW      0x00001000   [31:0] stop threshold, compared with floor(P / 16)
 0x010       ``BINS``          RW      128          [7:0] delay bins B, 1 to 128, else error
 0x014       ``PATHS``         RW      8            [3:0] path limit, 1 to 8, else error
@@ -139,8 +144,12 @@ A write to a configuration register takes effect on the ``pclk`` side at
 once, and reads return it from the next access. The whole configuration is
 then sent to the ``clk`` side (specification, section 9.3). STATUS,
 ESTIMATES and DROPPED are snapshots sent continuously from the ``clk`` side,
-so they lag the ``clk`` side by a few ``pclk`` periods, and read zero after
-``presetn`` until the first snapshot arrives. When the ``clk`` side has been
+and read zero after ``presetn`` until the first snapshot arrives. While both
+clocks run, a snapshot is at most 9 ``pclk`` periods plus 6 ``clk`` cycles
+old, under 10 ``pclk`` periods at the rated clocks. After a reset of either
+domain, reads can return a snapshot taken before that reset until 11
+``pclk`` periods plus 35 ``clk`` cycles after its release. These figures
+hold with ``test_mode`` low (specification, section 9.3). When the ``clk`` side has been
 out of reset for at least 32 ``clk`` cycles, every access phase that starts at
 or after the fifth ``pclk`` edge after ``presetn`` rises reads a snapshot. A configuration written in an
 access phase has reached the ``clk`` side at most 10 ``pclk`` periods later,
@@ -246,6 +255,9 @@ Write to ``ID``, STATUS, ESTIMATES or DROPPED                    ends in error a
                                                                  no configuration (section 4.1)
 Misaligned write next to a read-only register (0x001, 0x022)     ends in error in every configuration, ECO 2 included
 Configuration write while the ``clk`` side is in reset           completes without error; sent when the ``clk`` side asks
+``presetn`` asserted during an access phase                      ``apb_pready`` is low while the ``pclk`` side is in reset;
+                                                                 the access completes after the release, against the
+                                                                 reset values, and a write takes effect then
 Access in the first ``pclk`` cycle after ``presetn`` alone ends  completes with up to two wait states (section 4), and a
                                                                  read returns the reset values, so ``EARLY_GUARD`` reads 0.
                                                                  The running estimate and a loaded symbol keep the G of

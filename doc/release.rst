@@ -98,7 +98,7 @@ The limitations below hold for this release.
   sign-off's port slacks within 5 ps. The timing models carry no on-chip
   variation, so the SoC must apply its own derates, and their arcs are up
   to 12.6 ps pessimistic against flat timing.
-* The flow's own timing reports of shift and capture leave out the
+* The flow's own timing reports of shift leave out the
   registers behind clock gates whose test enable is held at 1. The
   sign-off times them, and every mode passed.
 * Four mutants change nothing at the ports, design review item S2 has no

@@ -841,6 +841,40 @@ no request, because the ``pclk`` side holds requests while a synchronized
 copy of the ``clk`` reset is asserted. The configuration then goes over when
 the ``clk`` side asks for it.
 
+The delays that the interface gives follow from these rules, with
+``test_mode`` low, a phase taking at most three edges of the clock that sees
+it (section 6.10) and a synchronizer releasing at its second edge. They are
+listed below; a synchronizer flop that resolves late adds one edge to its
+phase.
+
+==================================  ===========================  ================================================
+Delay                               Bound                        Made of
+==================================  ===========================  ================================================
+Age of a snapshot, both clocks      9 ``pclk`` + 6 ``clk``       its capture, then the four phases of the next
+running                                                          transfer and that transfer's capture
+``srs_ready`` after power-up        5 ``pclk`` + 4 ``clk``       with ``presetn`` released last: synchronizer,
+                                                                 acknowledge synchronizer, request, capture,
+                                                                 ``srs_ready`` register; with ``rst_n`` last,
+                                                                 3 ``pclk`` + 6 ``clk``
+``srs_ready`` after ``rst_n``       39 ``clk`` + 4 ``pclk``      synchronizer, 32-cycle hold-off, a status
+alone                                                            transfer that shows no configuration, then the
+                                                                 configuration's request and capture; after a
+                                                                 pulse too short for the acknowledge to fall,
+                                                                 up to 7 ``pclk`` + 8 ``clk`` from its assertion
+Snapshot older than a ``presetn``   11 ``pclk`` + 6 ``clk``      the request held open through the reset, captured
+                                                                 at the fifth edge, then one whole transfer
+Snapshot older than a ``rst_n``     35 ``clk`` + 3 ``pclk``      synchronizer, hold-off and capture; after a short
+                                                                 pulse up to 6 ``pclk`` + 4 ``clk`` from its
+                                                                 assertion
+==================================  ===========================  ================================================
+
+The interface rounds these to single bounds from the release: 40 ``clk``
+plus 7 ``pclk`` for ``srs_ready`` and 11 ``pclk`` plus 35 ``clk`` for an
+old snapshot. A clock that stops while no reset is asserted or being
+released only holds a phase until it runs again, so a transfer in flight
+waits and loses nothing. The hold-off assumes a running ``pclk``, so the
+release of ``rst_n`` counts until the hold-off ends.
+
 9.4 Configuration of an estimate
 --------------------------------
 

@@ -184,8 +184,8 @@ The points below are not covered by the bench:
 
 * Scan shift. ``scan_en`` stays at 0, and ``scan_out`` is not checked.
   ``test_mode`` is raised only at the end of the rst_clk run.
-* Writes that set bits above a register's field. The interface does not say
-  whether such a value is out of range, so no run writes one.
+* Writes to WINDOW or STEP with bits set above the field. No run writes
+  one.
 * The exact cycle in which ``srs_ready`` rises after a configuration arrives,
   and the exact lag of the status snapshots while both sides run. Only
   bounds are checked. The one exact point is the first snapshot after

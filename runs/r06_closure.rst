@@ -471,7 +471,7 @@ The following stayed unchecked or open.
   23,775 compare points on 20,000 random cycles instead of a proof.
 * The kit has no LVS deck. The GDS's metal and vias were traced to the
   cells' pins, and no device was extracted.
-* The flow's own timing reports of shift and capture leave out the
+* The flow's own timing reports of shift leave out the
   registers behind clock gates whose test enable is held at 1, which the
   sign-off times. Every mode passed at sign-off.
 * The hand-off SDCs give the sign-off's port slacks within 5 ps, and the

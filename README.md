@@ -180,7 +180,8 @@ build the configuration that it patches first.
 
 The test command is `make ci`, which `.ci/run` calls after installing
 what it uses. Its function checks are the lock, design, bench, coverage
-and mutant checks of the sign-off. The parts run side by side:
+and mutant checks of the sign-off in release 1.0's part, and the lock,
+design and bench checks in every other part. The parts run side by side:
 
 * release 1.0 and the grade: function checks, flow to placement,
   equivalence, floorplan checks and the early sign-off run;
