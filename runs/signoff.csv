@@ -84,17 +84,17 @@ melrose_pxe_eco1,synth_cells,42671
 melrose_pxe_eco1,timed_endpoints,48204
 melrose_pxe_eco1,wire_length_um,354563
 melrose_pxe_lp,bench_estimate_cycles,236314
-melrose_pxe_lp,cell_area_um2,7274.52
+melrose_pxe_lp,cell_area_um2,7285.35
 melrose_pxe_lp,core_area_um2,19598.1
 melrose_pxe_lp,die_area_um2,20208.2
 melrose_pxe_lp,excepted_endpoints,1468
 melrose_pxe_lp,exceptions,24
-melrose_pxe_lp,hold_slack_ns,0.008485
+melrose_pxe_lp,hold_slack_ns,0.008268
 melrose_pxe_lp,max_delays_ns,18.941
 melrose_pxe_lp,period_ns,0.941
-melrose_pxe_lp,power_mw,40.937
-melrose_pxe_lp,setup_slack_ns,0.045247
-melrose_pxe_lp,standard_cell_power_mw,12.5821
+melrose_pxe_lp,power_mw,40.8263
+melrose_pxe_lp,setup_slack_ns,0.042202
+melrose_pxe_lp,standard_cell_power_mw,12.4715
 melrose_pxe_lp,synth_cells,42537
 melrose_pxe_lp,timed_endpoints,48247
-melrose_pxe_lp,wire_length_um,355858
+melrose_pxe_lp,wire_length_um,353176
