@@ -868,12 +868,11 @@ Snapshot older than a ``rst_n``     35 ``clk`` + 3 ``pclk``      synchronizer, h
                                                                  assertion
 ==================================  ===========================  ================================================
 
-The interface rounds these to single bounds from the release: 40 ``clk``
-plus 7 ``pclk`` for ``srs_ready`` and 11 ``pclk`` plus 35 ``clk`` for an
-old snapshot. A clock that stops while no reset is asserted or being
-released only holds a phase until it runs again, so a transfer in flight
-waits and loses nothing. The hold-off assumes a running ``pclk``, so the
-release of ``rst_n`` counts until the hold-off ends.
+The interface (sections 2 and 4) gives one bound from the release that
+covers the rows of each kind. A clock that stops holds a phase until it
+runs again. The hold-off alone counts on ``pclk`` running, so the
+integration notes (section 3) count the release of ``rst_n`` until the
+hold-off ends.
 
 9.4 Configuration of an estimate
 --------------------------------
