@@ -528,9 +528,10 @@ gated (specification, section 20). Its plan was checked in one search for
 faults in ordinary operation, at resets, mode changes and back-pressure,
 and against the timing, clock, area, drop and power budgets. Five faults
 were reported, three of them serious, and the plan was changed as each fix
-says. The checks in the last column ran in the build's record run r59
-(section 20 of the specification gives its commit) unless another run is
-named.
+says. The checks in the last column ran in the build's record runs r59
+and r68 and its release run r72 (section 20 of the specification and
+section 10 of the release notes give their commits) unless another run
+is named.
 
 .. list-table::
    :header-rows: 1

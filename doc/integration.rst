@@ -874,7 +874,8 @@ gated too (specification, section 20). Its views are in
 ``handoff/melrose_pxe_lp/``, and ``make POWER=lp handoff`` builds them
 with the GDS, netlist and SPEF into ``build/melrose_pxe_lp/handoff``. The
 cell name in every view is ``melrose_pxe``. Its figures come from run
-r59, its record run on commit ``e3a5c10``.
+r68, its record run on commit ``dd46862``, whose layout is the released
+one.
 
 The build takes the same slot as releases 1.0 to 1.3: its abstract equals
 release 1.0's byte for byte (outline 149.094 x 135.540 um, 232 signal
@@ -888,28 +889,28 @@ runs on it unchanged.
 
 =========================================  ==================  ==================
 Item                                       ECO 1 (r20, r36)    Low-power build
-                                                               (r59)
+                                                               (r68)
 =========================================  ==================  ==================
-Setup, func, SS                            +64.0 ps            +45.2 ps
-Hold, every mode, FF                       +3.2 ps             +8.5 ps
-Clock insertion delay and skew, SS         312.6 and 59.9 ps   305.4 and 50.6 ps
+Setup, func, SS                            +64.0 ps            +42.2 ps
+Hold, every mode, FF                       +3.2 ps             +8.3 ps
+Clock insertion delay and skew, SS         312.6 and 59.9 ps   301.3 and 50.8 ps
 Clock gates                                119                 144
-Static drop, worst rail                    1.09% (7.65 mV)     0.46% (3.20 mV)
-Power of one engine on the workload, TT    64.83 mW            40.94 mW
-Power of the SoC's two engines, TT         129.66 mW           81.87 mW
-Standard cells of one engine, TT           15.04 mW            12.58 mW
+Static drop, worst rail                    1.09% (7.65 mV)     0.46% (3.23 mV)
+Power of one engine on the workload, TT    64.83 mW            40.83 mW
+Power of the SoC's two engines, TT         129.66 mW           81.65 mW
+Standard cells of one engine, TT           15.04 mW            12.47 mW
 Macros' own views of one engine, TT        23.80 mW            2.36 mW
 Assumed macro power of one engine          26.00 mW            26.00 mW
-At the specification's macro power alone   41.04 mW            38.58 mW
+At the specification's macro power alone   41.04 mW            38.47 mW
 (estimate)
 =========================================  ==================  ==================
 
 The power figures hold the caveats of section 7. Of the saving of
-23.90 mW an engine, 21.44 mW rests on the macros' own Liberty views,
+24.00 mW an engine, 21.44 mW rests on the macros' own Liberty views,
 which charge their clock energy on every edge of the clock pin whether or
 not the macro is enabled. A compiled SRAM's own view would state its idle
 clock power, and the saving of the macro gates on the SoC's memories
-must be read again from those views; the 2.46 mW of the standard cells
+must be read again from those views; the 2.57 mW of the standard cells
 (registers and clock tree) stand on the cells' own views. The 26.00 mW of
 assumed macro power is the same in both builds. The last row adds the
 specification's 4 mW an SRAM and 2 mW for the report buffer to the

@@ -842,7 +842,7 @@ function (the earliest-path guard, ``ID`` 0x50580002, ``LANES`` = 4) laid
 out again at 941 ps in release 1.0's outline, pins and M7 straps, with
 each macro's clock gated to its accesses and the registers that are
 clocked while their unit holds them gated too. On the workload at TT it
-takes 40.94 mW against ECO 1's 64.83 mW, within the goal of 42.5 mW. Its
+takes 40.83 mW against ECO 1's 64.83 mW, within the goal of 42.5 mW. Its
 abstract equals release 1.0's, so it takes the same slot as releases 1.0
 to 1.3. The six earlier configurations keep their RTL, constraints,
 layouts and hand-off views.
@@ -886,9 +886,11 @@ File                                                  Content
 ``handoff/melrose_pxe_lp/``                           LEF abstract, timing models at SS, TT and FF, and
                                                       stand-alone SDCs of func, shift and capture
 ``doc/layout_lp.png``                                 the build's routed layout
-``runs/r56_power_split.rst``,                         the power split of ECO 1 and the build's runs
-``runs/r57_r59_lp.rst``
-``runs/signoff.csv``                                  sign-off record, with run r59's rows for the build
+``runs/r56_power_split.rst``,                         the power split of ECO 1, the build's runs and the
+                                                      release runs
+``runs/r57_r59_lp.rst``,
+``runs/r64_r72_release.rst``
+``runs/signoff.csv``                                  sign-off record, with run r68's rows for the build
 ====================================================  ======================================================
 
 ``make signoff POWER=lp`` adds the clock-gate check and the drop-in check
@@ -896,93 +898,90 @@ to release 1.0's own checks. CI gained the part ``ci-power-lp``: the
 function checks on the build's patched RTL (lock, design description,
 bench), the flow to placement, the equivalence proof, the floorplan
 checks and the early sign-off run. ``.ci/run`` from a clean clone of
-commit ``2154b90`` with an empty home folder passed all eight parts in 23
-minutes 31 seconds, over the budget of 20 minutes, while a whole sign-off
-(run r63b) and its watchdog ran beside it on the same 15 cores; it was
-not timed on an idle machine in this release (commit ``de88033``, idle,
-with the same eight parts: 11 minutes 2 seconds).
+the release commit ``26fa72a``, with ``CI=true`` and an empty home folder,
+passed all eight parts in 5 minutes 17 seconds on the idle machine (15
+cores), within the budget of 20 minutes.
 
 10.2 Sign-off record
 --------------------
 
-Run r59 is the build's record run, ``make signoff POWER=lp
-SIGNOFF_FLAGS=--record`` on commit ``e3a5c10`` (run record of runs r57 to
-r59). It ended in SIGNOFF PASS with 30 checks passed and frozen, antenna
-and levels not applicable. Of its own checks, all passed but the view
-check: the models' earliest clock-to-output of ``rpt_valid`` at SS was
-16.96 ps before flat timing, against a bound of 15 ps. Commit ``ff67d02``
-moves the output port buffers beside their pins, after which the view
-check's largest gap was 10.37 ps; that layout is the released one.
+Run r68 is the build's record run, ``make signoff POWER=lp
+SIGNOFF_FLAGS=--record`` on a clean checkout of commit ``dd46862``, whose
+layout is the released one (run record of runs r64 to r72). It ended in
+SIGNOFF PASS with 30 checks passed and frozen, antenna, levels and record
+not applicable, and every own check passed, the view check with a largest
+gap of 10.37 ps at SS. The first record run, r59 on commit ``e3a5c10``
+(run record of runs r57 to r59), passed the sign-off on the layout before
+commit ``ff67d02`` moved the output port buffers beside their pins, but
+its view check failed: the models' earliest clock-to-output of
+``rpt_valid`` at SS was 16.96 ps before flat timing, against a bound of
+15 ps. Run r68's rows replace run r59's in the record.
 
-=======================================  ================================
-Figure                                   Run r59
-=======================================  ================================
-Setup slack, func, SS / TT / FF          +45.2 / +212.4 / +259.3 ps
-Hold slack, every mode, FF               +8.5 ps
-Setup slack, shift and capture, SS       +599.3 ps and +580.3 ps
-Clock insertion delay and skew, SS       305.4 ps and 50.6 ps (own check)
-Gate-enable slack at SS, worst           +47.5 ps (peak unit's centre gate)
-Cells after routing                      49,257 (SLVT 7.4%)
-Static IR drop                           0.46% (3.20 mV), limit 1.09%
-Power on the workload, TT                40.94 mW, goal at most 42.5 mW
-Project faults caught                    8 of 8
-=======================================  ================================
+=======================================  ================================  ================================
+Figure                                   Run r68, released layout          Run r59
+=======================================  ================================  ================================
+Setup slack, func, SS / TT / FF          +42.2 / +215.1 / +262.8 ps        +45.2 / +212.4 / +259.3 ps
+Hold slack, every mode, FF               +8.3 ps                           +8.5 ps
+Setup slack, shift and capture, SS       +586.0 ps and +586.0 ps           +599.3 ps and +580.3 ps
+Clock insertion delay and skew, SS       301.3 ps and 50.8 ps (own check)  305.4 ps and 50.6 ps
+Cells after routing                      49,436 (SLVT 6.3%)                49,257 (SLVT 7.4%)
+Static IR drop                           0.46% (3.23 mV), limit 1.09%      0.46% (3.20 mV)
+Power on the workload, TT                40.83 mW, goal at most 42.5 mW    40.94 mW
+Project faults caught                    8 of 8                            8 of 8
+=======================================  ================================  ================================
 
-Release 1.6 is the commit that adds these notes. Its release runs were built from
-four clean checkouts: runs r60 to r62 on commit ``e3a5c10``, whose tree
-differs from the release commit only in the low-power build's files (its
-layout hook, settings, views and record row) and in documents, and run
-r63 on commit ``2b0a156``. They ran side by side, four at once with CI
-beside them for a while, which is more than the machine's 47 GB holds:
-the kernel's out-of-memory killer ended three sign-off runs (r60e, r61e
-and r63), and CI's first try and a second attempt at ECO 1's run were
-stopped to make room. A watchdog then stopped ECO 2's sign-off run
-(r62e) when free memory fell under 2.5 GB, to keep CI and run r63b
-running. The results are listed below.
+The worst gate-enable slack at SS on the released layout is +68.6 ps, at
+the peak unit's centre gate (specification, section 20.4).
+
+10.3 Release runs
+-----------------
+
+Release 1.6 is commit ``26fa72a``. Four clean checkouts of it were built
+with the release bars and nothing pending in ``tb/pending``, two whole
+sign-offs at a time on 15 cores, with at most 45.0 GB of the
+machine's 47 GB in use:
 
 ==========================================  ======  ====================================  =======
 Command                                     Run     Verdict                               Minutes
 ==========================================  ======  ====================================  =======
-``make signoff SIGNOFF_FLAGS=--release``    r60     release 1.0: PASS, 31 checks          -
-                                            r60e    ECO 1: sign-off run killed (memory)
-``make signoff GRADE=1200mhz``              r61     grade: PASS, 31 checks                -
-``SIGNOFF_FLAGS=--release``                 r61e    grade's ECO: sign-off run killed
-                                                    (memory)
-``make signoff DERIVATIVE=3lane``           r62     derivative: PASS, 31 checks           -
-``SIGNOFF_FLAGS=--release``                 r62e    ECO 2: sign-off run killed
-                                                    (watchdog)
-``make signoff POWER=lp``                   r63     low-power build: sign-off run
-``SIGNOFF_FLAGS=--release``                         killed (memory); own checks passed
-``signoff run ... --release``, alone, in    r63b    low-power build: PASS, 31 checks
-r63's checkout
+``make signoff SIGNOFF_FLAGS=--release``    r69     release 1.0: PASS, 31 checks          53
+                                            r69e    ECO 1: PASS, 32 checks
+``make signoff GRADE=1200mhz``              r70     grade: PASS, 31 checks                53
+``SIGNOFF_FLAGS=--release``                 r70e    grade's ECO: PASS, 32 checks
+``make signoff DERIVATIVE=3lane``           r71     derivative: PASS, 31 checks           45
+``SIGNOFF_FLAGS=--release``                 r71e    ECO 2: PASS, 32 checks
+``make signoff POWER=lp``                   r72     low-power build: PASS, 31 checks      27
+``SIGNOFF_FLAGS=--release``
 ==========================================  ======  ====================================  =======
 
-Runs r60, r61 and r62 rebuilt release 1.0, the grade and the derivative
-with the tree script of this release, and each sign-off passed with every
-record check equal to runs r06, r15 and r46 and every committed view
-rebuilt byte for byte; their own checks, hand-off checks, risk-path
-reports and the grade's drop-in check passed. In runs r60e and r61e the
-ECO stages rebuilt ECO 1 and the grade's ECO, whose rebuilt check (7 of
-7 views byte for byte) and own clock, scan shift, reset and hand-off SDC
-checks passed before the sign-off runs were killed; their whole sign-off
-was not run again in this release, so the last whole release runs of
-those two configurations remain r53e and r54e of release 1.5. In run r63
-the low-power build's layout, views (rebuilt 7 of 7) and own checks were
-built from the clean checkout; its sign-off run was killed, and run r63b
-ran it again in the same checkout with ``--release``: ``SIGNOFF PASS
-melrose_pxe_lp: 31 passed; not applicable: frozen, antenna, levels``,
-with its record check (17 items) within the tolerance of run r59's
-figures, ``power_mw`` 40.826 mW, setup +42.2 ps at SS and hold +8.3 ps
-at FF, and its eight faults caught. Its
-record run r59 (section 10.2) passed the whole sign-off on the layout
-before the port-buffer move.
+Every make call ended with 0, and the four clones were left without a
+changed or new tracked file. Each record check was equal to its
+configuration's rows (runs r06, r20, r15, r29, r46, r52 and r68), each
+rebuilt check passed, and the committed views of all seven
+configurations equal the clones' builds byte for byte (``cmp``). Every
+own check passed: placement, clock, scan shift, reset, the hand-off SDC
+and view checks, the risk-path report (0 errors), the drop-in check of
+the grade, the ECOs and the low-power build, the low-power build's
+clock-gate check and ECO 2's mask check.
 
-10.3 Known limitations
+The same four commands had passed on commit ``dd46862`` (runs r64 to
+r67), which differs from the release commit only in the low-power
+build's record rows; run r68 recorded the low-power build
+from a clean checkout of that commit. The earlier attempts on commits
+``e3a5c10`` and ``2b0a156`` (runs r60 to r63b) ran four whole sign-offs
+at once with CI beside them, more than the machine's memory holds: the
+out-of-memory killer or a watchdog ended the sign-off runs of ECO 1, the
+grade's ECO, ECO 2 and the low-power build (r60e, r61e, r62e and r63),
+after their rebuilt checks had passed, and run r63b reran the low-power
+build's sign-off alone in run r63's checkout, with SIGNOFF PASS and its
+record check within the tolerance of run r59's rows.
+
+10.4 Known limitations
 ----------------------
 
 Release 1.2's limitations hold for the build. Its own are these:
 
-* 21.44 mW of the build's saving of 23.90 mW rests on the macros' own
+* 21.44 mW of the build's saving of 24.00 mW rests on the macros' own
   Liberty views, which charge their clock energy on every edge of the
   clock pin. A compiled SRAM's view would state its idle clock power, and
   the saving of the macro gates must be read again from it.

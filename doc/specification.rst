@@ -2390,22 +2390,22 @@ the sequencer's word gates) on a layout whose tree left each macro gate
 on its own pin: 42.05 mW. The second patch gated the peak unit's, the
 input unit's and the rest of the sequencer's groups from the same list,
 and the tree script hung each macro gate behind a leaf buffer at its pin.
-The record run r59 gave the split below, by the same script
-(``flow/power_split.py``).
+The record runs r59 and, on the released layout, r68 gave the split
+below, by the same script (``flow/power_split.py``).
 
-==============================  ==============  ==============  ==============
-Power at TT, mW                 ECO 1, run r56  First patch,    Low-power
-                                                run r57         build, r59
-==============================  ==============  ==============  ==============
-Clock tree                      3.56            2.74            2.55
-Registers                       5.09            4.56            3.57
-Combinational cells             5.39            5.40            5.46
-Placement repair buffers        0.99            0.99            1.00
-Standard cells                  15.04           13.69           12.58
-Macros, own views               23.80           2.36            2.36
-Macros, assumed by the limits   26.00           26.00           26.00
-Power on the workload           64.83           42.05           40.94
-==============================  ==============  ==============  ==============
+==============================  ==============  ==============  ==============  ==============
+Power at TT, mW                 ECO 1, run r56  First patch,    Low-power       Released
+                                                run r57         build, r59      layout, r68
+==============================  ==============  ==============  ==============  ==============
+Clock tree                      3.56            2.74            2.55            2.48
+Registers                       5.09            4.56            3.57            3.54
+Combinational cells             5.39            5.40            5.46            5.45
+Placement repair buffers        0.99            0.99            1.00            1.00
+Standard cells                  15.04           13.69           12.58           12.47
+Macros, own views               23.80           2.36            2.36            2.36
+Macros, assumed by the limits   26.00           26.00           26.00           26.00
+Power on the workload           64.83           42.05           40.94           40.83
+==============================  ==============  ==============  ==============  ==============
 
 By unit, the change shows where the registers were idle: the peak unit
 fell from 0.50 to 0.06 mW, the input unit from 0.35 to 0.06, the
@@ -2416,11 +2416,12 @@ own view fell from about 2.99 mW to between 0.16 mW (``u_h1_1``) and
 0.87 mW (``u_res_0``), of which 0.129 mW is leakage, and the report
 buffer's from 5.85 mW to its leakage of 0.129 mW.
 
-Of the saving of 23.90 mW, 21.44 mW (90%) rests on the
+Of the saving of 24.00 mW on the released layout (run r68), 21.44 mW
+(89%) rests on the
 macros' own views, whose clock energy is charged on every edge of the
 clock pin. A compiled SRAM's own view would state its idle clock power
 itself, and if that were small the macro gates would save far less; the
-register and tree saving of 2.46 mW stands on the standard cells'
+register and tree saving of 2.57 mW stands on the standard cells'
 own views. The 26.00 mW that the limits add for the macros is not
 changed by any gate and stays in the figure (design review, item L2).
 
@@ -2452,7 +2453,7 @@ pin, and 100 output buffers stood 15 to 55 um from theirs. The build's
 layout hook (``flow/power_lp_hook.tcl``) moves each output port buffer
 that stands over 15 um from its pin beside the pin at the tree stage,
 and the view check's largest gap fell to 10.37 ps. That layout is the
-released one, rebuilt by the release run r63. The own clock check on it
+released one, recorded by run r68. The own clock check on it
 gives the figures below at SS with extracted parasitics.
 
 =========================================  ==================================
@@ -2519,37 +2520,37 @@ check), so the build takes release 1.0's slot.
 
 .. figure:: layout_lp.png
 
-   The low-power build's routed layout, run r59.
+   The low-power build's routed layout, run r68.
 
 =================================  ======================  ======================
-Figure                             ECO 1 (r20, r36)        Low-power build (r59)
+Figure                             ECO 1 (r20, r36)        Low-power build (r68)
 =================================  ======================  ======================
-Setup, func, SS / TT / FF          +64.0 / +211.1 /        +45.2 / +212.4 /
-                                   +258.6 ps               +259.3 ps
-Hold, every mode, worst (FF)       +3.2 ps                 +8.5 ps
-Setup, shift and capture, SS       +471.3 and +471.3 ps    +599.3 and +580.3 ps
+Setup, func, SS / TT / FF          +64.0 / +211.1 /        +42.2 / +215.1 /
+                                   +258.6 ps               +262.8 ps
+Hold, every mode, worst (FF)       +3.2 ps                 +8.3 ps
+Setup, shift and capture, SS       +471.3 and +471.3 ps    +586.0 and +586.0 ps
 Synthesized cells                  42,671                  42,537
-Cells after routing                48,963                  49,257 (SLVT 7.4%)
+Cells after routing                48,963                  49,436 (SLVT 6.3%)
 Clock gates                        119                     144
-Wire length                        354,563 um              355,858 um
-Insertion delay and skew, SS       312.6 and 59.9 ps       305.4 and 50.6 ps
-Static drop, worst rail            1.09% (7.65 mV)         0.46% (3.20 mV)
-Power on the workload, TT          64.83 mW                40.94 mW
-Standard cells, TT                 15.04 mW                12.58 mW
+Wire length                        354,563 um              353,176 um
+Insertion delay and skew, SS       312.6 and 59.9 ps       301.3 and 50.8 ps
+Static drop, worst rail            1.09% (7.65 mV)         0.46% (3.23 mV)
+Power on the workload, TT          64.83 mW                40.83 mW
+Standard cells, TT                 15.04 mW                12.47 mW
 =================================  ======================  ======================
 
-Run r59 passed every check of the sign-off, 30 in all, with frozen,
-antenna and levels not applicable and the record written by that run,
-and every own check but the view check (section 20.3): the placement and
-path file checks, the clock check, scan shift through all eight chains,
-the reset check, the hand-off SDC check, the risk-path report, the
-drop-in check and the clock-gate check. Its eight project faults were
-caught: the four own-check faults of release 1.0 on the build's files,
-the two clock-gate faults, the late macro gate (bench, workload run) and
-the reset left out of the pointer gate (four-state reset check of the
-synthesized netlist; the bench alone does not catch it, section 20.1).
-The drop fell with the power, to 0.46% of the supply against the build's
-share of 1.09%. The table's figures are run r59's, on the layout before
-the output buffers were moved; the released layout's own checks passed
-in release run r63, and its release sign-off, run r63b, passed with
-``power_mw`` at 40.826 mW (release notes, section 10).
+Run r68 passed every check of the sign-off, 30 in all, with frozen,
+antenna, levels and record not applicable (it wrote the record), and
+every own check: the placement and path file checks, the clock check,
+scan shift through all eight chains, the reset check, the hand-off SDC
+and view checks, the risk-path report, the drop-in check and the
+clock-gate check. Its eight project faults were caught: the four
+own-check faults of release 1.0 on the build's files, the two clock-gate
+faults, the late macro gate (bench, workload run) and the reset left out
+of the pointer gate (four-state reset check of the synthesized netlist;
+the bench alone does not catch it, section 20.1). The drop fell with the
+power, to 0.46% of the supply against the build's share of 1.09%. The
+first record run, r59, on the layout before the output buffers were
+moved, passed the sign-off with 40.94 mW and failed only the view check
+(section 20.3); release run r72 passed on the released layout (release
+notes, section 10).

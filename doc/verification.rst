@@ -665,11 +665,12 @@ The following points were found or left open.
 =====================================
 
 The low-power build's RTL is ECO 1's with ``eco/lp_rtl.patch``, and its
-bench, cases and model are ECO 1's, unchanged. Its record run r59
-(commit ``e3a5c10``) gave the results below.
+bench, cases and model are ECO 1's, unchanged. Its record run r68
+(commit ``dd46862``) gave the results below, the same as its first record
+run r59 and its release run r72.
 
 ==================================  ==============================================================
-Item                                Result in run r59
+Item                                Result in run r68
 ==================================  ==============================================================
 Bench on the patched RTL            16 runs pass; ``estimate_cycles`` 236,314, release 1.2's
 Bench on the synthesized netlist    twelve runs pass, each from four start states

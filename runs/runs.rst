@@ -57,7 +57,14 @@ derivative, then ECO 2 as r62e) and r63 (the low-power build) are the
 release runs of release 1.6 (release notes, section 10): the sign-off
 runs marked killed were ended when the machine ran out of memory (or, for
 r62e, by a watchdog that kept memory free), after their rebuilt checks had
-passed, and run r63b reran run r63's sign-off in its checkout. The WNS and hold of run r18 are the flow's own timer after the
+passed, and run r63b reran run r63's sign-off in its checkout. Runs r64
+(release 1.0, then ECO 1 as r64e), r65 (the grade, then its ECO as
+r65e), r66 (the derivative, then ECO 2 as r66e) and r67 (the low-power
+build) are release runs of commit ``dd46862``, two whole sign-offs at a
+time, and run r68 recorded the low-power build's released layout from a
+clean checkout of the same commit. Runs r69 to r72, in the same order,
+are the release runs of release 1.6's release commit ``26fa72a`` (run
+record of runs r64 to r72). The WNS and hold of run r18 are the flow's own timer after the
 repair stage, and no ECO run has a global route of its own, so overflow
 does not apply. Slack is at
 the SS corner for ``clk`` in mode ``func``, with the SDC's derates and
@@ -154,4 +161,19 @@ r62   e3a5c10  release PASS    +34.4   0       +7.1     0         0         6,78
 r62e  e3a5c10  killed          -       -       -        -         -         -             44,991
 r63   2b0a156  killed          -       -       -        -         -         -             49,436
 r63b  2b0a156  release PASS    +42.2   0       +8.3     0         0         7,285 cells   49,436
+r64   dd46862  release PASS    +64.0   0       +6.0     0         0         7,242 cells   48,424
+r64e  dd46862  release PASS    +64.0   0       +3.2     -         0         7,308 cells   48,963
+r65   dd46862  release PASS    +27.1   0       +6.4     0         0         7,312 cells   49,270
+r65e  dd46862  release PASS    +25.7   0       +2.8     -         0         7,387 cells   49,934
+r66   dd46862  release PASS    +34.4   0       +7.1     0         0         6,784 cells   44,991
+r66e  dd46862  release PASS    +34.5   0       +7.1     -         0         6,784 cells   44,991
+r67   dd46862  release PASS    +42.2   0       +8.3     0         0         7,285 cells   49,436
+r68   dd46862  sign-off PASS   +42.2   0       +8.3     0         0         7,285 cells   49,436
+r69   26fa72a  release PASS    +64.0   0       +6.0     0         0         7,242 cells   48,424
+r69e  26fa72a  release PASS    +64.0   0       +3.2     -         0         7,308 cells   48,963
+r70   26fa72a  release PASS    +27.1   0       +6.4     0         0         7,312 cells   49,270
+r70e  26fa72a  release PASS    +25.7   0       +2.8     -         0         7,387 cells   49,934
+r71   26fa72a  release PASS    +34.4   0       +7.1     0         0         6,784 cells   44,991
+r71e  26fa72a  release PASS    +34.5   0       +7.1     -         0         6,784 cells   44,991
+r72   26fa72a  release PASS    +42.2   0       +8.3     0         0         7,285 cells   49,436
 ====  =======  ==============  ======  ======  =======  ========  ========  ============  ======

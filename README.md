@@ -22,7 +22,7 @@ read-only register completes without an error and changes nothing, and
 keeps its slot and is built with `DERIVATIVE=3lane ECO=eco2`. The
 low-power build, `melrose_pxe_lp` (release 1.6), is release 1.2's function
 laid out again in release 1.0's slot with its macro clocks gated to their
-accesses and its idle registers gated, at 40.94 mW on the workload
+accesses and its idle registers gated, at 40.83 mW on the workload
 against ECO 1's 64.83 mW, and is built with `POWER=lp`.
 
 ![Routed melrose_pxe](doc/layout.png)
@@ -35,82 +35,71 @@ The table gives the specification's targets against each configuration's
 recorded sign-off run: run r06 on commit `742f491` for release 1.0, run
 r15 on `24f7a90` for the grade, run r20 on `5c2a838` for ECO 1, run r29
 on `77347e2` for the grade's ECO, run r46 on `b6862b8` for the
-derivative, run r52 on `4038023` for ECO 2 and run r59 on `e3a5c10` for
+derivative, run r52 on `4038023` for ECO 2 and run r68 on `dd46862` for
 the low-power build. Power comes from runs r34 to r36, which ran the power check
 alone on the recorded layouts of release 1.0, the grade and ECO 1 with
 the tree of commit `8ed2e8d`, from run r29 for the grade's ECO, from
 run r45 for the derivative, its first whole run on the same layout
 (working tree at commit `3d14e1b`), from run r52 for ECO 2 and from run
-r59 for the low-power build. Slack is the sign-off's, and figures
+r68 for the low-power build. Slack is the sign-off's, and figures
 marked own check come from the project's scripts in the same run.
 
-| Target | Specification | Release 1.0 (r06) | 1.2 GHz grade (r15) | ECO 1 (r20) | Grade's ECO (r29) | Derivative (r46) | ECO 2 (r52) | Low-power build (r59) |
+| Target | Specification | Release 1.0 (r06) | 1.2 GHz grade (r15) | ECO 1 (r20) | Grade's ECO (r29) | Derivative (r46) | ECO 2 (r52) | Low-power build (r68) |
 |---|---|---|---|---|---|---|---|---|
-| Compute clock at SS, 0.63 V, 100 C | 941 ps, 833 ps for the grade and its ECO | setup +64.0 ps (SS), +217.3 ps (TT), +259.0 ps (FF) | setup +27.1 ps (SS), +127.7 ps (TT), +166.7 ps (FF) | setup +64.0 ps (SS), +211.1 ps (TT), +258.6 ps (FF) | setup +25.7 ps (SS), +127.4 ps (TT), +166.7 ps (FF) | setup +34.4 ps (SS), +195.0 ps (TT), +241.8 ps (FF) | setup +34.5 ps (SS), +194.9 ps (TT), +242.4 ps (FF) | setup +45.2 ps (SS), +212.4 ps (TT), +259.3 ps (FF) |
-| Hold, every corner and mode | no violation | +6.0 ps worst (FF) | +6.4 ps worst (FF) | +3.2 ps worst (FF) | +2.8 ps worst (FF) | +7.1 ps worst (FF) | +7.1 ps worst (FF) | +8.5 ps worst (FF) |
-| Scan shift at 100 MHz | no violation | setup +606.1 ps at SS | setup +486.0 ps at SS | setup +471.3 ps at SS | setup +378.8 ps at SS | setup +546.6 ps at SS | setup +400.2 ps at SS | setup +599.3 ps at SS |
-| Scan capture at 100 MHz | no violation | setup +568.8 ps at SS, hold +6.0 ps at FF | setup +486.0 ps at SS, hold +6.4 ps at FF | setup +471.3 ps at SS, hold +3.2 ps at FF | setup +378.8 ps at SS, hold +2.8 ps at FF | setup +539.0 ps at SS, hold +7.1 ps at FF | setup +396.8 ps at SS, hold +7.1 ps at FF | setup +580.3 ps at SS, hold +8.5 ps at FF |
+| Compute clock at SS, 0.63 V, 100 C | 941 ps, 833 ps for the grade and its ECO | setup +64.0 ps (SS), +217.3 ps (TT), +259.0 ps (FF) | setup +27.1 ps (SS), +127.7 ps (TT), +166.7 ps (FF) | setup +64.0 ps (SS), +211.1 ps (TT), +258.6 ps (FF) | setup +25.7 ps (SS), +127.4 ps (TT), +166.7 ps (FF) | setup +34.4 ps (SS), +195.0 ps (TT), +241.8 ps (FF) | setup +34.5 ps (SS), +194.9 ps (TT), +242.4 ps (FF) | setup +42.2 ps (SS), +215.1 ps (TT), +262.8 ps (FF) |
+| Hold, every corner and mode | no violation | +6.0 ps worst (FF) | +6.4 ps worst (FF) | +3.2 ps worst (FF) | +2.8 ps worst (FF) | +7.1 ps worst (FF) | +7.1 ps worst (FF) | +8.3 ps worst (FF) |
+| Scan shift at 100 MHz | no violation | setup +606.1 ps at SS | setup +486.0 ps at SS | setup +471.3 ps at SS | setup +378.8 ps at SS | setup +546.6 ps at SS | setup +400.2 ps at SS | setup +586.0 ps at SS |
+| Scan capture at 100 MHz | no violation | setup +568.8 ps at SS, hold +6.0 ps at FF | setup +486.0 ps at SS, hold +6.4 ps at FF | setup +471.3 ps at SS, hold +3.2 ps at FF | setup +378.8 ps at SS, hold +2.8 ps at FF | setup +539.0 ps at SS, hold +7.1 ps at FF | setup +396.8 ps at SS, hold +7.1 ps at FF | setup +586.0 ps at SS, hold +8.3 ps at FF |
 | Throughput, 816 subcarriers, 128 bins, 8 paths | 330,000 cycles | 236,314 cycles (`bench_estimate_cycles`) | 236,314 cycles | 236,314 cycles | 236,314 cycles | 312,224 cycles | 312,224 cycles | 236,314 cycles |
 | Fourteen ports in 5 ms | 379,464 cycles apart | 236,307 at most between estimate ends | 236,307 at most | 236,307 at most | 236,307 at most | within 379,464 (bench check) | within 379,464 (bench check) | within 379,464 (bench check) |
-| Insertion delay at SS (own check) | at most 350 ps | 310.8 ps | 302.7 ps | 312.6 ps | 302.8 ps | 306.2 ps | 306.2 ps | 305.4 ps |
-| Skew at SS, registers and macro pins (own check) | at most 80 ps | 58.4 ps | 62.8 ps | 59.9 ps | 62.8 ps | 53.3 ps | 53.3 ps | 50.6 ps |
-| Placed cells | about 51,000, 45,000 for the derivative | 48,424 after the tree and hold repair | 49,270 | 48,963: 621 added and 82 removed by the ECO | 49,934: 748 added and 84 removed by the ECO | 44,991 with the spares | 44,991, none added, removed, moved or resized | 49,257 after the tree and hold repair |
+| Insertion delay at SS (own check) | at most 350 ps | 310.8 ps | 302.7 ps | 312.6 ps | 302.8 ps | 306.2 ps | 306.2 ps | 301.3 ps |
+| Skew at SS, registers and macro pins (own check) | at most 80 ps | 58.4 ps | 62.8 ps | 59.9 ps | 62.8 ps | 53.3 ps | 53.3 ps | 50.8 ps |
+| Placed cells | about 51,000, 45,000 for the derivative | 48,424 after the tree and hold repair | 49,270 | 48,963: 621 added and 82 removed by the ECO | 49,934: 748 added and 84 removed by the ECO | 44,991 with the spares | 44,991, none added, removed, moved or resized | 49,436 after the tree and hold repair |
 | Spare cells (own check) | 30 clusters in the derivative | - | - | - | - | 480 cells and 90 flops (66.05 um2) in their regions, inputs and clocks tied | 7 used in the APB region, 2 cells freed with inputs tied, the rest tied as before | - |
-| Starting utilization | 54%, within one point | 53.9% (60.3% when routed) | 54.1% (60.7% when routed) | release 1.0's floorplan, 53.9% (60.2% when routed) | the grade's floorplan, 54.1% (61.0% when routed) | 53.6% (60.4% when routed) | the derivative's floorplan, 53.6% (60.4% when routed) | 54.1% (60% when routed) |
+| Starting utilization | 54%, within one point | 53.9% (60.3% when routed) | 54.1% (60.7% when routed) | release 1.0's floorplan, 53.9% (60.2% when routed) | the grade's floorplan, 54.1% (61.0% when routed) | 53.6% (60.4% when routed) | the derivative's floorplan, 53.6% (60.4% when routed) | 54.1% (60.5% when routed) |
 | Outline | 1.1:1; the grade and ECO 1 in release 1.0's slot, ECO 2 in the derivative's | 149.094 x 135.540 um, 1.100 | the same, equal by own check | the same, equal by own check | the same, equal by own check | 146.124 x 132.840 um, 1.100 | the derivative's, equal by own check | release 1.0's, equal by own check |
 | Die area (goal) | at most 20,300 um2, 19,700 um2 for the derivative | 20,208 um2 | 20,208 um2 | 20,208 um2 | 20,208 um2 | 19,411 um2 | 19,411 um2 | 20,208 um2 |
-| SLVT share | at most 35% | 8.6% of the routed cells | 11.1% of the routed cells | 8.6% of the routed cells | 11.4% of the routed cells | 8.5% of the placed cells | 8.5% of the placed cells | 7.4% of the routed cells |
+| SLVT share | at most 35% | 8.6% of the routed cells | 11.1% of the routed cells | 8.6% of the routed cells | 11.4% of the routed cells | 8.5% of the placed cells | 8.5% of the placed cells | 6.3% of the routed cells |
 | Path file in one region between lanes and solver | yes | 1,904 of 1,904 flops inside | 1,904 of 1,904 flops inside | 1,904 of 1,904 flops inside | 1,904 of 1,904 flops inside | 1,904 of 1,904 flops inside | 1,904 of 1,904 flops inside | 1,904 of 1,904 flops inside |
 | Global route | no overflow | 0 gcell edges over capacity | 0 gcell edges over capacity | touched nets routed again incrementally, 0 router markers | touched nets routed again incrementally, 0 router markers | 0 gcell edges over capacity | the fix's nets routed on M2 to M4 among held nets, 0 router markers | 0 gcell edges over capacity |
-| Static IR drop per rail | 2%; 1.09% for the grade, its ECO, the derivative and the low-power build | 1.09% (7.65 mV) | 0.75% (5.26 mV) | 1.09% (7.65 mV) | 0.76% (5.34 mV) | 0.975% (6.83 mV) | 0.975% (6.83 mV) | 0.46% (3.20 mV) |
+| Static IR drop per rail | 2%; 1.09% for the grade, its ECO, the derivative and the low-power build | 1.09% (7.65 mV) | 0.75% (5.26 mV) | 1.09% (7.65 mV) | 0.76% (5.34 mV) | 0.975% (6.83 mV) | 0.975% (6.83 mV) | 0.46% (3.23 mV) |
 | Routing layers | M1 to M7 | nothing above M7 | nothing above M7 | nothing above M7 | nothing above M7 | nothing above M7 | V1 to M4 changed, M1 mask and V4 to M7 kept (own check) | nothing above M7 |
 | DRC | no class beyond a stock block's | clean | clean | clean | clean | clean | clean | clean |
 | LVS | no class beyond a stock block's | clean: metal and vias traced to the cells' pins; the kit has no device-level deck | clean, traced the same way | clean, traced the same way | clean, traced the same way | clean, traced the same way | clean, traced the same way | clean, traced the same way |
 | ECO size (frozen, goals) | ECO 1 at most 700 cells added, the grade's at most 850, no start cell moved; ECO 2 metal only, no cell changed | - | - | 621 added, 0 moved or resized | 748 added (at most 850), 0 moved or resized | - | 0 added, removed, moved or resized, 19 nets rerouted (at most 19) | - |
-| Power on the workload, TT | at most 42.5 mW for the low-power build | 64.75 mW (r34), of it 14.96 mW standard cells, 23.80 mW the macros' own views and 26.00 mW assumed macro power, 1.04 mW leakage | 73.18 mW (r35), of it 17.03 mW standard cells, 26.77 mW the macros' own views and 29.38 mW assumed macro power, 1.05 mW leakage | 64.83 mW (r36), of it 15.04 mW standard cells, 23.80 mW the macros' own views and 26.00 mW assumed macro power, 1.04 mW leakage | 73.28 mW (r29), of it 17.13 mW standard cells, 26.77 mW the macros' own views and 29.38 mW assumed macro power, 1.05 mW leakage | 62.31 mW (r45), of it 12.50 mW standard cells, 23.82 mW the macros' own views and 26.00 mW assumed macro power, 1.03 mW leakage | 62.31 mW (r52), of it 12.50 mW standard cells, 23.82 mW the macros' own views and 26.00 mW assumed macro power, 1.03 mW leakage | 40.94 mW (r59), goal at most 42.5 mW: 12.58 mW standard cells, 2.36 mW the macros' own views with their clocks gated and 26.00 mW assumed macro power |
-| Power at the specification's macro power alone, TT (estimate) | the run's standard cells plus 4 mW a 256x64 SRAM and 2 mW the report buffer (4.52 mW and 2.26 mW at 833 ps) | 40.96 mW (r34) | 46.41 mW (r35) | 41.04 mW (r36) | 46.51 mW (r29) | 38.50 mW (r45) | 38.50 mW (r52) | 38.58 mW (r59) |
+| Power on the workload, TT | at most 42.5 mW for the low-power build | 64.75 mW (r34), of it 14.96 mW standard cells, 23.80 mW the macros' own views and 26.00 mW assumed macro power, 1.04 mW leakage | 73.18 mW (r35), of it 17.03 mW standard cells, 26.77 mW the macros' own views and 29.38 mW assumed macro power, 1.05 mW leakage | 64.83 mW (r36), of it 15.04 mW standard cells, 23.80 mW the macros' own views and 26.00 mW assumed macro power, 1.04 mW leakage | 73.28 mW (r29), of it 17.13 mW standard cells, 26.77 mW the macros' own views and 29.38 mW assumed macro power, 1.05 mW leakage | 62.31 mW (r45), of it 12.50 mW standard cells, 23.82 mW the macros' own views and 26.00 mW assumed macro power, 1.03 mW leakage | 62.31 mW (r52), of it 12.50 mW standard cells, 23.82 mW the macros' own views and 26.00 mW assumed macro power, 1.03 mW leakage | 40.83 mW (r68), goal at most 42.5 mW: 12.47 mW standard cells, 2.36 mW the macros' own views with their clocks gated and 26.00 mW assumed macro power, 1.02 mW leakage |
+| Power at the specification's macro power alone, TT (estimate) | the run's standard cells plus 4 mW a 256x64 SRAM and 2 mW the report buffer (4.52 mW and 2.26 mW at 833 ps) | 40.96 mW (r34) | 46.41 mW (r35) | 41.04 mW (r36) | 46.51 mW (r29) | 38.50 mW (r45) | 38.50 mW (r52) | 38.47 mW (r68) |
 
 ## Closed and open
 
-The six earlier configurations are signed off. Release 1.5, commit
-`61fe5dd`, was built from clean checkouts with the release bars (runs r53
-to r55, SIGNOFF PASS for each configuration with every record check
-equal). For release 1.6, runs r60 to r62 rebuilt release 1.0, the grade
-and the derivative from clean checkouts with this release's tree script,
-each with SIGNOFF PASS, every record check equal to runs r06, r15 and r46
-and every view byte for byte. The sign-off runs of ECO 1, the grade's
-ECO and ECO 2 in those release runs were ended when the machine ran out
-of memory (four runs and CI at once) after their rebuilt checks had
-passed, and were not run again, so their last whole release runs are
-still r53e, r54e and r55e.
-
-The low-power build `melrose_pxe_lp` is signed off: its record run r59 (commit
-`e3a5c10`) passed the whole sign-off, but its view check (an own check)
-then failed by 1.96 ps on one arc, and the fix, which moves output port
-buffers beside their pins (commit `ff67d02`), gives the released layout of
-commit `2b0a156`. On that layout every own check passed in release run
-r63 from a clean checkout, but r63's sign-off run was killed by the
-out-of-memory killer. Its rerun in the same checkout, r63b with
-`--release`, ended in SIGNOFF PASS (31 checks, record within tolerance of
-run r59, `power_mw` 40.826 mW), so the build is signed off on the layout
-of commit `2b0a156`; the table's figures are run r59's.
+All seven configurations are signed off. Release 1.6 is commit
+`26fa72a`. From four clean checkouts of it, with nothing pending, `make
+signoff SIGNOFF_FLAGS=--release` with no option, with `GRADE=1200mhz`,
+with `DERIVATIVE=3lane` and with `POWER=lp` (runs r69 to r72) ended in
+SIGNOFF PASS for each of the seven configurations, with every record
+check equal to the configuration's rows in the sign-off record, every
+committed view rebuilt byte for byte and every own check passed.
 
 The low-power build (`make ... POWER=lp`, release 1.2's function in
 release 1.0's slot) gates each macro's clock to its accesses behind a
-leaf buffer at the pin, and puts 17 more gates in front of registers that their units hold idle
-(`eco/lp_rtl.patch`, applied after ECO 1's patches to a copy; rtl/ and
-tb/ are unchanged). Its record run r59 on commit `e3a5c10` ended in
-SIGNOFF PASS with `power_mw` at 40.94 mW against the goal of 42.5 mW, and
-passed every own check but the view check (fixed since, see above), the clock-gate check (every macro clock pin
-behind its leaf and its gate, the gate's enable the macro's access) and
-the drop-in check; its eight faults were caught. Of the 23.90 mW saved
-against ECO 1, 21.44 mW rests on the macros' own views, which charge their
-clock energy on every clock edge; a compiled SRAM's view would state its
-idle clock power otherwise ([specification](doc/specification.rst),
-section 20, and the [run record](runs/r57_r59_lp.rst)). One of its faults,
-the reset left out of the report unit's pointer gate, is not caught by
-the bench, only by the four-state reset check of the synthesized faulty
-netlist, which is that fault's catch.
+leaf buffer at the pin, and puts 17 more gates in front of registers
+that their units hold idle (`eco/lp_rtl.patch`, applied after ECO 1's
+patches to a copy; rtl/ and tb/ are unchanged). Its record run r68 on
+commit `dd46862`, on the released layout, ended in SIGNOFF PASS with
+`power_mw` at 40.83 mW against the goal of 42.5 mW and passed every own
+check, the clock-gate check (every macro clock pin behind its leaf and
+its gate, the gate's enable the macro's access) and the drop-in check
+among them; its eight faults were caught. Its first record run, r59,
+was made on a layout whose output port buffers stood up to 55 um from
+their pins, which failed the view check; the released layout moves them
+beside their pins. Of the 24.00 mW saved against ECO 1, 21.44 mW rests on
+the macros' own views, which charge their clock energy on every clock
+edge; a compiled SRAM's view would state its idle clock power otherwise
+([specification](doc/specification.rst), section 20, and the [run
+record](runs/r57_r59_lp.rst)). One of its faults, the reset left out of
+the report unit's pointer gate, is not caught by the bench, only by the
+four-state reset check of the synthesized faulty netlist, which is that
+fault's catch.
 
 The [release notes](doc/release.rst) list each release's contents, its
 sign-off record and its known limitations in full. The main limitations
@@ -144,7 +133,7 @@ are these:
   `apb_prdata[1]` at SS, is pessimistic by 15.4 ps against a bound of
   15 ps and is waived up to 15.5 ps. The derivative's views, released in
   1.4, were never compared on that arc before.
-* The low-power build's saving rests mostly (21.44 of 23.90 mW) on the
+* The low-power build's saving rests mostly (21.44 of 24.00 mW) on the
   macros' own views, which charge clock energy on every edge of the clock
   pin; a compiled SRAM's view would state its idle clock power. Its
   reset-left-out fault is caught by the four-state reset check of the
@@ -196,11 +185,9 @@ design and bench checks in every other part. The parts run side by side:
   RTL, the flow to placement, equivalence, the floorplan checks and the
   early sign-off run.
 
-On 15 cores `.ci/run` passed all eight parts from a clean clone of commit
-`2154b90` with an empty home folder in 23 minutes 31 seconds, while a
-whole sign-off ran beside it; that is over the budget of 20 minutes, and
-no idle timing was made for that commit. On an idle machine it took 11
-minutes 2 seconds on commit `de88033` with the same eight parts.
+On 15 cores, idle, `.ci/run` passed all eight parts from a clean clone
+of the release commit `26fa72a` with `CI=true` and an empty home folder
+in 5 minutes 17 seconds, within the budget of 20 minutes.
 
 ## Tools
 
